@@ -1,0 +1,679 @@
+Pertuis-TSG interface
+=====================
+
+Pertuis-TSG takes tagged read and write commands from the host protocol engine, maps
+them onto the disk's cylinders, heads and sectors, picks the queued command with the
+shortest access time from the current head position, and sends the chosen command to
+the disk formatter as a stream of track segments. Firmware loads the tables and reads
+status through a register port on its own clock.
+
+This note gives what is seen at the ports and registers. All times are in cycles of
+core_clk unless a register-port clock (reg_clk) is named. An "edge" is a rising edge
+of core_clk.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - core_clk
+     - in
+     - 1
+     -
+     - core clock, 75 MHz
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - cmd_valid
+     - in
+     - 1
+     - core_clk
+     - command offered
+   * - cmd_ready
+     - out
+     - 1
+     - core_clk
+     - command accepted when high together with cmd_valid
+   * - cmd_data
+     - in
+     - 72
+     - core_clk
+     - command word
+   * - seg_valid
+     - out
+     - 1
+     - core_clk
+     - segment offered
+   * - seg_ready
+     - in
+     - 1
+     - core_clk
+     - formatter takes the segment
+   * - seg_data
+     - out
+     - 64
+     - core_clk
+     - segment word
+   * - srv_valid
+     - in
+     - 1
+     - core_clk
+     - servo position present, one cycle per wedge
+   * - srv_pos
+     - in
+     - 32
+     - core_clk
+     - servo position word
+   * - reg_clk
+     - in
+     - 1
+     -
+     - register port clock, 25 MHz, asynchronous to core_clk
+   * - reg_rst_n
+     - in
+     - 1
+     - async
+     - register port reset, active low
+   * - reg_req
+     - in
+     - 1
+     - reg_clk
+     - access request (level)
+   * - reg_we
+     - in
+     - 1
+     - reg_clk
+     - 1 for a write
+   * - reg_addr
+     - in
+     - 16
+     - reg_clk
+     - word address
+   * - reg_wdata
+     - in
+     - 32
+     - reg_clk
+     - write data
+   * - reg_ack
+     - out
+     - 1
+     - reg_clk
+     - access done (level)
+   * - reg_rdata
+     - out
+     - 32
+     - reg_clk
+     - read data, valid while reg_ack is high
+   * - scan_en
+     - in
+     - 1
+     - static
+     - scan shift enable, 0 in functional mode
+   * - test_mode
+     - in
+     - 1
+     - static
+     - puts the internal resets under pin control, 0 in functional mode
+   * - scan_in
+     - in
+     - 8
+     - shift
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 8
+     - shift
+     - scan chain outputs
+
+Both valid/ready ports transfer a word at every edge at which valid and ready are both
+high. Once valid is high it stays high, with the word unchanged, until the transfer.
+The block holds seg_valid and seg_data so. The host must hold cmd_valid and cmd_data so.
+
+Formats
+-------
+
+Command word (cmd_data)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 4:0
+     - tag
+     - command tag, 0 to 31
+   * - 52:5
+     - lba
+     - first logical block
+   * - 68:53
+     - count
+     - number of blocks, 1 to 65535
+   * - 69
+     - write
+     - 1 for a write, 0 for a read
+   * - 70
+     - parity_low
+     - even parity over bits 34:0
+   * - 71
+     - parity_high
+     - even parity over bits 69:35
+
+Even parity means that the covered bits and the parity bit together hold an even
+number of ones.
+
+Servo word (srv_pos)
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 8:0
+     - wedge
+     - servo wedge under the head, below WEDGES
+   * - 11:9
+     - head
+     - active head
+   * - 31:12
+     - cylinder
+     - cylinder under the head
+
+Segment word (seg_data)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 11:0
+     - sector
+     - first sector of the segment on its track
+   * - 23:12
+     - length
+     - sectors in the segment, 1 or more
+   * - 26:24
+     - head
+     - head
+   * - 46:27
+     - cylinder
+     - cylinder
+   * - 51:47
+     - tag
+     - command tag
+   * - 52
+     - write
+     - the command's direction bit
+   * - 53
+     - first
+     - first segment of the command
+   * - 54
+     - last
+     - last segment of the command
+   * - 62:55
+     - stamp
+     - on the first segment, bits 7:0 of the wedge of the servo position that ranked
+       the command; 0 on other segments
+   * - 63
+     - reserved
+     - 0
+
+Zone entry
+~~~~~~~~~~
+
+The zone table holds one 64-bit entry for each band, where a band is one head within
+one zone. The entry of head h and zone z is at table index 32h + z. Bands are ordered
+on the disk zone by zone, and head by head within a zone, so the band with order number
+b = 8z + h holds the physical sectors from its own start up to the start of band b + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:0
+     - start
+     - first physical sector of the band; all ones marks an unused band
+   * - 51:32
+     - cylinder
+     - cylinder of the band's first track
+   * - 63:52
+     - sectors
+     - sectors per track (SPT), 16 to 4095
+
+The starts must rise strictly with the order number over the used bands, band 0 must
+start at sector 0, and unused bands follow the used ones. A band holds fewer than
+65,536 tracks. Track k of a band (counting from 0) is on cylinder start cylinder + k,
+on the band's head, and holds the band's physical sectors start + k * SPT to start +
+(k + 1) * SPT - 1.
+
+Slip entry
+~~~~~~~~~~
+
+The slip list holds runs of slipped (defective, skipped) physical sectors, in up to
+512 entries of 64 bits, sorted by physical sector. SLIP_COUNT gives the number of
+entries in use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:0
+     - start
+     - first slipped physical sector of the run
+   * - 51:32
+     - before
+     - slipped sectors in all earlier runs
+   * - 59:52
+     - length
+     - slipped sectors in the run, 1 to 255
+   * - 63:60
+     - reserved
+     - 0
+
+Runs rise strictly in start. A run never crosses a track end. Two runs on one track are
+separated by at least one good sector, so adjacent slipped sectors always form one run.
+The before field of entry i equals the sum of the lengths of entries 0 to i - 1.
+
+Split entry
+~~~~~~~~~~~
+
+A split point is a sector at which a servo wedge interrupts the data, so no segment may
+contain both the split sector and the sector before it. Each zone has up to 16 split
+points, the same on every track of the zone, at split table index 16z + k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 11:0
+     - sector
+     - split sector, 1 to SPT - 1
+   * - 30:12
+     - reserved
+     - 0
+   * - 31
+     - end
+     - this entry and the following ones of the zone are not used
+
+The split sectors of a zone rise strictly. The list ends at the first entry with end set,
+or after index 15.
+
+Seek curve
+~~~~~~~~~~
+
+The seek time for a distance of d cylinders comes from 16 points. Point k has a
+distance d_k (20 bits), a base time b_k (12 bits) and a slope s_k (16 bits, in
+units of 2^-16 wedge per cylinder). With k the largest index whose d_k is not above d
+(or 0 if there is none, in which case d - d_k counts as 0)::
+
+    seek(d) = min(4095, b_k + floor(s_k * (d - d_k) / 65536))
+
+Seek times and all access times are in wedges. The distances must rise strictly, and d_0
+is normally 0.
+
+Operation
+---------
+
+Commands
+~~~~~~~~
+
+A command is accepted at the command port, checked, translated into physical extents
+and queued for ranking. Commands are checked in the order of their transfers. The first
+failing check refuses the command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Refused when
+   * - 1
+     - PARITY
+     - either parity bit is wrong
+   * - 2
+     - TAG
+     - the tag is in use
+   * - 3
+     - COUNT
+     - count is 0
+   * - 4
+     - RANGE
+     - lba + count is above CAPACITY (lba taken at its full 48 bits)
+   * - 5
+     - EXTENTS
+     - the command needs more than eight extents
+   * - 6
+     - TRACK
+     - an extent starts on track 65,536 or later of its band
+
+A refused command sends no segment. It sets STATUS.CMD_ERROR and records its tag and
+code in STATUS. A command refused for PARITY, TAG or COUNT never marks its tag in use,
+and a command refused for TAG leaves the command that holds the tag untouched.
+
+A tag is in use from the transfer of its command until the transfer of the command's
+last segment at the segment port, or until the command is refused for RANGE, EXTENTS or
+TRACK. A command transferred at edge X whose tag's last segment was transferred at edge
+Y is refused for TAG if X is at or before Y, and accepted if X is after Y. Up to 32
+commands can be in use, one for each tag, so a full queue shows only as TAG refusals.
+TAGS_IN_USE shows the tags in use.
+
+cmd_ready is low while core_rst_n is low, in the two cycles after it rises, while
+CONTROL.HALT is 1, and while the command buffer (ten commands) is full.
+
+Translation
+~~~~~~~~~~~
+
+A logical block L maps to physical sector P(L) = L + before_i + length_i, where i is the
+largest slip entry with start_i - before_i not above L, or P(L) = L if there is none.
+So a run of slipped sectors at 1000 and 1001 maps block 1000 to sector 1002.
+
+The band of a physical sector P is the used band with the largest start not above P.
+Within the band, the track is k = (P - start) / SPT and the sector is (P - start) mod
+SPT.
+
+A command is cut into extents, one for each band it touches. Extent j starts at the
+command's block L_j (L_0 = lba), on the band of P(L_j), and covers the command's
+remaining blocks or the blocks left in that band, whichever is fewer. The next extent
+starts at the first block after it. An extent runs over consecutive tracks of its band.
+
+Segments
+~~~~~~~~
+
+Each extent is walked from its first physical sector, one track after another, and the
+good sectors that hold its blocks are sent as segments. Slipped sectors are skipped and
+cost no block. A segment is a run of consecutive good sectors of one extent on one
+track that holds no split sector except as its first sector. Segments are as long as
+these rules allow, so a segment ends at exactly one or more of these boundaries: the
+extent's last block, the track's last sector, the sector before a split sector, or the
+sector before a slipped sector. A segment never has length 0.
+
+The segments of a command leave one after another, in block order, with first set on
+the first and last set on the last. Segments of different commands never interleave.
+
+Access time and ranking
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each queued command has a target position: the cylinder and head of its first extent's
+first sector, and its target wedge floor(sector * WEDGES / SPT), where sector is that
+sector's number on its track. The current position is the latest servo word, or
+cylinder 0 and wedge 0 before the first servo word after a core reset. For a command
+with target cylinder c and target wedge w, with the current cylinder c0 and wedge w0::
+
+    seek   = seek(|c - c0|)
+    r      = (w - w0) mod WEDGES
+    access = seek + ((r - seek) mod WEDGES)
+
+Here mod gives a result from 0 to WEDGES - 1, so the access time is the seek time plus
+the rotational wait that is left once the seek ends, and it can cover several
+revolutions. The head is not used in the access time.
+
+A rank evaluates every queued command and chooses the one with the least access time.
+Ties go to the lower tag. The choice is offered to the merge engine, which takes it when
+its current command ends. A rank starts on every servo word, discarding any rank in
+progress. A queue change (a translated command joining the queue, or a take) never
+interrupts a rank. It starts a new rank when the current one ends, or at once if none is
+running. A command that joins the queue during a rank may or may not be evaluated by
+that rank, and it is evaluated by the next.
+
+The choice is withdrawn at every take and offered again only by the end of a rank. A
+command taken during a rank is never chosen by that rank: the rank then offers the best
+of the other commands that it evaluates. A rank over an empty queue offers nothing.
+
+Cycle timing
+------------
+
+Rank timing
+~~~~~~~~~~~
+
+Let S be the edge at which srv_valid is sampled high, and P = ceil(32 / LANES) the
+number of passes (CAPABILITY). The rank started by that servo word ends at edge S + 7
++ P, and its choice is offered from then on, unless another servo word arrives before
+it ends. A take at edge S + 8 + P or later therefore takes a command ranked on that
+servo word, and a take before it takes an older choice. RANK_TIME records 8 + P for
+each rank that a servo word starts and that ends. The specification's bound on this
+time is 9 + P.
+
+Take and first segment
+~~~~~~~~~~~~~~~~~~~~~~
+
+The merge engine takes a command at edge T when a choice is offered in the cycle before
+T and either the merge engine is idle, or edge T writes the last segment of its current
+command into the output FIFO. The first segment of the taken command is written into
+the output FIFO at edge T + 20, or later only while the FIFO is full.
+
+Output FIFO and port
+~~~~~~~~~~~~~~~~~~~~
+
+The output FIFO holds four segments ahead of the port register that drives seg_valid and
+seg_data. The port register loads the FIFO's oldest segment at every edge at which the
+FIFO holds one and either seg_valid is low or seg_ready is high. A segment written into
+an empty FIFO at edge E is therefore on the port from edge E + 1 when the port register
+is empty or being taken at E + 1. Within a track, with seg_ready held high, one segment
+leaves the port every cycle. The one exception is a slipped-sector run that holds two or
+more split sectors, after which the engine may pause for up to eight cycles. A track
+change, an extent change and a new command cost a refill of a few cycles.
+
+With seg_ready held high and the FIFO empty, the first segment of a command taken at
+edge T is on the port from edge T + 21. Its predecessor's last segment, if that one was
+written at edge T, is on the port from edge T + 1.
+
+Registers
+---------
+
+reg_addr is a word address. Every access is acknowledged. An access to an unmapped
+address reads 0, and a write there has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - CONTROL
+     - RW
+     - 0x1
+     - 0 HALT
+   * - 0x0001
+     - STATUS
+     - R, W1C
+     - 0x3
+     - 0 EMPTY, 1 WRITABLE, 2 CMD_ERROR, 3 REFUSED, 4 ABORT, 5 PORT_RESET,
+       10:8 ERROR_CODE, 20:16 ERROR_TAG, 29:24 QUEUE_COUNT
+   * - 0x0002
+     - CAPABILITY
+     - R
+     -
+     - 7:0 LANES, 15:8 PASSES, 23:16 REVISION (0 for this revision)
+   * - 0x0003
+     - RANK_TIME
+     - R, write clears
+     - 0
+     - 7:0 longest counted rank time
+   * - 0x0004
+     - WEDGES
+     - RW, table
+     - 400
+     - 9:0 wedges per revolution, 128 to 512
+   * - 0x0005
+     - CAPACITY
+     - RW, table
+     - 0
+     - 31:0 logical blocks on the disk
+   * - 0x0006
+     - SLIP_COUNT
+     - RW, table
+     - 0
+     - 9:0 slip entries in use, 0 to 512
+   * - 0x0007
+     - TAGS_IN_USE
+     - R
+     - 0
+     - bit t set while tag t is in use
+   * - 0x0040 + 2k
+     - SEEK_DIST[k]
+     - RW, table
+     - 0
+     - 19:0 d_k
+   * - 0x0041 + 2k
+     - SEEK_TIME[k]
+     - RW, table
+     - 0
+     - 11:0 b_k, 31:16 s_k
+   * - 0x1000 + 2i + w
+     - ZONE[i]
+     - RW, table
+     -
+     - w = 0: entry bits 31:0, w = 1: bits 63:32; i = 32h + z
+   * - 0x2000 + 2i + w
+     - SLIP[i]
+     - RW, table
+     -
+     - w = 0: entry bits 31:0, w = 1: bits 63:32; i from 0 to 511
+   * - 0x3000 + i
+     - SPLIT[i]
+     - RW, table
+     -
+     - i = 16z + k
+
+The status fields:
+
+- EMPTY is 1 while no command is in use and the command buffer, translator, merge
+  engine, output FIFO and port register hold nothing.
+- WRITABLE is HALT and EMPTY together. Table accesses are served only while it is 1.
+- CMD_ERROR is set by every refused command and cleared by writing 1. ERROR_CODE and
+  ERROR_TAG hold the latest refusal.
+- REFUSED is set by a table access made while WRITABLE is 0, and cleared by writing 1.
+- ABORT is set when an access was ended by a core reset, and cleared when a read of
+  STATUS returns it.
+- PORT_RESET is set when a register-port reset cut an access that the core side had
+  started, and cleared by writing 1.
+- QUEUE_COUNT is the number of tags in use.
+
+The memories (ZONE, SLIP, SPLIT) keep their contents through a reset and start with
+unknown contents at power-up. Every other register takes its reset value.
+
+Table accesses
+~~~~~~~~~~~~~~
+
+The registers marked "table" and the three memory windows hold what translation and
+ranking use. A write to them is done only while STATUS.WRITABLE is 1; at any other time
+it has no effect and sets STATUS.REFUSED. A read of a memory window is served while
+WRITABLE is 1, and otherwise returns 0 and sets REFUSED. The table registers (WEDGES,
+CAPACITY, SLIP_COUNT, SEEK_*) can be read at any time. A queued command is therefore
+always translated, ranked and segmented with the tables that were in place when it
+arrived.
+
+Firmware sets HALT to stop the command port. Commands already accepted run to the end,
+and WRITABLE rises once the last segment has left the port. HALT is 1 after a core
+reset, so the first table load is accepted.
+
+Register port handshake
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Accesses use a four-phase handshake on reg_clk. Firmware raises reg_req with reg_we,
+reg_addr and reg_wdata, and holds all four until reg_ack rises. The block performs the
+access, drives reg_rdata and raises reg_ack. Firmware then lowers reg_req, and the
+block lowers reg_ack. A new request may be raised once reg_ack is low. An access's
+effect is complete when reg_ack rises, and reg_rdata holds the read value while reg_ack
+is high (0 for a write). The number of cycles is not fixed.
+
+Resets
+------
+
+core_rst_n and reg_rst_n are asynchronous, active low, and each clears its own domain.
+Each must be held low for at least 160 ns (four reg_clk cycles) with both clocks
+running. The block leaves each reset two cycles of its clock after the pin rises.
+
+core_rst_n alone:
+
+- clears the command buffer, translator, queue, ranking, merge engine, output FIFO and
+  every core register to its reset value, so all tags are free, HALT is 1, and no
+  segment is lost in flight but every queued command is dropped;
+- holds cmd_ready and seg_valid low and ignores srv_valid until the core leaves reset;
+- holds reg_ack low while the core is in reset. An access that the port had started
+  when the core reset asserted ends once the core leaves reset: reg_ack rises once,
+  with reg_rdata 0 and STATUS.ABORT set, and the access is not performed again. A write
+  that the core had already performed is lost with the rest of the core state. An access
+  requested while the core is in reset waits, and is performed once the core leaves
+  reset.
+
+reg_rst_n alone:
+
+- clears the register port and holds reg_ack low;
+- leaves the queue, the tables and the data ports running;
+- an access in progress at the core is either performed exactly once or not at all,
+  and never partly (a table word or register is written whole or not written). If the
+  core had started it, STATUS.PORT_RESET is set. No access is performed that firmware
+  did not request.
+
+Both together clear both domains. reg_req may be high when a reset ends. It is then
+served as a new request once the port leaves reset.
+
+Test mode
+---------
+
+With test_mode at 1 the internal resets follow the reset pins directly, so that the
+scan tester controls them. With scan_en at 1 every flip-flop shifts along one of eight
+chains from scan_in[i] to scan_out[i]. Both are 0 in functional operation. The chains'
+order is given in the integration notes.
+
+Cases where requests meet
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - command with a tag in use
+     - refused (TAG); the holder is untouched
+   * - command transferred just after its tag's last segment
+     - accepted if transferred after the last segment's transfer edge, refused if at
+       or before it
+   * - a 33rd command
+     - refused (TAG), since every tag is in use
+   * - command needing more than eight extents
+     - refused (EXTENTS); no segment is sent, and its tag is freed
+   * - command buffer full
+     - cmd_ready low; nothing is lost
+   * - table write or memory read while not WRITABLE
+     - no effect, read data 0, REFUSED set, access acknowledged
+   * - HALT set with commands in use
+     - accepted commands complete; cmd_ready stays low
+   * - servo word during a rank
+     - the rank restarts; the previous choice stays offered until the new rank ends
+   * - servo word at the edge of a take
+     - the take gets the choice offered before it; the new rank excludes the taken
+       command
+   * - command joins the queue during a rank
+     - evaluated by this rank or by the next one, either way
+   * - two commands with equal access time
+     - the lower tag is chosen
+   * - register access during a core reset
+     - see Resets: acknowledged with ABORT if started, else delayed
+   * - register access during a register-port reset
+     - performed once or not at all, never twice; PORT_RESET if the core had started it
+   * - request high when a reset ends
+     - served as a new request
