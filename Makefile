@@ -1,0 +1,96 @@
+include tools/tools.mk
+
+# KIT
+PDK_ROOT ?= /opt/pdk
+KIT_HD := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+KIT_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+LIB_SLOW := $(KIT_HD)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF := $(KIT_HD)/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF := $(KIT_HD)/lef/sky130_fd_sc_hd.lef
+SRAM_NAMES := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SIGNOFF_DIR := /opt/signoff
+
+# DESIGN
+TOP := tsg_top
+LANES ?= $(or $(shell sed -n 's/.*parameter LANES *= *\([0-9]*\).*/\1/p' rtl/tsg_top.v),8)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+KIT_COPY := $(BUILD)/kit
+SRAM_LIBS_SLOW := $(foreach name,$(SRAM_NAMES),$(KIT_COPY)/$(name).lib)
+SRAM_LEFS := $(foreach name,$(SRAM_NAMES),$(KIT_COPY)/$(name).lef)
+
+# FLOW TARGETS
+.PHONY: synth floorplan place picture check-floorplan check-floorplan-bad eqcheck FORCE
+
+synth: $(SYNTH_DIR)/netlist.v
+floorplan: $(FLOW_DIR)/floorplan.def
+place: $(FLOW_DIR)/placed.def $(FLOW_DIR)/reports/timing.txt $(FLOW_DIR)/placed.png
+picture: $(FLOW_DIR)/placed.png
+
+check-floorplan: $(FLOW_DIR)/placed.def
+	$(CHECK_FLOORPLAN) --def $<
+
+# The same check on a placed layout with one memory turned the wrong way and a host pin on met4,
+# which must fail.
+check-floorplan-bad: $(FLOW_DIR)/placed.def tests/cases/floorplan_bad.sed
+	sed -f tests/cases/floorplan_bad.sed $< > $(FLOW_DIR)/placed_bad.def
+	if $(CHECK_FLOORPLAN) --def $(FLOW_DIR)/placed_bad.def > $(FLOW_DIR)/check_bad.log; then \
+		echo "the floorplan check passed a bad layout"; exit 1; fi
+	grep FAIL $(FLOW_DIR)/check_bad.log
+
+# The placed netlist, scan stitched, against the RTL with scan held off and the scan outputs left out.
+eqcheck: $(FLOW_DIR)/placed.def
+	$(EQUIV_RUN) $(FLOW_DIR)/eqcheck $(FLOW_DIR)/placed.v $(SYNTH_DIR)/stages $(LANES) $(RTL_FILES)
+
+# KIT COPIES
+# The memories' typical Liberty carries a 0.04 ns slew limit on inputs that no cell meets, and their
+# LEF has no antenna data. Run-time copies drop the limit and give each input pin a gate area.
+$(KIT_COPY)/%.lib: $(KIT_SRAM)/lib/%_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(KIT_COPY)/%.lef: $(KIT_SRAM)/lef/%.lef flow/lef_antenna.py
+	mkdir -p $(@D)
+	python3 flow/lef_antenna.py $< $@
+
+# SYNTHESIS
+# The lane count is kept in a file that changes only with LANES, so a new count rebuilds the netlist.
+$(SYNTH_DIR)/lanes.txt: FORCE
+	mkdir -p $(@D)
+	echo "LANES=$(LANES)" | cmp -s - $@ || echo "LANES=$(LANES)" > $@
+
+$(SYNTH_DIR)/netlist.v: $(RTL_FILES) $(SYNTH_DIR)/lanes.txt $(SDC_FUNC) constraints/common.sdc tools/synth.tcl tools/tools.mk $(SRAM_LIBS_SLOW) $(SRAM_LEFS)
+	$(SYNTH_RUN) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	python3 flow/cell_counts.py $(SYNTH_DIR)/cells_by_module.txt $(SYNTH_DIR)/counts.tsv
+
+# LAYOUT
+FLOW_ENV = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(SRAM_LEFS)" \
+	LIBS="$(LIB_SLOW) $(SRAM_LIBS_SLOW)" SDC=$(SDC_FUNC) FLOW_DIR=$(FLOW_DIR) \
+	TRACKS=$(PDK_ROOT)/sky130A/libs.tech/openlane/sky130_fd_sc_hd/tracks.info
+
+$(FLOW_DIR)/floorplan.def: $(SYNTH_DIR)/netlist.v flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/settings.tcl flow/libs.tcl
+	mkdir -p $(FLOW_DIR)
+	$(FLOW_ENV) NETLIST=$(SYNTH_DIR)/netlist.v $(LAYOUT_RUN) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || (tail -20 $(FLOW_DIR)/floorplan.log; exit 1)
+	grep -E "^(OUTLINE|MACRO)" $(FLOW_DIR)/floorplan.log
+
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/floorplan.def flow/scan_replace.tcl
+	$(FLOW_ENV) $(LAYOUT_RUN) flow/scan_replace.tcl > $(FLOW_DIR)/scan_replace.log 2>&1 || (tail -20 $(FLOW_DIR)/scan_replace.log; exit 1)
+	grep "^SCAN" $(FLOW_DIR)/scan_replace.log
+
+$(FLOW_DIR)/placed.def: $(FLOW_DIR)/scan.odb flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl flow/settings.tcl
+	$(FLOW_ENV) $(LAYOUT_RUN) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || (tail -20 $(FLOW_DIR)/place.log; exit 1)
+	grep -E "^(REGION|SCAN)" $(FLOW_DIR)/place.log
+
+$(FLOW_DIR)/reports/timing.txt: $(FLOW_DIR)/placed.def flow/report_place.tcl
+	$(FLOW_ENV) $(LAYOUT_RUN) flow/report_place.tcl > $(FLOW_DIR)/report.log 2>&1 || (tail -20 $(FLOW_DIR)/report.log; exit 1)
+	cat $(FLOW_DIR)/reports/timing.txt $(FLOW_DIR)/reports/channels.txt
+
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.tcl
+	$(FLOW_ENV) DEF=$< IMAGE=$@ RESOLUTION=2.0 $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
+
+# CHECKS
+CHECK_FLOORPLAN = python3 flow/check_floorplan.py --settings flow/settings.tcl --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef))

@@ -1,0 +1,1 @@
+foreach lib $::env(LIBS) { read_liberty $lib }

@@ -1,0 +1,75 @@
+# FLOORPLAN
+set core_utilization 0.44
+set core_aspect 3.5
+set core_size {}                       ;# {width height} once frozen; empty sizes the core from synthesis
+set margin_north_south 2.72           ;# one row, to keep the edge rails inside the die
+set margin_east_west [expr {3.5 * $margin_north_south}]
+set macro_row {
+    u_ext_lo  MXR90
+    u_ext_hi  R90
+    u_zone_lo MXR90
+    u_zone_hi R90
+    u_slip_lo MXR90
+    u_slip_hi R90
+    u_split   MXR90
+}
+set south_channel 40.0
+set channel_min 60.0
+set channel_track_share 0.5            ;# vertical tracks left to signals after straps and pin access
+set channel_cell_um2 30.0              ;# capture or write flop with its buffer, per channel signal
+set channel_density 0.5
+set channel_ports {west {} east {seg_*}}
+set macro_halo 5.0
+set row_min_width 14.0
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14.0
+
+# PINS
+set pin_layer_ns met2
+set pin_layer_ew met3
+set pin_step_tracks 4
+set clock_pins {core_clk core_rst_n}
+set host_pins {cmd_valid cmd_ready cmd_data[*]}
+set formatter_pins {seg_valid seg_ready seg_data[*]}
+set servo_pins {srv_valid srv_pos[*]}
+set register_pins {reg_clk reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]}
+set test_pins {scan_en test_mode scan_in[*] scan_out[*]}
+
+# POWER
+set rail_width 0.48
+set met4_width 1.6
+set met4_pitch 100.0
+set met4_offset 20.0
+set met5_width 1.6
+set met5_spacing 1.8
+set met5_pitch 68.0
+
+# PLACEMENT
+set read_channels {
+    {u_ext_lo u_ext_hi}   {u_ext_lo.* u_ext_hi.*}
+    {u_zone_lo u_zone_hi} {u_zone_lo.* u_zone_hi.*}
+    {u_slip_lo u_slip_hi} {u_slip_lo.* u_slip_hi.* u_merge.u_slip_fetch.*}
+    {u_split}             {u_split.* u_merge.u_split_fetch.*}
+}
+set read_reach 60.0                    ;# fence width beside a read face that faces no other
+set signal_layers met1-met4
+set place_density 0.50
+set tie_padding 1
+
+# SCAN
+set scan_chains 8
+set scan_clock_chains {reg_clk 7}
+set scan_band 50.0
+set scan_out_buffer sky130_fd_sc_hd__buf_2
+
+# REPORTS
+set report_paths 20
+set curve_registers {u_order.point*}
+set curve_cut_step 100.0
+
+# CHECKS
+set utilization_ceiling 0.48
+set aspect_tolerance 0.005
+set south_channel_tolerance 5.0
+set clock_pin_tolerance 20.0
+set supply_layers {met1 met4 met5}
