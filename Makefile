@@ -24,7 +24,7 @@ SRAM_LIBS_SLOW := $(foreach name,$(SRAM_NAMES),$(KIT_COPY)/$(name).lib)
 SRAM_LEFS := $(foreach name,$(SRAM_NAMES),$(KIT_COPY)/$(name).lef)
 
 # FLOW TARGETS
-.PHONY: synth floorplan place picture check-floorplan check-floorplan-bad eqcheck FORCE
+.PHONY: synth floorplan place picture check-floorplan check-floorplan-bad check-place check-place-bad equiv FORCE
 
 synth: $(SYNTH_DIR)/netlist.v
 floorplan: $(FLOW_DIR)/floorplan.def
@@ -43,8 +43,8 @@ check-floorplan-bad: $(FLOW_DIR)/placed.def tests/cases/floorplan_bad.sed
 	grep FAIL $(FLOW_DIR)/check_bad.log
 
 # The placed netlist, scan stitched, against the RTL with scan held off and the scan outputs left out.
-eqcheck: $(FLOW_DIR)/placed.def
-	$(EQUIV_RUN) $(FLOW_DIR)/eqcheck $(FLOW_DIR)/placed.v $(SYNTH_DIR)/stages $(LANES) $(RTL_FILES)
+equiv: $(FLOW_DIR)/placed.def
+	$(EQUIV_RUN) $(FLOW_DIR)/equiv $(FLOW_DIR)/placed.v $(SYNTH_DIR)/stages $(LANES) $(RTL_FILES)
 
 # KIT COPIES
 # The memories' typical Liberty carries a 0.04 ns slew limit on inputs that no cell meets, and their
@@ -93,4 +93,40 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.tcl
 	$(FLOW_ENV) DEF=$< IMAGE=$@ RESOLUTION=2.0 $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
 
 # CHECKS
+# The placed design must have no unconstrained endpoint, no constraint that matches nothing, no
+# misplaced macro and no open supply pin.
+CHECK_PLACE = $(FLOW_ENV) $(LAYOUT_RUN) flow/check_place.tcl
+UNMATCHED = STA-0366|STA-0471|not found
+
+check-place: $(FLOW_DIR)/placed.def flow/check_place.tcl
+	$(CHECK_PLACE) > $(FLOW_DIR)/check_place.log 2>&1 || (cat $(FLOW_DIR)/check_place.log; exit 1)
+	! grep -E "$(UNMATCHED)" $(FLOW_DIR)/check_place.log
+	grep "^CHECK" $(FLOW_DIR)/check_place.log
+
+# The same check with the servo budget dropped and a constraint on a port that does not exist.
+check-place-bad: $(FLOW_DIR)/placed.def flow/check_place.tcl tests/cases/func_bad.sed
+	sed -f tests/cases/func_bad.sed $(SDC_FUNC) > constraints/.func_bad.sdc
+	if $(FLOW_ENV) SDC=constraints/.func_bad.sdc $(LAYOUT_RUN) flow/check_place.tcl > $(FLOW_DIR)/check_place_bad.log 2>&1 \
+		&& ! grep -qE "$(UNMATCHED)" $(FLOW_DIR)/check_place_bad.log; then \
+		rm -f constraints/.func_bad.sdc; echo "the placement check passed a bad constraint file"; exit 1; fi
+	rm -f constraints/.func_bad.sdc
+	grep -E "CHECK|$(UNMATCHED)" $(FLOW_DIR)/check_place_bad.log
+
 CHECK_FLOORPLAN = python3 flow/check_floorplan.py --settings flow/settings.tcl --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef))
+
+# SIGN-OFF
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/tsg.toml
+CI_CHECKS := lock,design,bench
+.PHONY: bench early ci
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/bench
+
+early: $(FLOW_DIR)/placed.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
+
+# CONTINUOUS INTEGRATION
+# The bench and its mutants, the flow through placement with its own checks, equivalence of the
+# placed netlist with the RTL, and the early sign-off of the placed layout.
+ci: bench place check-place check-place-bad check-floorplan check-floorplan-bad equiv early

@@ -26,6 +26,9 @@ detailed_placement
 optimize_mirroring
 check_placement
 
+# Scan-out and repair buffers arrive after the grid, so their supply pins are joined here.
+global_connect
+
 write_db $::env(FLOW_DIR)/placed.odb
 write_def $::env(FLOW_DIR)/placed.def
 write_verilog $::env(FLOW_DIR)/placed.v

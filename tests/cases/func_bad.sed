@@ -1,0 +1,2 @@
+/^# SERVO/,/^$/d
+$a set_false_path -from [get_ports srv_strobe]
