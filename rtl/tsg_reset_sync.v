@@ -1,0 +1,25 @@
+// Reset synchronizer with asynchronous assertion and release after two clock edges.
+module tsg_reset_sync (
+  input  clk,
+  input  rst_n,
+  input  test_mode,
+  output rst_n_out
+);
+
+  reg stage1;
+  reg stage2;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Scan takes the reset straight from the pin
+  assign rst_n_out = test_mode ? rst_n : stage2;
+
+endmodule
