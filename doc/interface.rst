@@ -458,7 +458,9 @@ Take and first segment
 The merge engine takes a command at edge T when a choice is offered in the cycle before
 T and either the merge engine is idle, or edge T writes the last segment of its current
 command into the output FIFO. The first segment of the taken command is written into
-the output FIFO at edge T + 20, or later only while the FIFO is full.
+the output FIFO at edge T + 24, or later only while the FIFO is full. The 24 edges
+allow the engine to read all 16 split points of the zone before the first cut, one per
+cycle, when the extent starts late in its track.
 
 Output FIFO and port
 ~~~~~~~~~~~~~~~~~~~~
@@ -469,11 +471,12 @@ FIFO holds one and either seg_valid is low or seg_ready is high. A segment writt
 an empty FIFO at edge E is therefore on the port from edge E + 1 when the port register
 is empty or being taken at E + 1. Within a track, with seg_ready held high, one segment
 leaves the port every cycle. The one exception is a slipped-sector run that holds two or
-more split sectors, after which the engine may pause for up to eight cycles. A track
+more split sectors, after which the engine may pause for up to 14 cycles while it reads
+the split points beyond those already queued. A track
 change, an extent change and a new command cost a refill of a few cycles.
 
 With seg_ready held high and the FIFO empty, the first segment of a command taken at
-edge T is on the port from edge T + 21. Its predecessor's last segment, if that one was
+edge T is on the port from edge T + 25. Its predecessor's last segment, if that one was
 written at edge T, is on the port from edge T + 1.
 
 Registers
@@ -617,7 +620,9 @@ core_rst_n alone:
   with reg_rdata 0 and STATUS.ABORT set, and the access is not performed again. A write
   that the core had already performed is lost with the rest of the core state. An access
   requested while the core is in reset waits, and is performed once the core leaves
-  reset.
+  reset. The port sees the core reset through a synchronizer, so a request raised in
+  the three reg_clk cycles after core_rst_n falls may instead end with ABORT, as a
+  started one does.
 
 reg_rst_n alone:
 

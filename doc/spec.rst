@@ -1,0 +1,288 @@
+Pertuis-TSG specification
+=========================
+
+Pertuis-TSG sits between the host protocol engine and the disk formatter of a nearline
+drive controller. It queues up to 32 tagged commands, translates each into physical
+extents, ranks the queued commands by access time on every servo wedge, and cuts the
+chosen command into track segments for the formatter. The core runs at 75 MHz
+(13.333 ns) at ss, 1.60 V, 100 C on sky130hd cells. Firmware loads the tables and reads
+status through a 25 MHz register port that is asynchronous to the core.
+
+The ports, formats, registers and cycle timing are given in the interface note
+(Pertuis-TSG interface). This note covers how the block is built: units, memories,
+pipelines, clocks, resets, scan, floorplan and power grid.
+
+Data flow
+---------
+
+- Intake takes a command from the host port into a two-entry skid buffer and an
+  eight-entry command FIFO. It checks parity, count and the tag, and marks the tag in
+  use.
+- The translator pops a command, maps its first block through the slip list and the
+  zone table, divides the band offset by the sectors per track with a radix-2 divider,
+  and writes up to eight 64-bit extents for the tag into the extent store. It then hands
+  the target position (cylinder, head, wedge) to the ordering unit.
+- The ordering unit keeps the 32 target positions in registers and ranks them on every
+  servo word and after every queue change. Each pass feeds one entry to each of the
+  LANES evaluator lanes, and a minimum tree keeps the least access time.
+- The merge engine takes the offered choice when its current command ends, reads the
+  tag's extents, and walks each one along its tracks. Split points and slip runs arrive
+  through six-entry prefetch FIFOs fed by streaming reads. Every cycle it cuts one
+  segment.
+- Segments leave through a four-entry output FIFO and the port register.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - tsg_top
+     - ports and unit instances, no logic
+   * - tsg_intake
+     - port flops, skid buffer, parity, tag check, command FIFO, tags in use
+   * - tsg_xlate, tsg_divider
+     - slip and zone searches, band capacity, divider, extents, target position,
+       port-1 muxes of the zone table and slip list
+   * - tsg_order, tsg_lane
+     - target table, pass sequencer, LANES evaluator lanes, minimum tree, seek-curve
+       registers, choice
+   * - tsg_servo
+     - servo port flops beside the lanes
+   * - tsg_merge, tsg_prefetch
+     - extent walk, segment cut, split and slip streams and FIFOs
+   * - tsg_segout
+     - output FIFO and port register, tag release
+   * - tsg_regs
+     - register file, table writes, read-back
+   * - tsg_regport
+     - reg_clk handshake and reset crossings
+   * - tsg_sync, tsg_reset_sync, tsg_clkgate
+     - synchronizer, reset synchronizer and clock gate wrappers
+   * - tsg_sram_256x32, tsg_sram_512x32
+     - SRAM wrappers with their read-data capture flops
+
+LANES (4 to 12) is the sizing parameter of tsg_top. Every lane shortens a rank, so the
+cell count moves with function. The capability register reports LANES and the number of
+passes.
+
+Memories
+--------
+
+All seven memories are the kit's 1RW+1R macros. Both ports of each run on core_clk.
+Port 0 only writes and port 1 only reads. Read data comes after the falling edge and is
+captured by flops in the wrapper, beside the macro's pins, at the next rising edge. A
+read therefore returns its data two edges after the flop that launched the address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Instances
+     - Macro
+     - Words
+     - Port 0
+     - Port 1
+   * - Extent store
+     - u_ext_lo, u_ext_hi
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 256 x 64, {tag, extent}
+     - translator
+     - merge engine
+   * - Zone table
+     - u_zone_lo, u_zone_hi
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 256 x 64, {head, zone}
+     - firmware
+     - merge engine, translator, read-back
+   * - Slip list
+     - u_slip_lo, u_slip_hi
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 512 x 64
+     - firmware
+     - merge engine, translator, read-back
+   * - Split patterns
+     - u_split
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 512 x 32, {zone, point}
+     - firmware
+     - merge engine, read-back
+
+The merge engine has priority on every shared port and never waits. The translator
+searches in the cycles that the merge engine leaves free, and read-back is served only
+while the block is halted and empty, when nothing else reads.
+
+Extent word
+~~~~~~~~~~~
+
+The extent store is internal. Each tag has eight slots at {tag, index}.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - blocks in the extent
+   * - 27:16
+     - first sector on the first track
+   * - 43:28
+     - track index within the band
+   * - 51:44
+     - band (zone table index 32 x head + zone)
+   * - 61:52
+     - first slip entry after the extent's first physical sector, 0 to 512
+   * - 62
+     - last extent of the command
+   * - 63
+     - write
+
+The merge engine reads the band's zone entry to get the cylinder (band cylinder plus
+track index) and the track's first physical sector (band start plus track index times
+SPT). Slip runs are turned into track-local sectors by subtracting that sector as they
+enter the prefetch FIFO, so the loop compares 12-bit values only.
+
+Clocks
+------
+
+- core_clk (13.333 ns) clocks every core flop, the clock gates and both clock pins of the
+  seven macros. The tree must bring the macros' clock pins to the flops' mean arrival.
+  The root pin is at the middle of the north edge.
+- reg_clk (40 ns) clocks only the register side of tsg_regport. reg_req crosses to
+  core_clk, and the acknowledge back, through two-flop synchronizers. Address, write data
+  and read data are held stable while the request is high, so they cross as qualified
+  data. Each crossing path has a maximum delay of one core period and no hold check.
+- Clock gates (sky130_fd_sc_hd__sdlclkp) sit on the target table entries, the seek-curve
+  registers, the lanes, the translator's datapath and the FIFO storage. scan_en drives
+  their test enable.
+
+Resets
+------
+
+core_rst_n and reg_rst_n assert asynchronously and release through tsg_reset_sync two
+edges after the pin rises. Each side's handshake flops in tsg_regport are also cleared by
+the other domain's reset, which is brought over through a two-flop synchronizer and used
+as a synchronous clear, so that no flop that feeds running logic is cleared between
+edges. A reg-domain flop that the core reset does not clear remembers that a request
+was started, so an access cut by a core reset is acknowledged once with ABORT and never
+replayed.
+
+The minimum length of 160 ns (four reg_clk cycles, twelve core cycles) covers the
+two-flop synchronizer of the slower clock that must see the other domain's reset, plus
+one cycle of margin for the sampling phase.
+
+Scan
+----
+
+Every flop is swapped for a scan flop after the floorplan and stitched by location after
+a first placement into eight chains, each within one clock domain. The reg_clk flops of
+tsg_regport form a chain of their own. No chain ends on a synchronizer's first stage.
+test_mode puts the reset synchronizers' outputs under pin control, and scan_en drives
+the clock gates' test enable. The scan ports stand in the RTL with scan_out tied low and
+are rewired by the flow.
+
+Floorplan
+---------
+
+Utilization is counted as sign-off counts it: cells, taps and macros over the core area.
+The outline is sized so that the synthesized base netlist, before scan and layout
+buffering, and the macros fill 44% of the core. The flow computes it from the measured
+cell area, so the outline is provisional until the RTL is frozen.
+
+- The macros cover 4 x 479.78 x 397.5 + 3 x 683.1 x 416.54 = 1,616,466 um2.
+- With A um2 of synthesized cells, the core area is (A + 1,616,466) / 0.44, and the core
+  is 3.5 times as wide as it is tall. The trial synthesis at eight lanes gave A =
+  395,504 um2, so the core is 4,000.2 x 1,142.4 um (4,569,783 um2).
+- The die keeps the 3.5:1 ratio, so the east and west margins are 3.5 times the north and
+  south ones. The north and south margins are one row (2.72 um), which keeps the edge
+  rails inside the die, and the east and west margins are 9.52 um on the site grid.
+
+The memories do not fit the row unrotated (3,968 um of macro width against 4,000 um).
+Rotated by 90 degrees they stand 480 or 683 um tall and take 4 x 397.5 + 3 x 416.54 =
+2,839.6 um in one row, which leaves 1,160.6 um for the channels. After rotation each
+macro's data pins face east and west. Neighbours are mirrored so that the two read faces
+of a 64-bit table share a channel and two write faces the next. From west to east the
+row holds u_ext_lo, u_ext_hi, u_zone_lo, u_zone_hi, u_slip_lo, u_slip_hi and u_split,
+40 um above the core's south edge so that a south channel remains for the macros' south
+pins.
+
+A channel's width follows from its signals and its cells. Each signal needs 0.61 um of
+width (half of the met2 and met4 tracks are left to signals after the straps and pin
+access), plus 30 um2 of cells (a capture or write flop and its buffer) at 50% density,
+and no channel is narrower than 60 um. The counts come from the macros' pin faces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Signals
+     - Width from signals (um)
+     - Width placed (um)
+   * - west end (write face)
+     - 42
+     - 60
+     - 141
+   * - ext_lo and ext_hi read faces
+     - 67
+     - 60
+     - 141
+   * - ext_hi and zone_lo write faces
+     - 84
+     - 60
+     - 141
+   * - zone_lo and zone_hi read faces
+     - 68
+     - 60
+     - 141
+   * - zone_hi and slip_lo write faces
+     - 82
+     - 62
+     - 146
+   * - slip_lo and slip_hi read faces
+     - 70
+     - 60
+     - 141
+   * - slip_hi and split write faces
+     - 80
+     - 60
+     - 141
+   * - east end (split read face, segment bus)
+     - 101
+     - 70.8
+     - 167
+
+The 1,160.6 um left by the row is shared in proportion to these widths, which stretches
+each by 2.36. Rows narrower than 14 um beside a macro get no taps and are blocked. The
+read-data capture flops and the prefetch FIFOs are fenced into their read channels, since
+without the fences the placer moved them up to 900 um from their macros.
+
+The logic band runs north of the row, about 420 um tall over the 683 um macros and
+620 um over the 480 um ones. The lanes, the target table and the servo flops sit over
+the four small macros, next to the servo pins on the west edge. The seek-curve registers
+sit in the middle of the lanes. At the trial placement the curve broadcast used 15% of
+the horizontal tracks at its worst cut, so one copy of the curve serves every lane.
+
+Pins are on met2 on the north and south edges and on met3 on the east and west edges:
+host commands on the north, core_clk and core_rst_n at the middle of the north edge,
+segments on the south toward the east end, servo on the west, and the register port and
+test pins on the east.
+
+Power grid
+----------
+
+The grid has met1 rails, met4 vertical straps of 1.6 um every 100 um over the logic and
+channels, and met5 horizontal straps of 1.6 um over the whole core. The rotated macros'
+rings have their met4 sides running east-west, so the met5 straps cross them and join
+them with via4 in a macro grid. The block's supply pins are the met5 straps, and the
+chip's grid feeds them at their west and east ends.
+
+The met5 pitch comes from the static drop. A strap fed at both ends with uniform current
+drops I p W R / (8 w H) at its middle, where I is the block's current, p the pitch, W
+the core width, H the core height, w the strap width and R the sheet resistance
+(0.0285 ohm per square on met5). The logic was estimated at 37 mW (typical corner, 10%
+activity, ideal clocks) and the memories at 7 x 5 mW, so 80 mW (44 mA) was budgeted.
+With W = 4,000 um, H = 1,142 um and w = 1.6 um, a 68 um pitch drops 23.6 mV, under half
+of the 54 mV (3%) limit, which leaves the other half to met4, the rails and the vias.
+This is an estimate that rests on the typical-only memory model.
