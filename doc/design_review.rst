@@ -2,9 +2,10 @@ Plan review
 ===========
 
 The plan was reviewed before design work by readers who had only the requirements and
-the plan, working concrete cases through it. A second reading added R17 to R21. Each
-row gives the failing case, its severity, the fix now in the specification, and the
-test or run that covers it. A cover marked "not yet run" has no result so far.
+the plan, working concrete cases through it. A second reading added R17 to R21, and
+the testbench found R22, which changed the merge engine's split stream. Each row gives
+the failing case, its severity, the fix now in the specification, and the test or run
+that covers it. A cover marked "not yet run" has no result so far.
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +156,11 @@ test or run that covers it. A cover marked "not yet run" has no result so far.
      - Slips are stored as runs, and a split point inside a run or right after it is
        consumed with the run.
      - Bench segment run checks no lost cycle for this case; the workload rate.
+   * - R22
+     - Split points 1 to 16 on a 40-sector track with sector 2 slipped: the cut at the
+       run consumes two split entries, the six-entry split FIFO refills one a cycle, and
+       the port loses a cycle at every such run.
+     - serious
+     - The zone's split points are held in registers, loaded once per extent, so a cut
+       consumes them without waiting for a stream.
+     - Bench segment run with this case; the workload rate.

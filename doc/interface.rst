@@ -615,8 +615,11 @@ core_rst_n alone:
   every core register to its reset value, so all tags are free, HALT is 1, and no
   segment is lost in flight but every queued command is dropped;
 - holds cmd_ready and seg_valid low and ignores srv_valid until the core leaves reset;
-- holds reg_ack low while the core is in reset. An access that the port had started
-  when the core reset asserted ends once the core leaves reset: reg_ack rises once,
+- holds reg_ack low while the core is in reset, from at most three reg_clk cycles after
+  core_rst_n falls (the port sees the core reset through a synchronizer). An access
+  acknowledged within those three cycles was performed before the reset, or ends with
+  ABORT. An access that the port had started when the core reset asserted, and that is
+  not acknowledged by then, ends once the core leaves reset: reg_ack rises once,
   with reg_rdata 0 and STATUS.ABORT set, and the access is not performed again. A write
   that the core had already performed is lost with the rest of the core state. An access
   requested while the core is in reset waits, and is performed once the core leaves

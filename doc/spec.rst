@@ -26,9 +26,9 @@ Data flow
   servo word and after every queue change. Each pass feeds one entry to each of the
   LANES evaluator lanes, and a minimum tree keeps the least access time.
 - The merge engine takes the offered choice when its current command ends, reads the
-  tag's extents, and walks each one along its tracks. Split points and slip runs arrive
-  through six-entry prefetch FIFOs fed by streaming reads. Every cycle it cuts one
-  segment.
+  tag's extents, and walks each one along its tracks. The zone's split points are loaded
+  into registers at each extent start, and slip runs arrive through a six-entry prefetch
+  FIFO fed by a streaming read. Every cycle it cuts one segment.
 - Segments leave through a four-entry output FIFO and the port register.
 
 Units
@@ -52,7 +52,7 @@ Units
    * - tsg_servo
      - servo port flops beside the lanes
    * - tsg_merge, tsg_prefetch
-     - extent walk, segment cut, split and slip streams and FIFOs
+     - extent walk, segment cut, split-point registers, slip stream and FIFO
    * - tsg_segout
      - output FIFO and port register, tag release
    * - tsg_regs
@@ -143,6 +143,26 @@ The merge engine reads the band's zone entry to get the cylinder (band cylinder 
 track index) and the track's first physical sector (band start plus track index times
 SPT). Slip runs are turned into track-local sectors by subtracting that sector as they
 enter the prefetch FIFO, so the loop compares 12-bit values only.
+
+Merge loop
+----------
+
+Current sector, remaining blocks, SPT, the slip FIFO's head and the next three split
+points sit in flops. Every cycle the loop compares the extent end, the track end, the
+next split point and the next slip run, cuts the segment at the nearest, and consumes
+every boundary equal to the cut in the same cycle. A cut at a slip run skips the whole
+run, and split points inside the run or right after it are consumed with it, up to three
+in one cycle. Only a run that holds three or more split points can pause the loop, for
+at most five cycles.
+
+A zone has at most 16 split points and they are the same on every track, so they are
+read into a 16-entry register array at each extent start (within the 24 edges between a
+take and the first segment) and reused at every track change. A slip entry is out of
+use from its pop through the address register, the macro read, the capture flop, one
+transport register and the FIFO write, five cycles, so the slip FIFO has six entries and
+sustains one run per cycle. A track change costs the slip stream's refill (two to seven
+cycles), and an extent change costs 16 to 23 cycles while the new zone's split points
+are read.
 
 Clocks
 ------
