@@ -34,12 +34,19 @@
       "model/tsg_model.sv",
       "tb/tsg_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=resets",
+      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=ranking",
+      "+test=segments",
+      "+test=tables_errors"
     ]
   },
   "spec": "doc/interface.rst",
