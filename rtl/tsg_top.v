@@ -1,6 +1,6 @@
 // Transfer segmenter with rotational position ordering: unit instances and wiring.
 module tsg_top #(
-  parameter LANES = 8
+  parameter LANES = 6
 ) (
   input         core_clk,
   input         core_rst_n,
