@@ -213,20 +213,21 @@ cell area, so the outline is provisional until the RTL is frozen.
 
 - The macros cover 4 x 479.78 x 397.5 + 3 x 683.1 x 416.54 = 1,616,466 um2.
 - With A um2 of synthesized cells, the core area is (A + 1,616,466) / 0.44, and the core
-  is 3.5 times as wide as it is tall. The trial synthesis at eight lanes gave A =
-  395,504 um2, so the core is 4,000.2 x 1,142.4 um (4,569,783 um2).
+  is 3.5 times as wide as it is tall. The trial synthesis at six lanes gave A =
+  345,758 um2, so the core is 3,950.5 x 1,128.8 um (4,459,302 um2).
 - The die keeps the 3.5:1 ratio, so the east and west margins are 3.5 times the north and
   south ones. The north and south margins are one row (2.72 um), which keeps the edge
-  rails inside the die, and the east and west margins are 9.52 um on the site grid.
+  rails inside the die, and the east and west margins are 9.75 um, the nearest on the
+  site grid. The die is 3,970.0 x 1,134.2 um (4,502,910 um2).
 
-The memories do not fit the row unrotated (3,968 um of macro width against 4,000 um).
+The memories do not fit the row unrotated (3,968 um of macro width against 3,950 um).
 Rotated by 90 degrees they stand 480 or 683 um tall and take 4 x 397.5 + 3 x 416.54 =
-2,839.6 um in one row, which leaves 1,160.6 um for the channels. After rotation each
+2,839.6 um in one row, which leaves 1,110.9 um for the channels. After rotation each
 macro's data pins face east and west. Neighbours are mirrored so that the two read faces
 of a 64-bit table share a channel and two write faces the next. From west to east the
 row holds u_ext_lo, u_ext_hi, u_zone_lo, u_zone_hi, u_slip_lo, u_slip_hi and u_split,
-40 um above the core's south edge so that a south channel remains for the macros' south
-pins.
+42.7 um above the core's south edge (on a met5 strap pair) so that a south channel
+remains for the macros' south pins.
 
 A channel's width follows from its signals and its cells. Each signal needs 0.61 um of
 width (half of the met2 and met4 tracks are left to signals after the straps and pin
@@ -243,45 +244,45 @@ and no channel is narrower than 60 um. The counts come from the macros' pin face
    * - west end (write face)
      - 42
      - 60
-     - 141
+     - 135.2
    * - ext_lo and ext_hi read faces
-     - 67
+     - 68
      - 60
-     - 141
+     - 135.2
    * - ext_hi and zone_lo write faces
      - 84
-     - 60
-     - 141
+     - 62
+     - 139.8
    * - zone_lo and zone_hi read faces
      - 68
      - 60
-     - 141
+     - 135.2
    * - zone_hi and slip_lo write faces
      - 82
-     - 62
-     - 146
+     - 60
+     - 135.2
    * - slip_lo and slip_hi read faces
      - 70
      - 60
-     - 141
+     - 135.2
    * - slip_hi and split write faces
      - 80
      - 60
-     - 141
+     - 135.2
    * - east end (split read face, segment bus)
      - 101
      - 70.8
-     - 167
+     - 159.6
 
-The 1,160.6 um left by the row is shared in proportion to these widths, which stretches
-each by 2.36. Rows narrower than 14 um beside a macro get no taps and are blocked. The
+The 1,110.9 um left by the row is shared in proportion to these widths, which stretches
+each by 2.25. Rows narrower than 14 um beside a macro get no taps and are blocked. The
 read-data capture flops and the prefetch FIFOs are fenced into their read channels, since
 without the fences the placer moved them up to 900 um from their macros.
 
-The logic band runs north of the row, about 420 um tall over the 683 um macros and
-620 um over the 480 um ones. The lanes, the target table and the servo flops sit over
+The logic band runs north of the row, about 400 um tall over the 683 um macros and
+600 um over the 480 um ones. The lanes, the target table and the servo flops sit over
 the four small macros, next to the servo pins on the west edge. The seek-curve registers
-sit in the middle of the lanes. At the trial placement the curve broadcast used 15% of
+sit in the middle of the lanes. At the trial placement the curve broadcast used 7% of
 the horizontal tracks at its worst cut, so one copy of the curve serves every lane.
 
 Pins are on met2 on the north and south edges and on met3 on the east and west edges:
@@ -301,8 +302,8 @@ chip's grid feeds them at their west and east ends.
 The met5 pitch comes from the static drop. A strap fed at both ends with uniform current
 drops I p W R / (8 w H) at its middle, where I is the block's current, p the pitch, W
 the core width, H the core height, w the strap width and R the sheet resistance
-(0.0285 ohm per square on met5). The logic was estimated at 37 mW (typical corner, 10%
-activity, ideal clocks) and the memories at 7 x 5 mW, so 80 mW (44 mA) was budgeted.
-With W = 4,000 um, H = 1,142 um and w = 1.6 um, a 68 um pitch drops 23.6 mV, under half
-of the 54 mV (3%) limit, which leaves the other half to met4, the rails and the vias.
+(0.0285 ohm per square on met5). The logic of the eight-lane trial netlist was estimated
+at 37 mW (typical corner, 10% activity, ideal clocks) and the memories at 7 x 5 mW, so
+80 mW (44 mA at 1.8 V) was budgeted. With W = 3,950 um, H = 1,129 um and w = 1.6 um, a
+68 um pitch drops 23.3 mV, under half of the 54 mV (3%) limit, which leaves the other half to met4, the rails and the vias.
 This is an estimate that rests on the typical-only memory model.
