@@ -37,30 +37,6 @@ global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -
 
 # Nets that cross a cut line on the given layers, from the route guides, against the tracks that the
 # grid leaves there. A net counts once, however many guides it has across the line.
-proc crossing {layers axis at low high} {
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} continue
-        foreach guide [$net getGuides] {
-            if {[[$guide getLayer] getName] ni $layers} continue
-            set box [$guide getBox]
-            if {$axis eq "y"} {
-                set across [expr {[$box yMin] < $at && [$box yMax] > $at}]
-                set middle [expr {([$box xMin] + [$box xMax]) / 2}]
-            } else {
-                set across [expr {[$box xMin] < $at && [$box xMax] > $at}]
-                set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-            }
-            if {$across && $middle >= $low && $middle < $high} {
-                incr count
-                break
-            }
-        }
-    }
-    return $count
-}
-
-# The same count over a given set of nets only.
 proc crossing_nets {nets layers axis at low high} {
     set count 0
     foreach net $nets {
@@ -81,6 +57,15 @@ proc crossing_nets {nets layers axis at low high} {
         }
     }
     return $count
+}
+
+# The same count over every signal net.
+proc crossing {layers axis at low high} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} { lappend nets $net }
+    }
+    return [crossing_nets $nets $layers $axis $at $low $high]
 }
 
 proc tracks {layers axis at low high} {
