@@ -46,7 +46,8 @@
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=ranking",
       "+test=segments",
-      "+test=tables_errors"
+      "+test=tables_errors",
+      "+test=corners"
     ]
   },
   "spec": "doc/interface.rst",

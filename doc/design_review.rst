@@ -130,11 +130,11 @@ that covers it. A cover marked "not yet run" has no result so far.
      - Bench segment run with this case.
    * - R18
      - A take during a rank drops the second-best command (tag 1 at 20) for a far worse
-       one (tag 31 at 5,000), or leaves no choice.
+       one (tag 31, about 4,000), or leaves no choice.
      - serious
      - Two minima run through the tree, one excluding the offered tag; a take during
        the rank publishes the second.
-     - Bench ranking run with this case.
+     - Bench ranking run with this case, the next best at tag 2.
    * - R19
      - The other domain's asynchronous reset clears a handshake flop just before a core
        edge, so a register write lands partly.

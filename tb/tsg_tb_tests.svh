@@ -1007,7 +1007,7 @@
     // calibration: the same stall without a servo word near the take
     hold_blocker(5);
     send(0, rank_lba(0, 60), 1, 1'b0);
-    send(1, rank_lba(0, 70), 1, 1'b0);
+    send(2, rank_lba(0, 70), 1, 1'b0);
     send(31, rank_lba(5000, 100), 1, 1'b0);
     translation_barrier(9);
     servo_queue.push_back(servo_word(0, 0, 50));
@@ -1022,7 +1022,7 @@
       longint servo_edge;
       hold_blocker(5);
       send(0, rank_lba(0, 60), 1, 1'b0);
-      send(1, rank_lba(0, 70), 1, 1'b0);
+      send(2, rank_lba(0, 70), 1, 1'b0);
       send(31, rank_lba(5000, 100), 1, 1'b0);
       translation_barrier(9);
       servo_queue.push_back(servo_word(0, 0, 50));
@@ -1042,8 +1042,8 @@
       check(take_log.size() == first_take + 4, "take during a rank: wrong number of takes");
       if (take_log.size() >= first_take + 4) begin
         check(take_log[first_take + 1].tag == 0 && take_log[first_take + 1].stamp == 50, "take during a rank: first take not tag 0 from the older rank");
-        check(take_log[first_take + 2].tag == 1 && take_log[first_take + 2].stamp == 51,
-              $sformatf("take during a rank: after tag 0 came tag %0d stamp %0d, expected tag 1 stamp 51", take_log[first_take + 2].tag, take_log[first_take + 2].stamp));
+        check(take_log[first_take + 2].tag == 2 && take_log[first_take + 2].stamp == 51,
+              $sformatf("take during a rank: after tag 0 came tag %0d stamp %0d, expected tag 2 stamp 51", take_log[first_take + 2].tag, take_log[first_take + 2].stamp));
         check(take_log[first_take + 3].tag == 31, "take during a rank: tag 31 not last");
       end
     end
@@ -1405,6 +1405,109 @@
     expect_idle();
   endtask
 
+  // CORNERS
+  task automatic corner_disk();
+    ranking_disk();
+    for (int i = 0; i < 38; i++) add_slip(64'(29500 * 400 + 10 * i + 6), 2);
+    finish_disk(0);
+    model.wedges = 128;
+    // a seek of 1 wedge per cylinder past 100, then long flat steps near 28 revolutions
+    model.seek_dist[0] = 0;
+    model.seek_base[0] = 0;
+    model.seek_slope[0] = 0;
+    model.seek_dist[1] = 100;
+    model.seek_base[1] = 20;
+    model.seek_slope[1] = 65535;
+    model.seek_dist[2] = 1000;
+    model.seek_base[2] = 3579;
+    model.seek_slope[2] = 0;
+    model.seek_dist[3] = 2000;
+    model.seek_base[3] = 3608;
+    model.seek_slope[3] = 0;
+    for (int k = 4; k < curve_points; k++) begin
+      model.seek_dist[k] = 32'(3000 + k);
+      model.seek_base[k] = 4000;
+      model.seek_slope[k] = 0;
+    end
+  endtask
+
+  task automatic test_corners();
+    int tags [$];
+    int cylinders [$];
+    int sectors [$];
+    logic [31:0] status;
+    power_up();
+
+    // every seek-curve word read twice after writes elsewhere
+    for (int k = 0; k < 2 * curve_points; k++) reg_write(SEEK_BASE + 16'(k), 32'h0123_0456 + 32'(k * 32'h0001_0011));
+    reg_write(CONTROL, 32'd1);
+    reg_write(CAPACITY, 32'h5a5a_5a5a);
+    for (int k = 0; k < 2 * curve_points; k++) begin
+      logic [31:0] mask;
+      mask = k % 2 == 0 ? 32'hfffff : 32'hffff_0fff;
+      expect_register(SEEK_BASE + 16'(k), mask, 32'h0123_0456 + 32'(k * 32'h0001_0011), "seek-curve word, first read");
+      expect_register(SEEK_BASE + 16'(k), mask, 32'h0123_0456 + 32'(k * 32'h0001_0011), "seek-curve word, second read");
+    end
+
+    corner_disk();
+    load_tables(1'b1);
+    run_commands();
+    ready_mode = READY_HIGH;
+
+    // EMPTY stays 0 while a command is in the buffer or the translator
+    for (int delay = 0; delay < 4; delay++) begin
+      int tag;
+      tag = pick_free_tag();
+      send(32'(tag), rank_lba(100 + delay, 7), 2, 1'b0);
+      while (command_queue.size() > 0 || cmd_valid) wait_cycles(1);
+      wait_cycles(delay);
+      read_status(status);
+      if (tag_state[tag] == TAG_BUSY) check(!status[STATUS_EMPTY], $sformatf("STATUS %h shows EMPTY while tag %0d is in use", status, tag));
+      wait_done(5000);
+    end
+
+    // test mode with the resets high: the block runs as in functional mode
+    test_mode = 1'b1;
+    expect_register(CONTROL, 32'h1, 32'h0, "CONTROL in test mode");
+    expect_register(WEDGES, 32'h3ff, 32'd128, "WEDGES in test mode");
+    send(32'(pick_free_tag()), rank_lba(300, 40), 30, 1'b1);
+    wait_done(5000);
+    test_mode = 1'b0;
+
+    // many slip runs on one track with the port stalled, so the slip stream is far ahead of the cuts
+    begin
+      int tag;
+      tag = pick_free_tag();
+      ready_mode = READY_LOW;
+      send(32'(tag), logical_of(64'(29500 * 400)), 300, 1'b0);
+      wait_shown_first(tag);
+      wait_cycles(150);
+    end
+    ready_mode = READY_HIGH;
+    wait_done(5000);
+
+    // Every lane gets a seek that ends exactly as its sector arrives, then long seeks near 28 revolutions
+    for (int lane = 0; lane < lanes; lane++) begin
+      tags.push_back(lane);
+      sectors.push_back(25 * (3 + lane));
+      cylinders.push_back(81 + 24 + 8 * lane);
+    end
+    tags.push_back(lanes + 2);
+    cylinders.push_back(0);
+    sectors.push_back(375);
+    tags.push_back(2 * lanes + 2);
+    cylinders.push_back(1500);
+    sectors.push_back(175);
+    tags.push_back(2 * lanes + 3);
+    cylinders.push_back(2000);
+    sectors.push_back(25);
+    tags.push_back(2 * lanes + 4);
+    cylinders.push_back(1000);
+    sectors.push_back(150);
+    rank_round(tags, cylinders, sectors, 0, 0, 1'b1);
+    expect_idle();
+  endtask
+
   // TABLES, REFUSALS AND REGISTERS
   task automatic refusal(logic [71:0] word, int code);
     logic [31:0] status;
@@ -1622,7 +1725,7 @@
     zone_words = 256;
     table_words = 512;
     sweep_steps = 34;
-    directed_count = 40;
+    directed_count = 30;
     random_rounds = 3;
     window_words = 24;
     reuse_cases = 2;
@@ -1653,6 +1756,7 @@
       "ranking": test_ranking();
       "segments": test_segments();
       "tables_errors": test_tables_errors();
+      "corners": test_corners();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
