@@ -117,7 +117,7 @@ CHECK_FLOORPLAN = python3 flow/check_floorplan.py --settings flow/settings.tcl -
 # SIGN-OFF
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/tsg.toml
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: bench early ci
 
 bench:
