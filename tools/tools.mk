@@ -16,8 +16,15 @@ SYNTH_RUN = taskset -c $(PIN_CPUS) env SYNTH_THREADS=$(THREADS) TOP=$(TOP) LANES
 LAYOUT := laypnr
 LAYOUT_RUN = taskset -c $(PIN_CPUS) $(LAYOUT) -threads $(THREADS) -no_init -no_splash -exit
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+OPENROAD_RUN = openroad -no_init -no_splash -exit
+GROUTE_SUMMARY = grep -E "GRT-901[01]"
 
 # EQUIVALENCE
 EQUIV_WALL := 3600
 EQUIV_RUN = env THREADS=$(THREADS) PIN_CPUS=$(PIN_CPUS) EQUIV_WALL=$(EQUIV_WALL) \
 	LIB_SLOW=$(LIB_SLOW) SRAM_LIBS="$(SRAM_LIBS_SLOW)" sh tools/eqcheck.sh
+
+# GDS MERGE
+PYTHON_EXE ?= /opt/eda/bin/python3
+GDS_RUN = $(PYTHON_EXE) flow/gds_merge.py
