@@ -130,3 +130,80 @@ early: $(FLOW_DIR)/placed.def
 # The bench and its mutants, the flow through placement with its own checks, equivalence of the
 # placed netlist with the RTL, and the early sign-off of the placed layout.
 ci: bench place check-place check-place-bad check-floorplan check-floorplan-bad equiv early
+
+# ROUTING
+# Clock tree, repair at both corners, global and detailed routing, fill and the GDS. The memories'
+# typical views serve the fast corner too, under the derates of the SDC.
+LIB_FAST := $(KIT_HD)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+RCX_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+CELL_GDS := $(KIT_HD)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(foreach name,$(SRAM_NAMES),$(KIT_SRAM)/gds/$(name).gds)
+ROUTE_ENV = $(FLOW_ENV) LIBS_FAST="$(LIB_FAST) $(SRAM_LIBS_SLOW)" RCX_RULES=$(RCX_RULES) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+ROUTE_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/stage_report.tcl flow/clock_report.tcl flow/read_buffers.tcl $(LAYOUT_HOOKS)
+.PHONY: cts groute route finish gds power-sources signoff-timing signoff-full
+
+cts: $(FLOW_DIR)/cts.def
+groute: $(FLOW_DIR)/groute.def
+route: $(FLOW_DIR)/routed.def
+finish: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.png $(FLOW_DIR)/final_antenna.txt
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/cts.def: $(FLOW_DIR)/placed.def flow/cts.tcl $(ROUTE_SCRIPTS)
+	$(ROUTE_ENV) $(LAYOUT_RUN) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/cts.log; exit 1)
+	cat $(FLOW_DIR)/reports/clocks_cts.txt $(FLOW_DIR)/reports/stage_cts.txt
+
+$(FLOW_DIR)/groute.def: $(FLOW_DIR)/cts.def flow/groute.tcl $(ROUTE_SCRIPTS)
+	$(ROUTE_ENV) $(LAYOUT_RUN) flow/groute.tcl > $(FLOW_DIR)/groute.log 2>&1 || (tail -20 $(FLOW_DIR)/groute.log; exit 1)
+	$(GROUTE_SUMMARY) $(FLOW_DIR)/groute.log | tail -2
+	cat $(FLOW_DIR)/reports/stage_groute.txt
+
+$(FLOW_DIR)/routed.def: $(FLOW_DIR)/groute.def flow/route.tcl flow/settings.tcl flow/corners.tcl $(LAYOUT_HOOKS)
+	$(ROUTE_ENV) $(LAYOUT_RUN) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || (tail -20 $(FLOW_DIR)/route.log; exit 1)
+	grep "Number of violations" $(FLOW_DIR)/route.log | tail -1
+
+# The kit's cell LEF gives the antenna diode a gate area as well as its diffusion, so a diode seems to
+# dilute the ratio of every gate on its net. The check reads a copy in which it is diffusion alone, as
+# sign-off reads it, and pins that it still finds get a buffer in a short repair round on the routed
+# design.
+ANTENNA_CELL_LEF := $(KIT_COPY)/sky130_fd_sc_hd.lef
+
+$(ANTENNA_CELL_LEF): $(CELL_LEF)
+	mkdir -p $(@D)
+	sed -e '/^MACRO sky130_fd_sc_hd__diode_2$$/,/^END sky130_fd_sc_hd__diode_2$$/{/ANTENNAGATEAREA/d}' $< > $@
+
+$(FLOW_DIR)/routed_antenna.txt: $(FLOW_DIR)/routed.def flow/antenna_check.tcl $(ANTENNA_CELL_LEF)
+	$(FLOW_ENV) CELL_LEF=$(ANTENNA_CELL_LEF) DEF=$< REPORT=$(FLOW_DIR)/reports/routed_antenna.rpt PINS=$@ $(OPENROAD_RUN) flow/antenna_check.tcl > $(FLOW_DIR)/routed_antenna.log 2>&1 || (tail -20 $(FLOW_DIR)/routed_antenna.log; exit 1)
+	wc -l $@
+
+$(FLOW_DIR)/repaired.def: $(FLOW_DIR)/routed_antenna.txt flow/antenna_repair.tcl $(ROUTE_SCRIPTS)
+	$(ROUTE_ENV) PINS=$< $(LAYOUT_RUN) flow/antenna_repair.tcl > $(FLOW_DIR)/antenna_repair.log 2>&1 || (tail -20 $(FLOW_DIR)/antenna_repair.log; exit 1)
+	grep "Number of violations" $(FLOW_DIR)/antenna_repair.log | tail -1 || true
+
+$(FLOW_DIR)/final_antenna.txt: $(FLOW_DIR)/final.def flow/antenna_check.tcl $(ANTENNA_CELL_LEF)
+	$(FLOW_ENV) CELL_LEF=$(ANTENNA_CELL_LEF) DEF=$< REPORT=$(FLOW_DIR)/reports/final_antenna_open.rpt PINS=$@ $(OPENROAD_RUN) flow/antenna_check.tcl > $(FLOW_DIR)/final_antenna.log 2>&1 || (tail -20 $(FLOW_DIR)/final_antenna.log; exit 1)
+	wc -l $@
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/repaired.def flow/finish.tcl $(ROUTE_SCRIPTS)
+	$(ROUTE_ENV) $(LAYOUT_RUN) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 || (tail -20 $(FLOW_DIR)/finish.log; exit 1)
+	cat $(FLOW_DIR)/reports/clocks_final.txt $(FLOW_DIR)/reports/stage_final.txt
+
+# The routed picture shows the signal layers, unlike the placed one.
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/picture_route.tcl
+	$(FLOW_ENV) DEF=$< IMAGE=$@ RESOLUTION=2.0 $(PICTURE_RUN) flow/picture_route.tcl > $(FLOW_DIR)/picture_route.log 2>&1 || (tail -20 $(FLOW_DIR)/picture_route.log; exit 1)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds_merge.py
+	$(GDS_RUN) --def $< --map $(LAYER_MAP) --top $(TOP) --out $@ \
+		--lef $(TECH_LEF) --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) \
+		--gds $(CELL_GDS) $(foreach gds,$(SRAM_GDS),--gds $(gds))
+
+# Sign-off's feed points at the met5 strap ends, for the [power] table.
+power-sources: $(FLOW_DIR)/final.def
+	python3 flow/power_sources.py --def $<
+
+# Timing, limits and clocks of the routed layout between runs, then the whole sign-off.
+signoff-timing: $(FLOW_DIR)/final.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(BUILD)/signoff/route_timing
+
+signoff-full: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/route_full

@@ -53,7 +53,7 @@ set read_channels {
 }
 set read_reach 60.0                    ;# fence width beside a read face that faces no other
 set signal_layers met1-met4
-set place_density 0.50
+set place_density 0.40                 ;# at 0.5 the lanes packed into the middle and global routing overflowed
 set tie_padding 1
 
 # SCAN
@@ -73,3 +73,27 @@ set aspect_tolerance 0.005
 set south_channel_tolerance 5.0
 set clock_pin_tolerance 20.0
 set supply_layers {met1 met4 met5}
+
+# CLOCK TREE AND REPAIR
+set port_buffer sky130_fd_sc_hd__buf_4
+set spaced_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0}   ;# their n-implant breaks npc.2 beside and2_0 and others
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_max_skew 0.20
+set clock_sink_slew 0.30                ;# at ss, about 0.15 ns at typical
+set hold_margin 0.10
+set limit_margin 20                     ;# percent of slew and load limits; the maximum wires read up to 18% over nominal
+set max_wire_length 1000               ;# um; a 2.2 mm wire from a read channel to the merge engine reached 1.75 ns of slew
+set setup_margin 0.0
+
+# ROUTING
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set clock_layers met3-met4
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set antenna_buffer sky130_fd_sc_hd__buf_8
+set route_bottom_layer met1
+set route_top_layer met4
+
+# FINISH
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

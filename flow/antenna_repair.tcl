@@ -1,0 +1,54 @@
+source flow/settings.tcl
+source flow/corners.tcl
+source $::env(LAYOUT_HOOKS)
+read_db $::env(FLOW_DIR)/routed.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+wire_estimates
+set_placement_padding -masters $spaced_cells -left $tie_padding -right $tie_padding
+
+# GATES TO SHIELD
+# The router cured these pins with diodes, which count for little against the side area of a long
+# met4 wire. A large buffer beside each pin takes the wire on a gate several times wider instead.
+set pins {}
+set list [open $::env(PINS)]
+while {[gets $list line] >= 0} { if {[string trim $line] ne ""} { lappend pins [string trim $line] } }
+close $list
+puts "ANTENNA [llength $pins] pins to shield"
+
+set block [ord::get_db_block]
+if {[llength $pins]} {
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+    global_route -start_incremental
+    set dbu [$block getDbUnitsPerMicron]
+    set touched {}
+    foreach name [lsort -unique $pins] {
+        set pin [get_pins $name]
+        set iterm [sta::sta_to_db_pin $pin]
+        set box [$iterm getBBox]
+        set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+        lappend touched [$iterm getNet]
+        insert_buffer -buffer_cell $antenna_buffer -load_pins $pin -location $location \
+            -buffer_name antenna_buffer -net_name antenna_net
+        lappend touched [$iterm getNet]
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+    }
+    foreach net [lsort -unique $touched] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    global_connect
+    detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+        -output_drc $::env(FLOW_DIR)/reports/repair_drc.rpt -verbose 1
+    global_connect
+}
+
+write_db $::env(FLOW_DIR)/repaired.odb
+write_def $::env(FLOW_DIR)/repaired.def
