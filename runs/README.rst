@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow. Its record, where it decided something, follows the
 table. Timing is setup at ss_100C_1v60 with 5% derates and 0.4 ns uncertainty, and clocks
-are ideal before the clock tree.
+are ideal before the clock tree. The routing runs' earlier rows (R0 to R8, R10) are in
+their record.
 
 .. list-table::
    :header-rows: 1
@@ -35,6 +36,24 @@ are ideal before the clock tree.
      - 0 (global route estimate)
      - not run
      - 46.3% utilization
+   * - routing R9
+     - flow files of 4a6a58a, placement density 0.4
+     - GDS, whole sign-off run
+     - +0.204 (sign-off, all corners)
+     - 0
+     - +0.097
+     - 278 over the adjusted capacity, no edge short of tracks
+     - 0 router, 2 npc.2 (KLayout)
+     - 47.4% utilization
+   * - routing R11
+     - 4a6a58a
+     - GDS, sign-off of antenna, timing, routing, drc and lvs
+     - +1.039 (sign-off, all corners)
+     - 0
+     - +0.120
+     - 233 over the adjusted capacity, no edge short of tracks
+     - 0 router, 0 KLayout
+     - 47.6% utilization
 
 Records
 -------
@@ -43,3 +62,4 @@ Records
 
    trial-synthesis
    trial-placement
+   routing

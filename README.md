@@ -8,24 +8,30 @@ and cuts the chosen command into track segments for the disk formatter, one segm
 cycle within a track. It is built for sky130hd at 75 MHz with seven SRAM macros and six
 evaluator lanes.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The block is **not signed off**. It has been synthesized and placed, but the clock tree,
-routing and the sign-off run of the layout are still open. The figures below come from
-commit 75f0106.
+The block is **not signed off**. It has been taken to a routed, filled GDS. A whole
+sign-off run of an earlier routed layout (R9) passed 26 checks and failed antenna, drc
+and record; the final layout (R11) carries the fixes, and its antenna, timing, routing,
+drc and lvs checks pass. The RTL figures come from commit 75f0106 (the RTL has not
+changed since), the routed ones from the flow of commit 4a6a58a.
 
 ## Targets
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 13.333 ns at ss, 1.60 V, 100 C | setup WNS +0.320 ns after placement, ideal clocks | runs/trial-placement.rst |
-| Register port clock | 40 ns, asynchronous | setup WNS +22.0 ns after placement | runs/trial-placement.rst |
+| Core clock, setup | 13.333 ns at ss, 1.60 V, 100 C | WNS +1.039 ns after routing, all modes and corners | runs/routing.rst, R11 |
+| Hold | 50 ps uncertainty | WNS +0.120 ns | runs/routing.rst, R11 |
+| Register port clock | 40 ns, asynchronous | met in every mode and corner | runs/routing.rst, R11 |
 | Cells | about 36,000 | 34,509 at six lanes | runs/trial-synthesis.rst |
-| Utilization | 44% for the synthesized base and macros | 44.0% by construction, 46.3% placed | runs/trial-placement.rst |
+| Utilization | 44% for the synthesized base and macros | 44.0% by construction, 47.6% routed | runs/routing.rst, R11 |
+| Static IR drop | 3% per rail | 2.71% VPWR, 2.52% VGND (estimate: typical SRAM view) | runs/routing.rst, R9 |
+| Layers | signals met1 to met4, grid met4 and met5 | as specified, routing check passes | runs/routing.rst, R11 |
+| DRC and LVS | clean | clean | runs/routing.rst, R11 |
 | Segments within a track | 1 per cycle | 1.0000 over 2,827 segments | bench, +test=workload |
 | Re-rank after a servo word | 9 + passes = 15 cycles | 14 cycles, RANK_TIME agrees | bench, +test=workload |
 | Lanes | 4 to 12 | 6 (six passes) | bench, CAPABILITY |
-| Hold, clock tree, routing, IR drop, DRC, LVS | sign-off | not yet run | |
+| Mutants | 26 of 30, 14 of 20 in control | 24 of 30, 18 of 20 | signoff/pending |
 
 ## Building
 
@@ -53,8 +59,12 @@ The kits are sky130A's sky130_fd_sc_hd cells and sky130_sram_macros under `$PDK_
 
 ## Status
 
-Closed: the specification, the full RTL at six lanes, the testbench (eight runs, all
-passing), trial synthesis and placement within the timing target, and the CI flow.
+Closed: the specification, the full RTL at six lanes, the testbench (nine runs, all
+passing, with 90% line and branch coverage), placement, the clock tree, routing and the
+GDS, and the CI flow. `make signoff-full` runs the whole sign-off on the routed layout.
 
-Open: the clock tree, routing, GDS and the whole sign-off run, coverage, and the RTL
-freeze. Sign-off misses are listed in `signoff/pending` once the layout is run.
+Open (`signoff/pending`): the mutant score (24 of 30 against 26), and the recorded
+figures, since no whole sign-off run has been made on the final layout yet. The RTL is
+not yet frozen, so the outline stays provisional. `make` rebuilds every stage from
+synthesis to GDS, but there is no single `make signoff` target that also runs the
+project's own scan, four-state, skew and utilization scripts.
