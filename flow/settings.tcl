@@ -49,7 +49,7 @@ set read_channels {
     {u_ext_lo u_ext_hi}   {u_ext_lo.* u_ext_hi.*}
     {u_zone_lo u_zone_hi} {u_zone_lo.* u_zone_hi.*}
     {u_slip_lo u_slip_hi} {u_slip_lo.* u_slip_hi.* u_merge.u_slip_fetch.*}
-    {u_split}             {u_split.* u_merge.u_split_fetch.*}
+    {u_split}             {u_split.*}
 }
 set read_reach 60.0                    ;# fence width beside a read face that faces no other
 set signal_layers met1-met4
