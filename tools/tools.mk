@@ -28,3 +28,11 @@ EQUIV_RUN = env THREADS=$(THREADS) PIN_CPUS=$(PIN_CPUS) EQUIV_WALL=$(EQUIV_WALL)
 # GDS MERGE
 PYTHON_EXE ?= /opt/eda/bin/python3
 GDS_RUN = $(PYTHON_EXE) flow/gds_merge.py
+
+# SIMULATION
+# Gate-level runs use the kit's functional models, in which only flops and latches take the unit
+# delay, so a clock tree without delay never races its flops.
+SIM := poppy
+SIM_RUN = taskset -c $(PIN_CPUS) $(SIM) sim --threads 2
+SIM_GATES = -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1 -v $(KIT_HD)/verilog/primitives.v -v $(KIT_HD)/verilog/sky130_fd_sc_hd.v
+SIM_TOP = --timescale 1ns/1ps --top
