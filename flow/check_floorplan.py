@@ -219,6 +219,11 @@ for net, connections in nets.items():
             port_of[net].append(pin)
 buffer_cell = re.compile(r"__(buf|clkbuf)_\d+$")
 
+# A chain's end reaches its scan output through an AND gate with scan_en.
+def scan_gate(inst, pin):
+    return (re.search(r"__and2_\d+$", components[inst][0]) is not None and pin == "A"
+            and (inst, "X") in net_of and source(net_of.get((inst, "B"), "")) == "scan_en")
+
 # Loads of a net, and the ports it reaches, looking through buffers that placement added.
 def reach(net):
     found, ports, pending = [], [], [net]
@@ -227,6 +232,8 @@ def reach(net):
         ports.extend(port_of.get(current, []))
         for inst, pin in loads.get(current, []):
             if buffer_cell.search(components[inst][0]) and (inst, "X") in net_of:
+                pending.append(net_of[(inst, "X")])
+            elif scan_gate(inst, pin):
                 pending.append(net_of[(inst, "X")])
             else:
                 found.append((inst, pin))

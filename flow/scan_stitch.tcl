@@ -90,6 +90,9 @@ dict for {clock members} $flops {
 if {[dict size $chains] != $scan_chains} { error "scan: [dict size $chains] chains made, $scan_chains wanted" }
 
 # STITCH
+# The chain order is written out for the shift simulation of the finished netlist.
+file mkdir $::env(FLOW_DIR)/reports
+set chain_file [open $::env(FLOW_DIR)/reports/scan_chains.txt w]
 foreach chain [lsort -integer [dict keys $chains]] {
     lassign [dict get $chains $chain] clock order
     # Falling-edge flops go to the head of the chain, so that each shift moves exactly one place.
@@ -113,22 +116,27 @@ foreach chain [lsort -integer [dict keys $chains]] {
         set previous [$output getNet]
     }
 
-    # The chain's end drives its scan output through a buffer of its own, so that a port never
-    # shares a net with a functional output.
+    # The chain's end reaches its scan output through an AND gate with scan_en, so that the port
+    # is 0 in functional operation, as the RTL's tie-off is, and never shares a net with a
+    # functional output. The last flop may have no reset and stays unknown until it is loaded.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set tied [$scan_out getNet]
     $scan_out disconnect
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer_$chain"]
-    $buffer setLocation {*}[[lindex $order end] getLocation]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $previous
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] "scan_out_gate_$chain"]
+    $gate setLocation {*}[[lindex $order end] getLocation]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
     set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
-    [$buffer findITerm X] connect $out_net
+    [$gate findITerm X] connect $out_net
     $scan_out connect $out_net
     if {[llength [$tied getITerms]] + [llength [$tied getBTerms]] == 1} {
         set tie [driver_inst $tied]
         if {$tie ne ""} { odb::dbInst_destroy $tie }
         odb::dbNet_destroy $tied
     }
+    puts $chain_file "chain $chain $clock [llength $order]"
+    foreach inst $order { puts $chain_file [$inst getName] }
     puts [format "SCAN chain %d on %s: %d flops" $chain $clock [llength $order]]
 }
+close $chain_file

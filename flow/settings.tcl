@@ -60,7 +60,7 @@ set tie_padding 1
 set scan_chains 8
 set scan_clock_chains {reg_clk 7}
 set scan_band 50.0
-set scan_out_buffer sky130_fd_sc_hd__buf_2
+set scan_out_gate sky130_fd_sc_hd__and2_2
 
 # REPORTS
 set report_paths 20
