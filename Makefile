@@ -46,6 +46,15 @@ check-floorplan-bad: $(FLOW_DIR)/placed.def tests/cases/floorplan_bad.sed
 equiv: $(FLOW_DIR)/placed.def
 	$(EQUIV_RUN) $(FLOW_DIR)/equiv $(FLOW_DIR)/placed.v $(SYNTH_DIR)/stages $(LANES) $(RTL_FILES)
 
+# CONTENT DIGESTS
+# Each stage depends on a digest of its inputs, which is rewritten only when their content changes,
+# so a file that is only touched redoes nothing.
+define digest
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) | cmp -s - $$@ || sha256sum $(2) > $$@
+endef
+
 # KIT COPIES
 # The memories' typical Liberty carries a 0.04 ns slew limit on inputs that no cell meets, and their
 # LEF has no antenna data. Run-time copies drop the limit and give each input pin a gate area.
@@ -63,7 +72,8 @@ $(SYNTH_DIR)/lanes.txt: FORCE
 	mkdir -p $(@D)
 	echo "LANES=$(LANES)" | cmp -s - $@ || echo "LANES=$(LANES)" > $@
 
-$(SYNTH_DIR)/netlist.v: $(RTL_FILES) $(SYNTH_DIR)/lanes.txt $(SDC_FUNC) constraints/common.sdc tools/synth.tcl tools/tools.mk $(SRAM_LIBS_SLOW) $(SRAM_LEFS)
+$(eval $(call digest,$(SYNTH_DIR)/netlist.inputs,$(RTL_FILES) $(SYNTH_DIR)/lanes.txt $(SDC_FUNC) constraints/common.sdc tools/synth.tcl tools/tools.mk $(SRAM_LIBS_SLOW) $(SRAM_LEFS)))
+$(SYNTH_DIR)/netlist.v: $(SYNTH_DIR)/netlist.inputs
 	$(SYNTH_RUN) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	python3 flow/cell_counts.py $(SYNTH_DIR)/cells_by_module.txt $(SYNTH_DIR)/counts.tsv
 
@@ -72,25 +82,30 @@ FLOW_ENV = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(SRAM_LEFS)" \
 	LIBS="$(LIB_SLOW) $(SRAM_LIBS_SLOW)" SDC=$(SDC_FUNC) FLOW_DIR=$(FLOW_DIR) \
 	TRACKS=$(PDK_ROOT)/sky130A/libs.tech/openlane/sky130_fd_sc_hd/tracks.info
 
-$(FLOW_DIR)/floorplan.def: $(SYNTH_DIR)/netlist.v flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/settings.tcl flow/libs.tcl
+$(eval $(call digest,$(FLOW_DIR)/floorplan.inputs,$(SYNTH_DIR)/netlist.v flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/settings.tcl flow/libs.tcl))
+$(FLOW_DIR)/floorplan.def: $(FLOW_DIR)/floorplan.inputs
 	mkdir -p $(FLOW_DIR)
 	$(FLOW_ENV) NETLIST=$(SYNTH_DIR)/netlist.v $(LAYOUT_RUN) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || (tail -20 $(FLOW_DIR)/floorplan.log; exit 1)
 	grep -E "^(OUTLINE|MACRO)" $(FLOW_DIR)/floorplan.log
 
-$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/floorplan.def flow/scan_replace.tcl
+$(eval $(call digest,$(FLOW_DIR)/scan.inputs,$(FLOW_DIR)/floorplan.def flow/scan_replace.tcl))
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.inputs
 	$(FLOW_ENV) $(LAYOUT_RUN) flow/scan_replace.tcl > $(FLOW_DIR)/scan_replace.log 2>&1 || (tail -20 $(FLOW_DIR)/scan_replace.log; exit 1)
 	grep "^SCAN" $(FLOW_DIR)/scan_replace.log
 
-$(FLOW_DIR)/placed.def: $(FLOW_DIR)/scan.odb flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl flow/settings.tcl
+$(eval $(call digest,$(FLOW_DIR)/placed.inputs,$(FLOW_DIR)/scan.odb flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl flow/settings.tcl))
+$(FLOW_DIR)/placed.def: $(FLOW_DIR)/placed.inputs
 	$(FLOW_ENV) $(LAYOUT_RUN) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || (tail -20 $(FLOW_DIR)/place.log; exit 1)
 	grep -E "^(REGION|SCAN)" $(FLOW_DIR)/place.log
 
-$(FLOW_DIR)/reports/timing.txt: $(FLOW_DIR)/placed.def flow/report_place.tcl
+$(eval $(call digest,$(FLOW_DIR)/report.inputs,$(FLOW_DIR)/placed.def flow/report_place.tcl))
+$(FLOW_DIR)/reports/timing.txt: $(FLOW_DIR)/report.inputs
 	$(FLOW_ENV) $(LAYOUT_RUN) flow/report_place.tcl > $(FLOW_DIR)/report.log 2>&1 || (tail -20 $(FLOW_DIR)/report.log; exit 1)
 	cat $(FLOW_DIR)/reports/timing.txt $(FLOW_DIR)/reports/channels.txt
 
-$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.tcl
-	$(FLOW_ENV) DEF=$< IMAGE=$@ RESOLUTION=2.0 $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
+$(eval $(call digest,$(FLOW_DIR)/picture.inputs,$(FLOW_DIR)/placed.def flow/picture.tcl))
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/picture.inputs
+	$(FLOW_ENV) DEF=$(FLOW_DIR)/placed.def IMAGE=$@ RESOLUTION=2.0 $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
 
 # CHECKS
 # The placed design must have no unconstrained endpoint, no constraint that matches nothing, no
@@ -114,6 +129,87 @@ check-place-bad: $(FLOW_DIR)/placed.def flow/check_place.tcl tests/cases/func_ba
 
 CHECK_FLOORPLAN = python3 flow/check_floorplan.py --settings flow/settings.tcl --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef))
 
+# UTILIZATION
+# The synthesized netlist and the macros against the core (44%), the layout's cells, taps and macros
+# against the same core (48% at most), and the cell count against the planned 36,000.
+UTILIZATION = python3 checks/utilization.py --netlist $(SYNTH_DIR)/netlist.v --counts $(SYNTH_DIR)/counts.tsv \
+	--lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef))
+UTILIZATION_LAYOUT ?= $(FLOW_DIR)/placed.def
+.PHONY: utilization utilization-bad
+
+utilization: $(FLOW_DIR)/floorplan.def $(UTILIZATION_LAYOUT)
+	mkdir -p $(BUILD)/checks
+	$(UTILIZATION) --floorplan $(FLOW_DIR)/floorplan.def --layout $(UTILIZATION_LAYOUT) > $(BUILD)/checks/utilization.log || (cat $(BUILD)/checks/utilization.log; exit 1)
+	cat $(BUILD)/checks/utilization.log
+
+# The same check with the top rows of the core taken away, which must fail.
+utilization-bad: $(FLOW_DIR)/floorplan.def $(UTILIZATION_LAYOUT) tests/cases/utilization_bad.sed
+	mkdir -p $(BUILD)/checks
+	sed -E -f tests/cases/utilization_bad.sed $(FLOW_DIR)/floorplan.def > $(BUILD)/checks/floorplan_bad.def
+	if $(UTILIZATION) --floorplan $(BUILD)/checks/floorplan_bad.def --layout $(UTILIZATION_LAYOUT) > $(BUILD)/checks/utilization_bad.log; then \
+		echo "the utilization check passed a bad floorplan"; exit 1; fi
+	grep FAIL $(BUILD)/checks/utilization_bad.log
+
+# SCAN SHIFT
+# Every chain of the routed netlist shifts a known pattern from scan_in to scan_out, and every flop is
+# found at its listed place.
+CHECKS_DIR := $(BUILD)/checks
+SIM_MODELS := $(KIT_HD)/verilog/primitives.v $(KIT_HD)/verilog/sky130_fd_sc_hd.v $(foreach name,$(SRAM_NAMES),tb/models/$(name).v)
+SCAN_SHIFT = SIM_RUN="$(SIM_RUN)" python3 checks/scan_shift.py $(foreach model,$(SIM_MODELS),--source $(model)) \
+	--chains $(FLOW_DIR)/reports/scan_chains.txt
+.PHONY: scan-shift scan-shift-bad
+
+scan-shift: $(FLOW_DIR)/final.def
+	$(SCAN_SHIFT) --netlist $(FLOW_DIR)/final.v --build $(CHECKS_DIR)/scan_shift --log $(CHECKS_DIR)/scan_shift.log
+
+# The same check on two bad copies of the netlist, one with two neighbours in chain 1 exchanged and one
+# with a scan input in chain 1 tied low. Each must fail on chain 1.
+SCAN_BAD = python3 checks/scan_bad.py --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/reports/scan_chains.txt --chain 1
+
+scan-shift-bad: $(FLOW_DIR)/final.def
+	mkdir -p $(CHECKS_DIR)
+	for bad in swap tie; do \
+		$(SCAN_BAD) --mode $$bad --out $(CHECKS_DIR)/scan_$$bad.v || exit 1; \
+		if $(SCAN_SHIFT) --netlist $(CHECKS_DIR)/scan_$$bad.v --build $(CHECKS_DIR)/scan_$$bad \
+			--log $(CHECKS_DIR)/scan_shift_$$bad.log > /dev/null; then \
+			echo "the scan shift check passed the $$bad netlist"; exit 1; fi; \
+		grep -E "^CHAIN 1 .* FAIL$$" $(CHECKS_DIR)/scan_shift_$$bad.log || exit 1; \
+	done
+
+# FOUR-STATE RESET CHECK
+# From an unknown state, both resets at their minimum length must leave no output of the RTL or of
+# the routed netlist unknown. The same bench with the reset left out must fail on unknown outputs.
+RESET_X_FILES := $(foreach name,$(SRAM_NAMES),tb/models/$(name).v) checks/reset_x_tb.sv
+RESET_X = $(SIM_RUN) $(SIM_TOP) reset_x_tb $(SIM_GATES)
+RESET_X_UNKNOWN = grep -E "^UNKNOWN (cmd_ready|seg_valid|reg_ack) "
+.PHONY: reset-x reset-x-bad
+
+reset-x: $(RTL_FILES) $(FLOW_DIR)/final.def $(RESET_X_FILES)
+	mkdir -p $(CHECKS_DIR)
+	$(RESET_X) $(RTL_FILES) $(RESET_X_FILES) > $(CHECKS_DIR)/reset_x_rtl.log 2>&1 || (tail -30 $(CHECKS_DIR)/reset_x_rtl.log; exit 1)
+	grep "^RESET-X PASS" $(CHECKS_DIR)/reset_x_rtl.log
+	$(RESET_X) $(FLOW_DIR)/final.v $(RESET_X_FILES) > $(CHECKS_DIR)/reset_x_netlist.log 2>&1 || (tail -30 $(CHECKS_DIR)/reset_x_netlist.log; exit 1)
+	grep "^RESET-X PASS" $(CHECKS_DIR)/reset_x_netlist.log
+
+reset-x-bad: $(RTL_FILES) $(FLOW_DIR)/final.def $(RESET_X_FILES)
+	mkdir -p $(CHECKS_DIR)
+	if $(RESET_X) $(RTL_FILES) $(RESET_X_FILES) +skip_reset > $(CHECKS_DIR)/reset_x_rtl_bad.log 2>&1; then \
+		echo "the reset check passed the RTL without a reset"; exit 1; fi
+	$(RESET_X_UNKNOWN) $(CHECKS_DIR)/reset_x_rtl_bad.log
+	if $(RESET_X) $(FLOW_DIR)/final.v $(RESET_X_FILES) +skip_reset > $(CHECKS_DIR)/reset_x_netlist_bad.log 2>&1; then \
+		echo "the reset check passed the netlist without a reset"; exit 1; fi
+	$(RESET_X_UNKNOWN) $(CHECKS_DIR)/reset_x_netlist_bad.log
+
+# CLOCK REPORT
+# Insertion delay and skew of each clock over all its sinks, memories included, from the finished layout.
+.PHONY: clock-report
+
+clock-report: $(FLOW_DIR)/final.def
+	mkdir -p $(CHECKS_DIR)
+	grep -E "^(core_clk|reg_clk) +(slow|fast) " $(FLOW_DIR)/reports/clocks_final.txt | wc -l | grep -qx 4
+	cp $(FLOW_DIR)/reports/clocks_final.txt $(CHECKS_DIR)/clocks.txt
+	cut -c1-60 $(CHECKS_DIR)/clocks.txt
+
 # SIGN-OFF
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/tsg.toml
@@ -129,7 +225,7 @@ early: $(FLOW_DIR)/placed.def
 # CONTINUOUS INTEGRATION
 # The bench and its mutants, the flow through placement with its own checks, equivalence of the
 # placed netlist with the RTL, and the early sign-off of the placed layout.
-ci: bench place check-place check-place-bad check-floorplan check-floorplan-bad equiv early
+ci: bench place check-place check-place-bad check-floorplan check-floorplan-bad utilization utilization-bad equiv early
 
 # ROUTING
 # Clock tree, repair at both corners, global and detailed routing, fill and the GDS. The memories'
@@ -149,16 +245,19 @@ route: $(FLOW_DIR)/routed.def
 finish: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.png $(FLOW_DIR)/final_antenna.txt
 gds: $(FLOW_DIR)/final.gds
 
-$(FLOW_DIR)/cts.def: $(FLOW_DIR)/placed.def flow/cts.tcl $(ROUTE_SCRIPTS)
+$(eval $(call digest,$(FLOW_DIR)/cts.inputs,$(FLOW_DIR)/placed.def flow/cts.tcl $(ROUTE_SCRIPTS)))
+$(FLOW_DIR)/cts.def: $(FLOW_DIR)/cts.inputs
 	$(ROUTE_ENV) $(LAYOUT_RUN) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/cts.log; exit 1)
 	cat $(FLOW_DIR)/reports/clocks_cts.txt $(FLOW_DIR)/reports/stage_cts.txt
 
-$(FLOW_DIR)/groute.def: $(FLOW_DIR)/cts.def flow/groute.tcl $(ROUTE_SCRIPTS)
+$(eval $(call digest,$(FLOW_DIR)/groute.inputs,$(FLOW_DIR)/cts.def flow/groute.tcl $(ROUTE_SCRIPTS)))
+$(FLOW_DIR)/groute.def: $(FLOW_DIR)/groute.inputs
 	$(ROUTE_ENV) $(LAYOUT_RUN) flow/groute.tcl > $(FLOW_DIR)/groute.log 2>&1 || (tail -20 $(FLOW_DIR)/groute.log; exit 1)
 	$(GROUTE_SUMMARY) $(FLOW_DIR)/groute.log | tail -2
 	cat $(FLOW_DIR)/reports/stage_groute.txt
 
-$(FLOW_DIR)/routed.def: $(FLOW_DIR)/groute.def flow/route.tcl flow/settings.tcl flow/corners.tcl $(LAYOUT_HOOKS)
+$(eval $(call digest,$(FLOW_DIR)/route.inputs,$(FLOW_DIR)/groute.def flow/route.tcl flow/settings.tcl flow/corners.tcl $(LAYOUT_HOOKS)))
+$(FLOW_DIR)/routed.def: $(FLOW_DIR)/route.inputs
 	$(ROUTE_ENV) $(LAYOUT_RUN) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || (tail -20 $(FLOW_DIR)/route.log; exit 1)
 	grep "Number of violations" $(FLOW_DIR)/route.log | tail -1
 
@@ -172,28 +271,34 @@ $(ANTENNA_CELL_LEF): $(CELL_LEF)
 	mkdir -p $(@D)
 	sed -e '/^MACRO sky130_fd_sc_hd__diode_2$$/,/^END sky130_fd_sc_hd__diode_2$$/{/ANTENNAGATEAREA/d}' $< > $@
 
-$(FLOW_DIR)/routed_antenna.txt: $(FLOW_DIR)/routed.def flow/antenna_check.tcl $(ANTENNA_CELL_LEF)
-	$(FLOW_ENV) CELL_LEF=$(ANTENNA_CELL_LEF) DEF=$< REPORT=$(FLOW_DIR)/reports/routed_antenna.rpt PINS=$@ $(OPENROAD_RUN) flow/antenna_check.tcl > $(FLOW_DIR)/routed_antenna.log 2>&1 || (tail -20 $(FLOW_DIR)/routed_antenna.log; exit 1)
+$(eval $(call digest,$(FLOW_DIR)/routed_antenna.inputs,$(FLOW_DIR)/routed.def flow/antenna_check.tcl $(ANTENNA_CELL_LEF)))
+$(FLOW_DIR)/routed_antenna.txt: $(FLOW_DIR)/routed_antenna.inputs
+	$(FLOW_ENV) CELL_LEF=$(ANTENNA_CELL_LEF) DEF=$(FLOW_DIR)/routed.def REPORT=$(FLOW_DIR)/reports/routed_antenna.rpt PINS=$@ $(OPENROAD_RUN) flow/antenna_check.tcl > $(FLOW_DIR)/routed_antenna.log 2>&1 || (tail -20 $(FLOW_DIR)/routed_antenna.log; exit 1)
 	wc -l $@
 
-$(FLOW_DIR)/repaired.def: $(FLOW_DIR)/routed_antenna.txt flow/antenna_repair.tcl $(ROUTE_SCRIPTS)
-	$(ROUTE_ENV) PINS=$< $(LAYOUT_RUN) flow/antenna_repair.tcl > $(FLOW_DIR)/antenna_repair.log 2>&1 || (tail -20 $(FLOW_DIR)/antenna_repair.log; exit 1)
+$(eval $(call digest,$(FLOW_DIR)/repaired.inputs,$(FLOW_DIR)/routed_antenna.txt flow/antenna_repair.tcl $(ROUTE_SCRIPTS)))
+$(FLOW_DIR)/repaired.def: $(FLOW_DIR)/repaired.inputs
+	$(ROUTE_ENV) PINS=$(FLOW_DIR)/routed_antenna.txt $(LAYOUT_RUN) flow/antenna_repair.tcl > $(FLOW_DIR)/antenna_repair.log 2>&1 || (tail -20 $(FLOW_DIR)/antenna_repair.log; exit 1)
 	grep "Number of violations" $(FLOW_DIR)/antenna_repair.log | tail -1 || true
 
-$(FLOW_DIR)/final_antenna.txt: $(FLOW_DIR)/final.def flow/antenna_check.tcl $(ANTENNA_CELL_LEF)
-	$(FLOW_ENV) CELL_LEF=$(ANTENNA_CELL_LEF) DEF=$< REPORT=$(FLOW_DIR)/reports/final_antenna_open.rpt PINS=$@ $(OPENROAD_RUN) flow/antenna_check.tcl > $(FLOW_DIR)/final_antenna.log 2>&1 || (tail -20 $(FLOW_DIR)/final_antenna.log; exit 1)
+$(eval $(call digest,$(FLOW_DIR)/final_antenna.inputs,$(FLOW_DIR)/final.def flow/antenna_check.tcl $(ANTENNA_CELL_LEF)))
+$(FLOW_DIR)/final_antenna.txt: $(FLOW_DIR)/final_antenna.inputs
+	$(FLOW_ENV) CELL_LEF=$(ANTENNA_CELL_LEF) DEF=$(FLOW_DIR)/final.def REPORT=$(FLOW_DIR)/reports/final_antenna_open.rpt PINS=$@ $(OPENROAD_RUN) flow/antenna_check.tcl > $(FLOW_DIR)/final_antenna.log 2>&1 || (tail -20 $(FLOW_DIR)/final_antenna.log; exit 1)
 	wc -l $@
 
-$(FLOW_DIR)/final.def: $(FLOW_DIR)/repaired.def flow/finish.tcl $(ROUTE_SCRIPTS)
+$(eval $(call digest,$(FLOW_DIR)/final.inputs,$(FLOW_DIR)/repaired.def flow/finish.tcl $(ROUTE_SCRIPTS)))
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/final.inputs
 	$(ROUTE_ENV) $(LAYOUT_RUN) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 || (tail -20 $(FLOW_DIR)/finish.log; exit 1)
 	cat $(FLOW_DIR)/reports/clocks_final.txt $(FLOW_DIR)/reports/stage_final.txt
 
 # The routed picture shows the signal layers, unlike the placed one.
-$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/picture_route.tcl
-	$(FLOW_ENV) DEF=$< IMAGE=$@ RESOLUTION=2.0 $(PICTURE_RUN) flow/picture_route.tcl > $(FLOW_DIR)/picture_route.log 2>&1 || (tail -20 $(FLOW_DIR)/picture_route.log; exit 1)
+$(eval $(call digest,$(FLOW_DIR)/final_picture.inputs,$(FLOW_DIR)/final.def flow/picture_route.tcl))
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final_picture.inputs
+	$(FLOW_ENV) DEF=$(FLOW_DIR)/final.def IMAGE=$@ RESOLUTION=2.0 $(PICTURE_RUN) flow/picture_route.tcl > $(FLOW_DIR)/picture_route.log 2>&1 || (tail -20 $(FLOW_DIR)/picture_route.log; exit 1)
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds_merge.py
-	$(GDS_RUN) --def $< --map $(LAYER_MAP) --top $(TOP) --out $@ \
+$(eval $(call digest,$(FLOW_DIR)/gds.inputs,$(FLOW_DIR)/final.def flow/gds_merge.py))
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.inputs
+	$(GDS_RUN) --def $(FLOW_DIR)/final.def --map $(LAYER_MAP) --top $(TOP) --out $@ \
 		--lef $(TECH_LEF) --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) \
 		--gds $(CELL_GDS) $(foreach gds,$(SRAM_GDS),--gds $(gds))
 
@@ -207,3 +312,17 @@ signoff-timing: $(FLOW_DIR)/final.def
 
 signoff-full: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/route_full
+
+# The block from a clean checkout to GDS, the whole sign-off in every mode and corner, and the
+# project's own checks. Every step runs even when one before it fails, and the target fails if any did.
+OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad utilization utilization-bad clock-report
+.PHONY: signoff
+
+signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_antenna.txt $(FLOW_DIR)/final.png
+	failed=""; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check UTILIZATION_LAYOUT=$(FLOW_DIR)/final.def || failed="$$failed $$check"; \
+	done; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/tsg || failed="$$failed sign-off"; \
+	echo "own checks: $(OWN_CHECKS)"; \
+	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi

@@ -1,0 +1,215 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_chain_file import read_chains
+
+# Pins held in shift. test_mode puts the internal resets under the reset pins.
+HELD = {"scan_en": 1, "test_mode": 1, "core_rst_n": 1, "reg_rst_n": 1}
+
+WINDOW = 16      # last edges at which every flop is peeked
+EXTRA = 32       # edges beyond the longest chain
+SPACING = 4096   # offset of each chain's pattern in the LFSR sequence
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--netlist", required=True)
+parser.add_argument("--chains", required=True)
+parser.add_argument("--build", required=True)
+parser.add_argument("--source", action="append", default=[], help="cell or memory model, in order")
+parser.add_argument("--log", required=True)
+parser.add_argument("--sim", default=os.environ.get("SIM_RUN", ""), help="simulator command (default $SIM_RUN)")
+parser.add_argument("--timeout", type=int, default=900)
+args = parser.parse_args()
+
+started = time.time()
+os.makedirs(args.build, exist_ok=True)
+os.makedirs(os.path.dirname(os.path.abspath(args.log)), exist_ok=True)
+summary = []
+
+
+def say(text):
+    print(text, flush=True)
+    summary.append(text)
+
+
+def finish(passed):
+    say(f"SCAN SHIFT {'PASS' if passed else 'FAIL'} ({time.time() - started:.0f} s)")
+    with open(args.log, "w") as log:
+        log.write("\n".join(summary) + "\n")
+    sys.exit(0 if passed else 1)
+
+
+problems = []
+if not args.sim:
+    problems.append("no simulator command (set SIM_RUN or give --sim)")
+for path in [args.netlist, args.chains, *args.source]:
+    if not os.path.isfile(path):
+        problems.append(f"missing file {path}")
+if problems:
+    for problem in problems:
+        say(f"ERROR {problem}")
+    finish(False)
+
+# NETLIST
+text = open(args.netlist).read()
+module = re.search(r"^module\s+(\w+)", text, re.M)
+ports = {}
+for direction, width, name in re.findall(r"^\s*(input|output)\s*(\[\d+:\d+\])?\s*(\w+)\s*;", text, re.M):
+    ports[name] = (direction, width)
+flops = {}
+for cell, name in re.findall(r"^\s*(sky130_fd_sc_hd__se?df\w+)\s+(\\\S+|\w+)\s*\(", text, re.M):
+    flops[name.lstrip("\\")] = cell
+del text
+if not module:
+    problems.append(f"{args.netlist}: no module")
+if not flops:
+    problems.append(f"{args.netlist}: no scan flops")
+scan_width = re.fullmatch(r"\[(\d+):0\]", ports.get("scan_in", ("", ""))[1] or "")
+if not scan_width or "scan_out" not in ports:
+    problems.append(f"{args.netlist}: no scan_in and scan_out buses")
+for name in HELD:
+    if ports.get(name, ("",))[0] != "input":
+        problems.append(f"{args.netlist}: no input {name}")
+
+# CHAINS
+chains, chain_problems = read_chains(args.chains)
+problems += chain_problems
+if scan_width and sorted(chains) != list(range(int(scan_width.group(1)) + 1)):
+    problems.append(f"chains {sorted(chains)} against scan_in{scan_width.group(0)}")
+listed = {}
+for chain, (clock, names) in sorted(chains.items()):
+    if ports.get(clock, ("",))[0] != "input":
+        problems.append(f"chain {chain}: clock {clock} is not an input")
+    for position, name in enumerate(names):
+        if name in listed:
+            problems.append(f"chain {chain} position {position}: {name} already in chain {listed[name]}")
+        listed[name] = chain
+        if name not in flops:
+            problems.append(f"chain {chain} position {position}: flop {name} not found in the netlist")
+        elif re.search(r"__se?df(?:rtn|bbn)", flops[name]):
+            problems.append(f"chain {chain} position {position}: {name} is a falling-edge flop, which this shift does not model")
+unlisted = sorted(set(flops) - set(listed))
+if unlisted:
+    problems.append(f"{len(unlisted)} scan flops of the netlist are in no chain, {unlisted[0]} first")
+if problems:
+    for problem in problems:
+        say(f"ERROR {problem}")
+    finish(False)
+
+# PATTERNS
+# A maximal 16-bit LFSR shows every 16-bit window once per period, so the bits that a flop holds over
+# the last WINDOW edges name its chain and position, and any misordered flop reads wrong at least once.
+count = max(chain for chain in chains) + 1
+cycles = max(len(names) for _, names in chains.values()) + EXTRA
+state = 1
+sequence = []
+for _ in range(count * SPACING):
+    sequence.append(state & 1)
+    state = (state >> 1) ^ (0xB400 if state & 1 else 0)
+patterns = [sequence[chain * SPACING:chain * SPACING + cycles] for chain in range(count)]
+
+signatures = set()
+for chain, (_, names) in chains.items():
+    for position in range(len(names)):
+        signatures.add(tuple(patterns[chain][edge - 1 - position] for edge in range(cycles - WINDOW + 1, cycles + 1)))
+if len(signatures) != len(listed) or cycles + WINDOW > SPACING:
+    say("ERROR the shift patterns do not tell every position apart")
+    finish(False)
+
+
+def reference(name):
+    return name if re.fullmatch(r"[A-Za-z_]\w*", name) else f"\\{name} "
+
+
+# BENCH
+body = [f"// Generated by checks/scan_shift.py from {args.netlist} and {args.chains}.",
+        f"localparam int CHAINS = {count};",
+        f"localparam int CYCLES = {cycles};",
+        f"localparam int WINDOW = {WINDOW};", ""]
+# The clocks rise at different times within the first half period, so that a chain that crosses from
+# an earlier clock to a later one loses a place and fails.
+clocks = list(dict.fromkeys(chains[chain][0] for chain in range(count)))
+for name, (direction, width) in ports.items():
+    declaration = f"{width} " if width else ""
+    if name in clocks:
+        body.append(f"wire {name};")
+        body.append(f"assign #({clocks.index(name)} * PERIOD / {2 * len(clocks)}) {name} = shift_clock;")
+    elif direction == "output" or name == "scan_in":
+        body.append(f"{'wire' if direction == 'output' else 'logic'} {declaration}{name};")
+    else:
+        body.append(f"logic {declaration}{name} = {'1' if HELD.get(name) else '0'};")
+body.append(f"{module.group(1)} dut (.*);")
+body.append("")
+body.append("int length [CHAINS] = '{" + ", ".join(str(len(chains[chain][1])) for chain in range(count)) + "};")
+body.append("string clock [CHAINS] = '{" + ", ".join(f'"{chains[chain][0]}"' for chain in range(count)) + "};")
+body.append("logic [CYCLES-1:0] pattern [CHAINS];")
+body.append("")
+body.append("function automatic void load_patterns();")
+for chain in range(count):
+    value = sum(bit << index for index, bit in enumerate(patterns[chain]))
+    body.append(f"  pattern[{chain}] = {cycles}'h{value:0{(cycles + 3) // 4}x};")
+body.append("endfunction")
+body.append("")
+body.append("task automatic peek(int cycle);")
+for chain in range(count):
+    for position, name in enumerate(chains[chain][1]):
+        body.append(f'  check_flop({chain}, {position}, cycle, dut.{reference(name)}.Q, "{name}");')
+body.append("endtask")
+
+template = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_tb.sv")
+bench = os.path.join(args.build, "scan_shift_tb.sv")
+with open(bench, "w") as out:
+    out.write("// Generated by checks/scan_shift.py from checks/scan_shift_tb.sv.\n")
+    for line in open(template):
+        if line.strip() == '`include "scan_shift_chains.svh"':
+            indent = line[:len(line) - len(line.lstrip())]
+            out.write("".join(f"{indent}{row}\n" if row else "\n" for row in body))
+        else:
+            out.write(line)
+
+# The kit's flop models take UNIT_DELAY as their clock-to-Q delay and nothing else does, so every flop
+# changes 1 ns after a zero-delay clock tree and never races its neighbour however deep its leaf.
+defines = os.path.join(args.build, "scan_shift_defines.v")
+with open(defines, "w") as out:
+    out.write("// Generated by checks/scan_shift.py.\n`define FUNCTIONAL\n`define UNIT_DELAY #1\n")
+
+# SIMULATION
+command = shlex.split(args.sim) + [os.path.abspath(path) for path in [defines, *args.source, args.netlist, bench]]
+sim_log = os.path.join(args.build, "scan_shift_sim.log")
+say(f"RUN {' '.join(command)}")
+try:
+    with open(sim_log, "w") as out:
+        result = subprocess.run(command, cwd=args.build, stdout=out, stderr=subprocess.STDOUT, timeout=args.timeout)
+    returncode = result.returncode
+except subprocess.TimeoutExpired:
+    say(f"ERROR simulation ran past {args.timeout} s")
+    finish(False)
+except OSError as error:
+    say(f"ERROR simulator did not start: {error}")
+    finish(False)
+
+# RESULTS
+output = open(sim_log, errors="replace").read().splitlines()
+chain_lines = {}
+for line in output:
+    if line.startswith("MISMATCH"):
+        say(line)
+    match = re.match(r"CHAIN (\d+) .* (PASS|FAIL)$", line)
+    if match:
+        chain_lines[int(match.group(1))] = match.group(2)
+        say(line)
+passed = returncode == 0 and "SCAN SHIFT PASS" in output
+if sorted(chain_lines) != list(range(count)):
+    say(f"ERROR the simulation reported chains {sorted(chain_lines)}, see {sim_log}")
+    passed = False
+if any(verdict != "PASS" for verdict in chain_lines.values()):
+    passed = False
+if returncode != 0:
+    say(f"ERROR simulator exit {returncode}, see {sim_log}")
+finish(passed)
