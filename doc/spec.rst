@@ -203,22 +203,67 @@ test_mode puts the reset synchronizers' outputs under pin control, and scan_en d
 the clock gates' test enable. The scan ports stand in the RTL with scan_out tied low and
 are rewired by the flow.
 
+RTL freeze
+----------
+
+The base revision's RTL is frozen as it stands at commit 75f0106 (LANES = 6), the last
+commit that changed rtl/. The outline below is derived from its netlist. From here on an
+RTL change must name its reason in its commit: a sign-off or flow report, a row of the
+plan review, or a failing test. The final drop is the one planned change, and it keeps
+this outline.
+
 Floorplan
 ---------
 
 Utilization is counted as sign-off counts it: cells, taps and macros over the core area.
 The outline is sized so that the synthesized base netlist, before scan and layout
-buffering, and the macros fill 44% of the core. The flow computes it from the measured
-cell area, so the outline is provisional until the RTL is frozen.
+buffering, and the macros fill 44% of the core. It was derived once, on the netlist of
+the frozen RTL, and is now fixed in the flow settings as the die size. Both revisions
+use it.
 
 - The macros cover 4 x 479.78 x 397.5 + 3 x 683.1 x 416.54 = 1,616,466 um2.
-- With A um2 of synthesized cells, the core area is (A + 1,616,466) / 0.44, and the core
-  is 3.5 times as wide as it is tall. The trial synthesis at six lanes gave A =
-  345,758 um2, so the core is 3,950.5 x 1,128.8 um (4,459,302 um2).
+- Synthesis of the frozen RTL at six lanes gives A = 345,758 um2 of cells.
+- The core area is (A + 1,616,466) / 0.44 = 4,459,600 um2. At 3.5:1 that is
+  3,950.8 x 1,128.8 um, which we round to whole sites (0.46 um) and rows (2.72 um):
+  8,589 sites by 415 rows, 3,950.94 x 1,128.80 um.
 - The die keeps the 3.5:1 ratio, so the east and west margins are 3.5 times the north and
   south ones. The north and south margins are one row (2.72 um), which keeps the edge
-  rails inside the die, and the east and west margins are 9.75 um, the nearest on the
-  site grid. The die is 3,970.0 x 1,134.2 um (4,502,910 um2).
+  rails inside the die, and the east and west margins are 9.52 um. The die is
+  3,969.98 x 1,134.24 um (ratio 3.5001).
+- The rows start on the site grid, 9.66 um from the west edge, so the core holds 8,588
+  sites: 3,950.48 x 1,128.80 um. The synthesized netlist and the macros then fill
+  44.00% of it.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 3,969.98
+     - 1,134.24
+     - 4,502,910
+   * - Core
+     - 3,950.48
+     - 1,128.80
+     - 4,459,302
+   * - Core origin
+     - 9.66
+     - 2.72
+     -
+   * - Macros
+     -
+     -
+     - 1,616,466
+   * - Synthesized cells at freeze
+     -
+     -
+     - 345,758
+
+The final drop is placed in this outline and must read 48% or less by the same measure
+at its routed layout.
 
 The memories do not fit the row unrotated (3,968 um of macro width against 3,950 um).
 Rotated by 90 degrees they stand 480 or 683 um tall and take 4 x 397.5 + 3 x 416.54 =

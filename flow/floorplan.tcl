@@ -33,21 +33,22 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 
-if {[llength $core_size]} {
-    lassign $core_size core_width core_height
+# The frozen die is used as it stands, and the core is what lies inside the margins on the site grid.
+if {[llength $die_size]} {
+    lassign $die_size die_width die_height
 } else {
     set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
     set core_width [expr {sqrt($core_area * $core_aspect)}]
     set core_height [expr {$core_width / $core_aspect}]
+    set core_width [expr {round($core_width / $site_width) * $site_width}]
+    set core_height [expr {round($core_height / $row_height) * $row_height}]
+    set die_width [expr {$core_width + 2 * $margin_east_west}]
+    set die_height [expr {$core_height + 2 * $margin_north_south}]
 }
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_east_west}]
-set die_height [expr {$core_height + 2 * $margin_north_south}]
 set core_x0 $margin_east_west
 set core_y0 $margin_north_south
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
+set core_x1 [expr {$die_width - $margin_east_west}]
+set core_y1 [expr {$die_height - $margin_north_south}]
 
 initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_width $die_height] \

@@ -1,7 +1,7 @@
 # FLOORPLAN
 set core_utilization 0.44
 set core_aspect 3.5
-set core_size {}                       ;# {width height} once frozen; empty sizes the core from synthesis
+set die_size {3969.98 1134.24}           ;# frozen at RTL freeze; empty sizes the die from synthesis
 set margin_north_south 2.72           ;# one row, to keep the edge rails inside the die
 set margin_east_west [expr {3.5 * $margin_north_south}]
 set macro_row {
