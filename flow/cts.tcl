@@ -4,8 +4,10 @@ source $::env(LAYOUT_HOOKS)
 read_db $::env(FLOW_DIR)/placed.odb
 read_sdc $::env(SDC)
 
-# Scan enable is left free in the flow, so that hold is repaired on the shift paths as well.
+# Scan enable is left free in the flow, so that hold is repaired on the shift paths as well. It is
+# still constant in each mode, so its arc through the scan output gates is no path.
 unset_case_analysis [get_ports scan_en]
+set_disable_timing -from B -to X [get_cells scan_out_gate_*]
 
 set_routing_layers -signal $signal_layers
 wire_estimates
@@ -37,6 +39,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
+set_disable_timing -from B -to X [get_cells scan_out_gate_*]
 estimate_parasitics -placement
 set clock_report_stage cts
 source flow/clock_report.tcl

@@ -5,6 +5,7 @@ read_db $::env(FLOW_DIR)/repaired.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
+set_disable_timing -from B -to X [get_cells scan_out_gate_*]
 wire_estimates
 set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
