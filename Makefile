@@ -313,9 +313,62 @@ signoff-timing: $(FLOW_DIR)/final.def
 signoff-full: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/route_full
 
+# HAND-OFF
+# The views that chip integration takes, from the finished layout. Each corner has a session of its
+# own, which writes its parasitics and its timing model. The models are made from a copy of the
+# constraints without the driving cell, which the model writer can count into every arc. Each corner
+# is extracted with sign-off's rules: the maximum ones slow, the minimum ones fast.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_CORNERS := slow fast
+RCX_RULES_slow := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RCX_RULES_fast := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+HANDOFF_VIEWS := $(foreach kind,lef v pg.v gds,$(HANDOFF_DIR)/$(TOP).$(kind)) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+	$(foreach mode,func shift common,$(HANDOFF_DIR)/$(mode).sdc)
+CHECK_HANDOFF = python3 flow/check_handoff.py --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/final.v \
+	--gds $(FLOW_DIR)/final.gds --settings flow/settings.tcl --constraints constraints --handoff $(HANDOFF_DIR) \
+	--corners $(HANDOFF_CORNERS)
+.PHONY: handoff handoff-check-bad
+
+handoff: $(HANDOFF_VIEWS)
+	$(CHECK_HANDOFF) > $(HANDOFF_WORK)/check.log || (cat $(HANDOFF_WORK)/check.log; exit 1)
+	cat $(HANDOFF_WORK)/check.log
+
+$(HANDOFF_WORK)/func.sdc: $(SDC_FUNC) constraints/common.sdc
+	mkdir -p $(@D)
+	cp $(SDC_FUNC) $@
+	sed -e '/^ *set_driving_cell /d' constraints/common.sdc > $(@D)/common.sdc
+	! grep -n set_driving_cell $@ $(@D)/common.sdc
+
+$(eval $(call digest,$(HANDOFF_WORK)/views.inputs,$(FLOW_DIR)/final.def $(HANDOFF_WORK)/func.sdc flow/handoff.tcl flow/settings.tcl))
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_WORK)/views.inputs
+	mkdir -p $(HANDOFF_DIR)
+	$(ROUTE_ENV) SDC=$(HANDOFF_WORK)/func.sdc RCX_RULES=$(RCX_RULES_$*) CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) \
+		$(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/$*.log; exit 1)
+	grep "^HANDOFF" $(HANDOFF_WORK)/$*.log
+
+# The abstract and the netlists come with the slow corner's session.
+$(foreach kind,lef v pg.v,$(HANDOFF_DIR)/$(TOP).$(kind)): $(HANDOFF_DIR)/$(TOP)_slow.lib ;
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# The same check with one pin taken out of the abstract, which must fail on that pin.
+handoff-check-bad: $(HANDOFF_VIEWS) tests/cases/handoff_bad.sed
+	sed -f tests/cases/handoff_bad.sed $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_WORK)/$(TOP)_bad.lef
+	if $(CHECK_HANDOFF) --lef $(HANDOFF_WORK)/$(TOP)_bad.lef > $(HANDOFF_WORK)/check_bad.log; then \
+		echo "the hand-off check passed a bad abstract"; exit 1; fi
+	grep -E "^FAIL lef: port seg_valid " $(HANDOFF_WORK)/check_bad.log
+
 # The block from a clean checkout to GDS, the whole sign-off in every mode and corner, and the
 # project's own checks. Every step runs even when one before it fails, and the target fails if any did.
-OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad utilization utilization-bad clock-report
+OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad utilization utilization-bad clock-report handoff handoff-check-bad
 .PHONY: signoff
 
 signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_antenna.txt $(FLOW_DIR)/final.png

@@ -1,0 +1,1 @@
+/^  PIN seg_valid$/,/^  END seg_valid$/d
