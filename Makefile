@@ -368,6 +368,8 @@ handoff-check-bad: $(HANDOFF_VIEWS) tests/cases/handoff_bad.sed
 
 # The block from a clean checkout to GDS, the whole sign-off in every mode and corner, and the
 # project's own checks. Every step runs even when one before it fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad utilization utilization-bad clock-report handoff handoff-check-bad
 .PHONY: signoff
 
@@ -376,6 +378,6 @@ signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_antenna.t
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check UTILIZATION_LAYOUT=$(FLOW_DIR)/final.def || failed="$$failed $$check"; \
 	done; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/tsg || failed="$$failed sign-off"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tsg || failed="$$failed sign-off"; \
 	echo "own checks: $(OWN_CHECKS)"; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
