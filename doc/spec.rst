@@ -201,7 +201,9 @@ a first placement into eight chains, each within one clock domain. The reg_clk f
 tsg_regport form a chain of their own. No chain ends on a synchronizer's first stage.
 test_mode puts the reset synchronizers' outputs under pin control, and scan_en drives
 the clock gates' test enable. The scan ports stand in the RTL with scan_out tied low and
-are rewired by the flow.
+are rewired by the flow. Each chain reaches its scan_out through an AND gate with scan_en,
+so the port stays 0 in functional operation, as in the RTL, even where the chain ends on a
+flop without reset.
 
 RTL freeze
 ----------

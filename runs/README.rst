@@ -3,7 +3,9 @@ Runs
 
 Each row is one run of the flow. Its record, where it decided something, follows the
 table. Timing is setup at ss_100C_1v60 with 5% derates and 0.4 ns uncertainty, and clocks
-are ideal before the clock tree. The routing runs' earlier rows (R0 to R8, R10) are in
+are ideal before the clock tree. runs/signoff.csv holds the figures of S2, written by the
+sign-off command's record option (``make signoff SIGNOFF_FLAGS=--record``); later whole runs
+are held within 2% of them. The routing runs' earlier rows (R0 to R8, R10) are in
 their record.
 
 .. list-table::
@@ -55,6 +57,25 @@ their record.
      - 0 router, 0 KLayout
      - 47.6% utilization
 
+   * - first pass S1
+     - 3fe94e6 with the chain order file
+     - GDS, whole sign-off run
+     - +1.039 (sign-off, all corners)
+     - 0
+     - +0.120
+     - 233 over the adjusted capacity, no edge short of tracks
+     - 0 router, 0 KLayout
+     - 47.6% utilization
+   * - first pass S2
+     - f9aac4f, clean clone, make signoff
+     - GDS, whole sign-off run and own checks
+     - +0.489 (sign-off, all corners)
+     - 0
+     - +0.125
+     - 202 over the adjusted capacity, no edge short of tracks
+     - 0 router, 0 KLayout
+     - 47.6% utilization
+
 Records
 -------
 
@@ -63,3 +84,4 @@ Records
    trial-synthesis
    trial-placement
    routing
+   first-pass
