@@ -39,6 +39,7 @@
   logic [63:0] loaded_slip [512];
   logic [31:0] loaded_split [512];
   bit          split_written [512];
+  bit          slip_written [512];
   bit          memories_loaded = 1'b0;
 
   // The port sees a core reset through a synchronizer, so reg_ack may stay high for three
@@ -326,12 +327,15 @@
       loaded_split[i] = model.split[i];
       split_written[i] = 1'b1;
     end
+    // Each entry is written once before its mirror is trusted, since an entry beyond every
+    // earlier SLIP_COUNT was never loaded.
     for (int i = 0; i < int'(model.slip_count); i++) begin
-      if (full || !memories_loaded || loaded_slip[i][31:0] != model.slip[i][31:0])
+      if (full || !memories_loaded || !slip_written[i] || loaded_slip[i][31:0] != model.slip[i][31:0])
         reg_write(SLIP_BASE + 16'(2 * i), model.slip[i][31:0]);
-      if (full || !memories_loaded || loaded_slip[i][63:32] != model.slip[i][63:32])
+      if (full || !memories_loaded || !slip_written[i] || loaded_slip[i][63:32] != model.slip[i][63:32])
         reg_write(SLIP_BASE + 16'(2 * i + 1), model.slip[i][63:32]);
       loaded_slip[i] = model.slip[i];
+      slip_written[i] = 1'b1;
     end
     memories_loaded = 1'b1;
     model.index_bands();

@@ -922,17 +922,20 @@
   // Queues the given commands behind a stalled blocker, ranks them on one servo word and checks the order of takes.
   int round_handover = -1;
 
-  task automatic rank_round(int tags[$], int cylinders[$], int sectors[$], int cylinder0, int wedge0, bit use_barrier);
+  task automatic rank_round(int tags[$], int cylinders[$], int sectors[$], int cylinder0, int wedge0);
     int first_take;
     int expected [$];
     int costs [$];
     target_t target;
     segment_t unused[$];
     hold_blocker(30);
-    foreach (tags[i]) send(32'(tags[i]), rank_lba(cylinders[i], sectors[i]), 1, 1'b0);
-    if (use_barrier) translation_barrier(31);
-    else begin
-      wait_cycles(400 * tags.size() + 500);
+    foreach (tags[i]) if (tags[i] != 31) send(32'(tags[i]), rank_lba(cylinders[i], sectors[i]), 1, 1'b0);
+    translation_barrier(31);
+
+    // A ranked tag 31 follows its own barrier, with time for one translation.
+    foreach (tags[i]) if (tags[i] == 31) begin
+      send(31, rank_lba(cylinders[i], sectors[i]), 1, 1'b0);
+      wait_cycles(500);
       settle_mark();
     end
     servo_queue.push_back(servo_word(32'(cylinder0), 0, 32'(wedge0)));
@@ -983,12 +986,26 @@
       end
   endtask
 
+  // Tag 0 is offered by the rank at wedge 50. Once it is taken, the rank at wedge 51 must offer
+  // tag best, ahead of tag 13 (a later pass) and tag decoy.
+  task automatic take_setup(int best, int decoy);
+    hold_blocker(5);
+    send(0, rank_lba(0, 60), 1, 1'b0);
+    send(32'(best), rank_lba(0, 70), 1, 1'b0);
+    send(13, rank_lba(0, 75), 1, 1'b0);
+    send(32'(decoy), rank_lba(0, 80), 1, 1'b0);
+    send(31, rank_lba(5000, 100), 1, 1'b0);
+    translation_barrier(9);
+    servo_queue.push_back(servo_word(0, 0, 50));
+    wait_cycles(60);
+  endtask
+
+  int take_offsets [$];
+
   task automatic take_during_rank();
     longint take_edge;
     longint latency;
     int first_take;
-    int attempts;
-    bit placed;
     // no seek near cylinder 0, 4000 wedges beyond cylinder 1000
     model.seek_dist[0] = 0;
     model.seek_base[0] = 0;
@@ -1005,49 +1022,55 @@
     set_tables_now();
 
     // calibration: the same stall without a servo word near the take
-    hold_blocker(5);
-    send(0, rank_lba(0, 60), 1, 1'b0);
-    send(2, rank_lba(0, 70), 1, 1'b0);
-    send(31, rank_lba(5000, 100), 1, 1'b0);
-    translation_barrier(9);
-    servo_queue.push_back(servo_word(0, 0, 50));
-    wait_cycles(60);
+    take_setup(3, 2);
     release_edge = cycle + 20;
     release_and_measure(0, take_edge);
     latency = take_edge - release_edge;
     check(take_edge > 0, "calibration take not seen");
 
-    placed = 1'b0;
-    for (attempts = 0; attempts < 3 && !placed; attempts++) begin
+    // Takes before the passes reach the minimum, in the cycle before the first pass, at the
+    // first pass, in the middle of the passes and at the publishing edge. Servo words every
+    // 10 cycles from the publishing edge on restart every later rank before it ends, so the
+    // command taken after tag 0 is the one chosen by the rank at wedge 51.
+    take_offsets = '{3, 7, 8, 10, 7 + passes};
+    foreach (take_offsets[i]) begin
       longint servo_edge;
-      hold_blocker(5);
-      send(0, rank_lba(0, 60), 1, 1'b0);
-      send(2, rank_lba(0, 70), 1, 1'b0);
-      send(31, rank_lba(5000, 100), 1, 1'b0);
-      translation_barrier(9);
-      servo_queue.push_back(servo_word(0, 0, 50));
-      wait_cycles(60);
-      release_edge = cycle + 40;
-      servo_edge = release_edge + latency - 3;
-      servo_at_edge.push_back(servo_edge);
-      servo_at_word.push_back(servo_word(0, 0, 51));
-      first_take = take_log.size();
-      release_and_measure(0, take_edge);
-      latency = take_edge - release_edge + (take_edge > 0 ? 0 : 0);
-      if (take_edge - servo_edge < 0 || take_edge - servo_edge > 64'(7 + passes)) begin
-        $display("take landed %0d cycles after the servo word; placing again", take_edge - servo_edge);
-        continue;
+      int best;
+      int decoy;
+      bit placed;
+      best = (i % 2 == 0) ? 3 : 2;
+      decoy = 5 - best;
+      placed = 1'b0;
+      for (int attempt = 0; attempt < 3 && !placed; attempt++) begin
+        take_setup(best, decoy);
+        release_edge = cycle + 40;
+        servo_edge = release_edge + latency - 64'(take_offsets[i]);
+        servo_at_edge.push_back(servo_edge);
+        servo_at_word.push_back(servo_word(0, 0, 51));
+        for (int k = 0; k < 4; k++) begin
+          servo_at_edge.push_back(servo_edge + 64'(7 + passes + 10 * k));
+          servo_at_word.push_back(servo_word(0, 0, 32'(52 + k)));
+        end
+        first_take = take_log.size();
+        release_and_measure(0, take_edge);
+        if (take_edge - servo_edge != 64'(take_offsets[i])) begin
+          $display("take landed %0d cycles after the servo word, not %0d; placing again", take_edge - servo_edge, take_offsets[i]);
+          latency = take_edge - release_edge;
+          continue;
+        end
+        placed = 1'b1;
+        check(take_log.size() == first_take + 6, $sformatf("take %0d cycles into a rank: %0d takes, expected 6", take_offsets[i], take_log.size() - first_take));
+        if (take_log.size() >= first_take + 3) begin
+          check(take_log[first_take + 1].tag == 0 && take_log[first_take + 1].stamp == 50,
+                $sformatf("take %0d cycles into a rank: took tag %0d stamp %0d, expected tag 0 stamp 50 from the older rank",
+                          take_offsets[i], take_log[first_take + 1].tag, take_log[first_take + 1].stamp));
+          check(take_log[first_take + 2].tag == 32'(best) && take_log[first_take + 2].stamp == 51,
+                $sformatf("take %0d cycles into a rank: after tag 0 came tag %0d stamp %0d, expected tag %0d stamp 51",
+                          take_offsets[i], take_log[first_take + 2].tag, take_log[first_take + 2].stamp, best));
+        end
       end
-      placed = 1'b1;
-      check(take_log.size() == first_take + 4, "take during a rank: wrong number of takes");
-      if (take_log.size() >= first_take + 4) begin
-        check(take_log[first_take + 1].tag == 0 && take_log[first_take + 1].stamp == 50, "take during a rank: first take not tag 0 from the older rank");
-        check(take_log[first_take + 2].tag == 2 && take_log[first_take + 2].stamp == 51,
-              $sformatf("take during a rank: after tag 0 came tag %0d stamp %0d, expected tag 2 stamp 51", take_log[first_take + 2].tag, take_log[first_take + 2].stamp));
-        check(take_log[first_take + 3].tag == 31, "take during a rank: tag 31 not last");
-      end
+      check(placed, $sformatf("could not place a take %0d cycles after a servo word", take_offsets[i]));
     end
-    check(placed, "could not place a take inside a rank");
   endtask
 
   // Takes at every offset around a servo word while commands arrive in every cycle near it.
@@ -1115,6 +1138,7 @@
     int cylinders [$];
     int sectors [$];
     logic [31:0] data;
+    longint unsigned saved_random;   // put back after directed rounds, so the random rounds keep their queues
     power_up();
     ranking_disk();
     // R6 curve: 20 wedges at 10 cylinders, 60 at 100
@@ -1137,13 +1161,22 @@
     tags = '{3, 7};
     cylinders = '{100, 10};
     sectors = '{130, 300};
-    rank_round(tags, cylinders, sectors, 0, 100, 1'b1);
+    rank_round(tags, cylinders, sectors, 0, 100);
 
     // ties go to the lower tag
     tags = '{21, 6, 13, 2, 17};
     cylinders = '{5, 5, 5, 5, 10};
     sectors = '{250, 250, 250, 250, 250};
-    rank_round(tags, cylinders, sectors, 0, 200, 1'b1);
+    rank_round(tags, cylinders, sectors, 0, 200);
+
+    // close costs above 256 wedges inside passes 0 and 1, in both lane orders, and the
+    // cheapest command in a later pass
+    saved_random = random_state;
+    tags = '{0, 2, 1, 8, 6, 15, 23};
+    cylinders = '{0, 1, 2, 3, 4, 5, 0};
+    sectors = '{300, 310, 350, 290, 295, 200, 270};
+    rank_round(tags, cylinders, sectors, 0, 0);
+    random_state = saved_random;
 
     // seeks longer than one revolution at 128 wedges
     model.wedges = 128;
@@ -1164,7 +1197,16 @@
       cylinders.push_back(random_range(500, 15000));
       sectors.push_back(random_range(0, 399));
     end
-    rank_round(tags, cylinders, sectors, 2000, 77, 1'b1);
+    rank_round(tags, cylinders, sectors, 2000, 77);
+
+    // same curve in every lane, with seeks shorter than the rotational offset, one seek that
+    // just misses its sector (tag 4) and seeks of many revolutions (tags 5, 11, 14)
+    saved_random = random_state;
+    tags = '{2, 8, 20, 26, 0, 7, 9, 4, 14, 5, 11};
+    cylinders = '{2003, 1990, 2050, 2100, 2000, 2001, 2004, 2090, 25000, 12000, 3000};
+    sectors = '{300, 390, 100, 200, 280, 350, 50, 260, 0, 150, 100};
+    rank_round(tags, cylinders, sectors, 2000, 77);
+    random_state = saved_random;
 
     // random curves, queues and positions
     for (int round = 0; round < random_rounds; round++) begin
@@ -1179,7 +1221,7 @@
         cylinders.push_back(random_range(0, 29000));
         sectors.push_back(random_range(0, 399));
       end
-      rank_round(tags, cylinders, sectors, random_range(0, 29000), random_range(0, int'(model.wedges) - 1), 1'b1);
+      rank_round(tags, cylinders, sectors, random_range(0, 29000), random_range(0, int'(model.wedges) - 1));
     end
 
     // full queue: 31 ranked commands and the blocker, then a 33rd command
@@ -1195,9 +1237,9 @@
       sectors.push_back(random_range(0, 399));
     end
     fork
-      rank_round(tags, cylinders, sectors, 4000, 310, 1'b0);
+      rank_round(tags, cylinders, sectors, 4000, 310);
       begin
-        while (tag_state[29] != TAG_BUSY || command_queue.size() > 0 || cmd_valid) wait_cycles(1);
+        while (tag_state[31] != TAG_BUSY || command_queue.size() > 0 || cmd_valid) wait_cycles(1);
         wait_cycles(100);
         check(busy_tags() == 32, "full queue not reached");
         reg_read(TAGS_IN_USE, data);
@@ -1504,7 +1546,7 @@
     tags.push_back(2 * lanes + 4);
     cylinders.push_back(1000);
     sectors.push_back(150);
-    rank_round(tags, cylinders, sectors, 0, 0, 1'b1);
+    rank_round(tags, cylinders, sectors, 0, 0);
     expect_idle();
   endtask
 
@@ -1736,7 +1778,10 @@
       tag_changes[t] = 0;
     end
     for (int c = 0; c < 7; c++) commands_refused[c] = 0;
-    for (int i = 0; i < 512; i++) split_written[i] = 1'b0;
+    for (int i = 0; i < 512; i++) begin
+      split_written[i] = 1'b0;
+      slip_written[i] = 1'b0;
+    end
     for (int o = 0; o < 64; o++) begin
       handover_gaps[o] = 0;
       offset_takes[o] = 0;
