@@ -76,6 +76,16 @@ their record.
      - 0 router, 0 KLayout
      - 47.6% utilization
 
+   * - first pass S3
+     - 79ceeb5, clean clone, make signoff
+     - GDS, whole sign-off run and own checks
+     - +0.489 (sign-off, all corners)
+     - 0
+     - +0.125
+     - 202 over the adjusted capacity, no edge short of tracks
+     - 0 router, 0 KLayout
+     - 47.6% utilization
+
 Records
 -------
 

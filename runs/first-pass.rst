@@ -52,6 +52,19 @@ lock and passed it, and CI compares it on every landing. The DRC deck did not ch
 density (its note says so). Every path that touches a memory is an estimate, since the
 memories have a typical view only.
 
+A third run (S3), ``make signoff`` on a fresh clone of commit 79ceeb5 beside the lock
+folder, followed the sharper ranking cases. It rebuilt the same layout, compared the lock and
+the recorded figures, and ended with 29 checks passed and only the mutant score open::
+
+    OPEN  mutants      1 of 2 items passed, 913 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF OPEN tsg (not signed off): 29 passed; open: mutants; not applicable: frozen,
+    rebuilt, levels, faults
+
+Every figure of the table above was the same in S3, except the bench's time (60 s on a
+loaded machine, against an aim of 40 s) and the mutant score.
+
 Own checks
 ----------
 
@@ -138,10 +151,13 @@ the repair ended elsewhere. The worst path is now the merge engine's partial sum
 Open
 ----
 
-- Mutants: 24 of 30 against 26. Survivors 18 (lane 2's borrow bit of the rotational wait)
-  and 27 (bit 0 of the second minimum's tag) need sharper ranking cases. 0, 1, 7 and 26 are
-  not seen at any port within the specification, but no proof sets them aside. The control
-  score passes (18 of 20, survivors 94 and 108).
+- Mutants: 25 of 30 against 26 (S3). New ranking cases caught survivor 18 (lane 2's borrow
+  bit of the rotational wait), which needed a lane-2 command at 128 wedges with a seek
+  shorter than its rotational offset. Survivor 27 (bit 0 of the second minimum's tag) is
+  overwritten by each rank's first pass before any rank reads it, and takes at five offsets
+  across a rank did not show it. 0, 1, 7 and 26 are not seen at any port within the
+  specification either, but no proof sets any of the five aside. The control score passes
+  (18 of 20, survivors 94 and 108).
 - The reset check covers both resets together at one phase. Each reset alone is covered by
   the bench's reset runs on the RTL only.
 - The scan shift check is logical: it has no delays, and a chain that passes from reg_clk to
