@@ -116,3 +116,12 @@ max = 31
 figure = "rerank_margin_cycles"       # bound: 9 cycles from a servo word, plus one per pass
 value = "9 + bench_rerank_passes - bench_rerank_cycles"
 min = 0
+
+# OUTLINE
+# Fixed at RTL freeze for both revisions: a 3.5:1 die of 3,969.98 x 1,134.24 um, long edges north
+# and south, sized so that the synthesized base netlist and the macros fill 44% of the core.
+
+[[goal]]
+figure = "die_area_um2"
+min = 4502000.0
+max = 4503800.0
