@@ -10,15 +10,32 @@ CELL_LEF := $(KIT_HD)/lef/sky130_fd_sc_hd.lef
 SRAM_NAMES := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SIGNOFF_DIR := /opt/signoff
 
+# REVISIONS
+# The base is built from the committed sources into build. The final drop (REV=drop) is built into
+# build/drop from a copy of the sources with the patches of eco/drop applied, inside the base's frozen
+# floorplan.
+REV ?= base
+BUILD := build
+ifeq ($(REV),drop)
+DESIGN_JSON := eco/drop/design.json
+REV_BUILD := $(BUILD)/drop
+else ifeq ($(REV),base)
+DESIGN_JSON := design.json
+REV_BUILD := $(BUILD)
+else
+$(error REV is base or drop)
+endif
+
 # DESIGN
 TOP := tsg_top
 LANES ?= $(or $(shell sed -n 's/.*parameter LANES *= *\([0-9]*\).*/\1/p' rtl/tsg_top.v),8)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
-BUILD := build
-SYNTH_DIR := $(BUILD)/synth
-FLOW_DIR := $(BUILD)/flow
+SYNTH_DIR := $(REV_BUILD)/synth
+FLOW_DIR := $(REV_BUILD)/flow
+CHECKS_DIR := $(REV_BUILD)/checks
+BASE_FLOW_DIR := $(BUILD)/flow
 KIT_COPY := $(BUILD)/kit
 SRAM_LIBS_SLOW := $(foreach name,$(SRAM_NAMES),$(KIT_COPY)/$(name).lib)
 SRAM_LEFS := $(foreach name,$(SRAM_NAMES),$(KIT_COPY)/$(name).lef)
@@ -66,6 +83,26 @@ $(KIT_COPY)/%.lef: $(KIT_SRAM)/lef/%.lef flow/lef_antenna.py
 	mkdir -p $(@D)
 	python3 flow/lef_antenna.py $< $@
 
+# DROP SOURCES
+# The base's RTL, bench and model are copied and patched whenever any of them or a patch changes.
+DROP_DIR := $(BUILD)/drop
+DROP_PATCHES := $(sort $(wildcard eco/drop/*.patch))
+DROP_SOURCES := $(sort $(wildcard rtl/*.v model/*.sv tb/*.sv tb/*.svh tb/models/*.v)) $(DROP_PATCHES)
+.PHONY: drop-sources
+
+drop-sources: $(DROP_DIR)/sources.done
+
+$(eval $(call digest,$(DROP_DIR)/sources.inputs,$(DROP_SOURCES)))
+$(DROP_DIR)/sources.done: $(DROP_DIR)/sources.inputs
+	rm -rf $(DROP_DIR)/rtl $(DROP_DIR)/model $(DROP_DIR)/tb
+	cp -r rtl model tb $(DROP_DIR)/
+	for patch in $(DROP_PATCHES); do patch -d $(DROP_DIR) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+ifeq ($(REV),drop)
+$(RTL_FILES): $(DROP_DIR)/sources.done ;
+endif
+
 # SYNTHESIS
 # The lane count is kept in a file that changes only with LANES, so a new count rebuilds the netlist.
 $(SYNTH_DIR)/lanes.txt: FORCE
@@ -82,11 +119,23 @@ FLOW_ENV = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(SRAM_LEFS)" \
 	LIBS="$(LIB_SLOW) $(SRAM_LIBS_SLOW)" SDC=$(SDC_FUNC) FLOW_DIR=$(FLOW_DIR) \
 	TRACKS=$(PDK_ROOT)/sky130A/libs.tech/openlane/sky130_fd_sc_hd/tracks.info
 
+ifeq ($(REV),base)
 $(eval $(call digest,$(FLOW_DIR)/floorplan.inputs,$(SYNTH_DIR)/netlist.v flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/settings.tcl flow/libs.tcl))
 $(FLOW_DIR)/floorplan.def: $(FLOW_DIR)/floorplan.inputs
 	mkdir -p $(FLOW_DIR)
 	$(FLOW_ENV) NETLIST=$(SYNTH_DIR)/netlist.v $(LAYOUT_RUN) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || (tail -20 $(FLOW_DIR)/floorplan.log; exit 1)
 	grep -E "^(OUTLINE|MACRO)" $(FLOW_DIR)/floorplan.log
+else
+# The drop takes die, rows, pins and memories from the base's floorplan, which is brought up to date first.
+$(BASE_FLOW_DIR)/floorplan.def: FORCE
+	$(MAKE) --no-print-directory REV=base $@
+
+$(eval $(call digest,$(FLOW_DIR)/floorplan.inputs,$(SYNTH_DIR)/netlist.v $(BASE_FLOW_DIR)/floorplan.def flow/floorplan_frozen.tcl flow/pdn.tcl flow/settings.tcl flow/libs.tcl))
+$(FLOW_DIR)/floorplan.def: $(FLOW_DIR)/floorplan.inputs
+	mkdir -p $(FLOW_DIR)
+	$(FLOW_ENV) NETLIST=$(SYNTH_DIR)/netlist.v FROZEN_DEF=$(BASE_FLOW_DIR)/floorplan.def $(LAYOUT_RUN) flow/floorplan_frozen.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || (tail -20 $(FLOW_DIR)/floorplan.log; exit 1)
+	grep -E "^(OUTLINE|MACRO|PINS|POWER)" $(FLOW_DIR)/floorplan.log
+endif
 
 $(eval $(call digest,$(FLOW_DIR)/scan.inputs,$(FLOW_DIR)/floorplan.def flow/scan_replace.tcl))
 $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.inputs
@@ -133,27 +182,26 @@ CHECK_FLOORPLAN = python3 flow/check_floorplan.py --settings flow/settings.tcl -
 # The synthesized netlist and the macros against the core (44%), the layout's cells, taps and macros
 # against the same core (48% at most), and the cell count against the planned 36,000.
 UTILIZATION = python3 checks/utilization.py --netlist $(SYNTH_DIR)/netlist.v --counts $(SYNTH_DIR)/counts.tsv \
-	--lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef))
+	--lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) $(if $(filter drop,$(REV)),--frozen-outline)
 UTILIZATION_LAYOUT ?= $(FLOW_DIR)/placed.def
 .PHONY: utilization utilization-bad
 
 utilization: $(FLOW_DIR)/floorplan.def $(UTILIZATION_LAYOUT)
-	mkdir -p $(BUILD)/checks
-	$(UTILIZATION) --floorplan $(FLOW_DIR)/floorplan.def --layout $(UTILIZATION_LAYOUT) > $(BUILD)/checks/utilization.log || (cat $(BUILD)/checks/utilization.log; exit 1)
-	cat $(BUILD)/checks/utilization.log
+	mkdir -p $(CHECKS_DIR)
+	$(UTILIZATION) --floorplan $(FLOW_DIR)/floorplan.def --layout $(UTILIZATION_LAYOUT) > $(CHECKS_DIR)/utilization.log || (cat $(CHECKS_DIR)/utilization.log; exit 1)
+	cat $(CHECKS_DIR)/utilization.log
 
 # The same check with the top rows of the core taken away, which must fail.
 utilization-bad: $(FLOW_DIR)/floorplan.def $(UTILIZATION_LAYOUT) tests/cases/utilization_bad.sed
-	mkdir -p $(BUILD)/checks
-	sed -E -f tests/cases/utilization_bad.sed $(FLOW_DIR)/floorplan.def > $(BUILD)/checks/floorplan_bad.def
-	if $(UTILIZATION) --floorplan $(BUILD)/checks/floorplan_bad.def --layout $(UTILIZATION_LAYOUT) > $(BUILD)/checks/utilization_bad.log; then \
+	mkdir -p $(CHECKS_DIR)
+	sed -E -f tests/cases/utilization_bad.sed $(FLOW_DIR)/floorplan.def > $(CHECKS_DIR)/floorplan_bad.def
+	if $(UTILIZATION) --floorplan $(CHECKS_DIR)/floorplan_bad.def --layout $(UTILIZATION_LAYOUT) > $(CHECKS_DIR)/utilization_bad.log; then \
 		echo "the utilization check passed a bad floorplan"; exit 1; fi
-	grep FAIL $(BUILD)/checks/utilization_bad.log
+	grep FAIL $(CHECKS_DIR)/utilization_bad.log
 
 # SCAN SHIFT
 # Every chain of the routed netlist shifts a known pattern from scan_in to scan_out, and every flop is
 # found at its listed place.
-CHECKS_DIR := $(BUILD)/checks
 SIM_MODELS := $(KIT_HD)/verilog/primitives.v $(KIT_HD)/verilog/sky130_fd_sc_hd.v $(foreach name,$(SRAM_NAMES),tb/models/$(name).v)
 SCAN_SHIFT = SIM_RUN="$(SIM_RUN)" python3 checks/scan_shift.py $(foreach model,$(SIM_MODELS),--source $(model)) \
 	--chains $(FLOW_DIR)/reports/scan_chains.txt
@@ -213,19 +261,26 @@ clock-report: $(FLOW_DIR)/final.def
 # SIGN-OFF
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/tsg.toml
+SIGNOFF_RUN = $(SIGNOFF) run $(SIGNOFF_CONFIG) -D rev=$(REV)
 CI_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: bench early ci
 
-bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/bench
+bench: $(RTL_FILES)
+	$(SIGNOFF_RUN) --only $(CI_CHECKS) --out $(REV_BUILD)/signoff/bench
 
 early: $(FLOW_DIR)/placed.def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
+	$(SIGNOFF_RUN) --early $< --out $(REV_BUILD)/signoff/early
 
 # CONTINUOUS INTEGRATION
-# The bench and its mutants, the flow through placement with its own checks, equivalence of the
-# placed netlist with the RTL, and the early sign-off of the placed layout.
-ci: bench place check-place check-place-bad check-floorplan check-floorplan-bad utilization utilization-bad equiv early
+# For each revision, the bench and its mutants, the flow through placement with its own checks,
+# equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout.
+.PHONY: ci-rev
+
+ci:
+	$(MAKE) --no-print-directory REV=base ci-rev
+	$(MAKE) --no-print-directory REV=drop ci-rev
+
+ci-rev: bench place check-place check-place-bad check-floorplan check-floorplan-bad utilization utilization-bad equiv early
 
 # ROUTING
 # Clock tree, repair at both corners, global and detailed routing, fill and the GDS. The memories'
@@ -308,43 +363,52 @@ power-sources: $(FLOW_DIR)/final.def
 
 # Timing, limits and clocks of the routed layout between runs, then the whole sign-off.
 signoff-timing: $(FLOW_DIR)/final.def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(BUILD)/signoff/route_timing
+	$(SIGNOFF_RUN) --only slack,electrical,clocks --out $(REV_BUILD)/signoff/route_timing
 
 signoff-full: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/route_full
+	$(SIGNOFF_RUN) --out $(REV_BUILD)/signoff/route_full
 
 # HAND-OFF
 # The views that chip integration takes, from the finished layout. Each corner has a session of its
 # own, which writes its parasitics and its timing model. The models are made from a copy of the
 # constraints without the driving cell, which the model writer can count into every arc. Each corner
 # is extracted with sign-off's rules: the maximum ones slow, the minimum ones fast.
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_DIR := $(REV_BUILD)/handoff
+HANDOFF_WORK := $(REV_BUILD)/handoff_work
 HANDOFF_CORNERS := slow fast
 RCX_RULES_slow := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 RCX_RULES_fast := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 HANDOFF_VIEWS := $(foreach kind,lef v pg.v gds,$(HANDOFF_DIR)/$(TOP).$(kind)) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
-	$(foreach mode,func shift common,$(HANDOFF_DIR)/$(mode).sdc)
+	$(foreach mode,func shift,$(HANDOFF_DIR)/$(mode).sdc)
 CHECK_HANDOFF = python3 flow/check_handoff.py --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/final.v \
 	--gds $(FLOW_DIR)/final.gds --settings flow/settings.tcl --constraints constraints --handoff $(HANDOFF_DIR) \
 	--corners $(HANDOFF_CORNERS)
-.PHONY: handoff handoff-check-bad
+.PHONY: handoff handoff-rev handoff-check-bad
 
-handoff: $(HANDOFF_VIEWS)
+handoff:
+	$(MAKE) --no-print-directory REV=base handoff-rev
+	$(MAKE) --no-print-directory REV=drop handoff-rev
+
+handoff-rev: $(HANDOFF_VIEWS)
 	$(CHECK_HANDOFF) > $(HANDOFF_WORK)/check.log || (cat $(HANDOFF_WORK)/check.log; exit 1)
-	cat $(HANDOFF_WORK)/check.log
+	$(foreach mode,func shift,$(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) SDC=$(HANDOFF_DIR)/$(mode).sdc \
+		$(OPENROAD_RUN) flow/handoff_sdc_read.tcl > $(HANDOFF_WORK)/read_$(mode).log 2>&1 || (cat $(HANDOFF_WORK)/read_$(mode).log; exit 1);)
+	! grep -E "$(UNMATCHED)|Error|error" $(HANDOFF_WORK)/read_func.log $(HANDOFF_WORK)/read_shift.log
+	cat $(HANDOFF_WORK)/check.log $(HANDOFF_WORK)/read_func.log $(HANDOFF_WORK)/read_shift.log | grep -E "^(HANDOFF|sdc|handoff)"
 
+# The timing models leave the clock ports undriven, since the model writer would count a driving cell
+# there into every arc and the chip's own clock drivers are timed at its level.
 $(HANDOFF_WORK)/func.sdc: $(SDC_FUNC) constraints/common.sdc
 	mkdir -p $(@D)
 	cp $(SDC_FUNC) $@
-	sed -e '/^ *set_driving_cell /d' constraints/common.sdc > $(@D)/common.sdc
-	! grep -n set_driving_cell $@ $(@D)/common.sdc
+	sed -e 's/^\(set_driving_cell .*\)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' constraints/common.sdc > $(@D)/common.sdc
+	grep -q -- "-no_clocks" $(@D)/common.sdc
 
 $(eval $(call digest,$(HANDOFF_WORK)/views.inputs,$(FLOW_DIR)/final.def $(HANDOFF_WORK)/func.sdc flow/handoff.tcl flow/settings.tcl))
 $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_WORK)/views.inputs
 	mkdir -p $(HANDOFF_DIR)
-	$(ROUTE_ENV) SDC=$(HANDOFF_WORK)/func.sdc RCX_RULES=$(RCX_RULES_$*) CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) \
+	$(ROUTE_ENV) SDC=$(HANDOFF_WORK)/func.sdc RCX_RULES=$(RCX_RULES_$*) CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
 		$(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/$*.log 2>&1 || (tail -20 $(HANDOFF_WORK)/$*.log; exit 1)
 	grep "^HANDOFF" $(HANDOFF_WORK)/$*.log
 
@@ -355,9 +419,10 @@ $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+# Each mode's constraints for the chip stand alone, with the port budgets against the clock ports.
+$(HANDOFF_DIR)/%.sdc: constraints/%.sdc constraints/common.sdc flow/handoff_sdc.py $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib
+	python3 flow/handoff_sdc.py --mode $< --common constraints/common.sdc \
+		--latency $(HANDOFF_WORK)/latency_slow.txt $(HANDOFF_WORK)/latency_fast.txt --out $@
 
 # The same check with one pin taken out of the abstract, which must fail on that pin.
 handoff-check-bad: $(HANDOFF_VIEWS) tests/cases/handoff_bad.sed
@@ -370,14 +435,22 @@ handoff-check-bad: $(HANDOFF_VIEWS) tests/cases/handoff_bad.sed
 # project's own checks. Every step runs even when one before it fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad utilization utilization-bad clock-report handoff handoff-check-bad
-.PHONY: signoff
+OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad utilization utilization-bad clock-report handoff-rev handoff-check-bad
+.PHONY: signoff signoff-rev
 
-signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_antenna.txt $(FLOW_DIR)/final.png
+# Both revisions, the base first, since the drop is compared with the base's finished layout.
+signoff:
+	failed=""; \
+	$(MAKE) --no-print-directory REV=base signoff-rev || failed="$$failed base"; \
+	$(MAKE) --no-print-directory REV=drop signoff-rev || failed="$$failed drop"; \
+	$(MAKE) --no-print-directory check-frozen check-frozen-bad || failed="$$failed frozen"; \
+	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
+
+signoff-rev: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_antenna.txt $(FLOW_DIR)/final.png
 	failed=""; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check UTILIZATION_LAYOUT=$(FLOW_DIR)/final.def || failed="$$failed $$check"; \
 	done; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tsg || failed="$$failed sign-off"; \
+	$(SIGNOFF_RUN) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(REV_BUILD)/signoff/tsg-$(REV) || failed="$$failed sign-off"; \
 	echo "own checks: $(OWN_CHECKS)"; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi

@@ -112,6 +112,8 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF that gives the core")
     parser.add_argument("--layout", required=True, help="placed or routed DEF")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--frozen-outline", action="store_true",
+                        help="a later revision in the base's outline: only the layout is held to its ceiling")
     args = parser.parse_args()
 
     sizes, kinds = read_lef_sizes(args.lef)
@@ -125,6 +127,8 @@ def main():
     print(f"core {core_width:.2f} x {core_height:.2f} um, {core_area:.0f} um2")
     print(f"netlist {cells} cells, {cell_area:.0f} um2, {macros} macros, {macro_area:.0f} um2")
     verdict = "PASS" if abs(netlist_pct - NETLIST_UTILIZATION) <= NETLIST_TOLERANCE else "FAIL"
+    if args.frozen_outline:
+        verdict = "NOTE"
     failures += verdict == "FAIL"
     print(f"{verdict} netlist utilization {netlist_pct:.2f}% against {NETLIST_UTILIZATION}% "
           f"(+-{NETLIST_TOLERANCE})")
@@ -144,6 +148,8 @@ def main():
     per_lane = lane_cells(args.counts)
     total = cells + macros
     verdict = "PASS" if abs(total - PLANNED_CELLS) <= per_lane else "FAIL"
+    if args.frozen_outline:
+        verdict = "NOTE"
     failures += verdict == "FAIL"
     print(f"{verdict} cells {total} against about {PLANNED_CELLS} ({100 * (total - PLANNED_CELLS) / PLANNED_CELLS:+.1f}%), "
           f"within one lane ({per_lane:.0f} cells)")

@@ -343,10 +343,24 @@ if readable(path):
     check(filecmp.cmp(path, args.gds, shallow=False), f"gds: differs from {args.gds}")
     print(f"gds: {os.path.getsize(path)} bytes")
 
-for name in ("func.sdc", "shift.sdc", "common.sdc"):
+# Each mode's constraints stand alone: nothing is sourced, and every port budget of the project's own
+# constraints is there, against a clock port.
+DELAY = re.compile(r"^(set_input_delay|set_output_delay) .*(-max|-min) .*(\[get_ports .*\]|\$\w+)$")
+for name in ("func.sdc", "shift.sdc"):
     path = os.path.join(args.handoff, name)
-    if readable(path):
-        check(filecmp.cmp(path, os.path.join(args.constraints, name), shallow=False), f"sdc: {name} differs from {args.constraints}")
+    if not readable(path):
+        continue
+    with open(path) as sdc:
+        lines = [line.strip() for line in sdc]
+    with open(os.path.join(args.constraints, name)) as sdc:
+        wanted = [DELAY.match(line.strip()).groups() for line in sdc if DELAY.match(line.strip())]
+    check(not [line for line in lines if line.startswith("source ")], f"sdc: {name} sources another file")
+    check(not [line for line in lines if "at_mean_arrival" in line or "/opt/" in line], f"sdc: {name} names a helper or an installed path")
+    delays = [line for line in lines if DELAY.match(line)]
+    check(all(" -clock " in line and "-reference_pin" not in line for line in delays), f"sdc: {name} has a port delay without its clock port")
+    check([DELAY.match(line).groups() for line in delays] == wanted, f"sdc: {name} has {len(delays)} port delays, the constraints {len(wanted)}")
+    check("create_clock -name core_clk" in "\n".join(lines), f"sdc: {name} creates no core_clk")
+    print(f"sdc {name}: {len(delays)} port delays")
 
 if failures:
     for message in failures[:40]:

@@ -24,6 +24,15 @@ write_spef $handoff/${top}_$corner.spef
 read_spef $handoff/${top}_$corner.spef
 puts [format "HANDOFF %s setup %.3f ns hold %.3f ns" $corner [sta::worst_slack -max] [sta::worst_slack -min]]
 
+# CLOCK LATENCY
+# The hand-off constraints give the port budgets against the clock ports, so each corner's mean
+# arrival at the registers is kept for them.
+set latency [open $::env(HANDOFF_WORK)/latency_$corner.txt w]
+foreach clock {core_clk reg_clk} {
+    puts $latency [format "LATENCY %s %s %.3f" $clock $corner [mean_clock_arrival $clock]]
+}
+close $latency
+
 # TIMING MODEL
 # The library is named after the standard cells' own at this corner (ss_100C_1v60 at the slow one).
 regsub {^.*__} [file rootname [file tail [lindex $libraries 0]]] {} condition

@@ -1,13 +1,10 @@
-include = "signoff/tsg.limits.toml"
-design = "design.json"
+# Both revisions are variants of one configuration: the base by default, the final drop with -D rev=drop.
+name = "tsg-$rev"
+include = ["signoff/tsg.limits.toml", "signoff/tsg-$rev.toml"]
 
 [vars]
+rev = "base"
 layout = "final"
-
-[files]
-synth = "build/synth/netlist.v"
-def = "build/flow/$layout.def"
-gds = "build/flow/final.gds"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
@@ -62,12 +59,6 @@ reason = "the access fields are held in reg_clk flops from before the request ri
 scheme = "qualified"
 from = ["u_regport.result"]
 reason = "the read data is held in core_clk flops while the answer level is high, and the port loads it only after the synchronized answer"
-
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["srv_pos[9]", "srv_pos[10]", "srv_pos[11]"]
-reason = "the servo word's head field is not used by the base revision's access time, which has no head-switch penalty"
 
 # SCAN
 [[inserted]]
