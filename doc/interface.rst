@@ -685,3 +685,165 @@ Cases where requests meet
      - performed once or not at all, never twice; PORT_RESET if the core had started it
    * - request high when a reset ends
      - served as a new request
+
+Revision 1 (final drop)
+-----------------------
+
+Revision 1 is the final drop of the block. It adds a head-switch penalty and a
+write-settle penalty to the access time of every queued command, and an aging bound
+that ranks a command ahead of the others once it has been passed over a number of times
+set by firmware. Everything above describes revision 0 and holds for revision 1 unless
+this section says otherwise. CAPABILITY.REVISION reads 1 in revision 1 and 0 in
+revision 0.
+
+Added registers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0008
+     - HEAD_PENALTY
+     - RW, table
+     - 0
+     - 7:0 wedges added when the target head differs from the current head
+   * - 0x0009
+     - WRITE_PENALTY
+     - RW, table
+     - 0
+     - 7:0 wedges added to a write
+   * - 0x000A
+     - AGE_LIMIT
+     - RW, table
+     - 0
+     - 3:0 pass-overs after which a command is aged, 0 for no aging
+
+These are table registers, so the rules of Table accesses apply to them. A write is done
+only while STATUS.WRITABLE is 1. At any other time it has no effect and sets
+STATUS.REFUSED. A read is served at any time. Bits above a field are ignored by a write
+and read as 0. WRITABLE requires an empty queue, so the penalties and the limit never
+change while a command is queued.
+
+In revision 0 the three addresses are unmapped. They read 0, and a write there has no
+effect and does not set REFUSED.
+
+Penalties
+~~~~~~~~~
+
+The current head is the head field (srv_pos bits 11:9) of the latest servo word, or head
+0 before the first servo word after a core reset. It belongs to the current position, so
+a rank uses the head of the same servo word as its cylinder and wedge. A queued command's
+target head is the head of its first extent's first sector, and it is a write when the
+write bit of its command word is 1. With seek and r as in Access time and ranking::
+
+    penalty = (HEAD_PENALTY if the target head differs from the current head, else 0)
+            + (WRITE_PENALTY if the command is a write, else 0)
+    seek'   = min(4095, seek + penalty)
+    access  = seek' + ((r - seek') mod WEDGES)
+
+The penalties are added before the rotational wait is reduced, so the wait still counts
+from the end of the seek and settle. The penalty is at most 510, and seek' stops at 4095
+as seek does, so a penalty adds nothing to a seek time of 4095. The access time is at
+most 4095 + WEDGES - 1 and is kept exactly, so two commands tie only when their access
+times are equal.
+
+Aging
+~~~~~
+
+Every queued command has a pass-over count, which is 0 when the command joins the queue.
+A take at edge T adds one to the count of every command in the queue after edge T. That
+is every queued command except the taken one, together with a command that joins the
+queue at edge T. The count stops at 15 and cannot be read.
+
+A command is aged while AGE_LIMIT is not 0 and its count is AGE_LIMIT or more. Its count
+never falls while it is queued, and AGE_LIMIT cannot change then, so an aged command stays
+aged until it is taken. A core reset empties the queue, so no count outlives it. HALT and
+a register-port reset leave the counts as they are, and takes made while HALT is 1 count
+as usual.
+
+Order of a rank
+~~~~~~~~~~~~~~~
+
+A rank orders the commands that it evaluates by three keys, each one deciding only where
+the ones before it are equal:
+
+- an aged command comes ahead of every command that is not aged, whatever the access times
+- the lesser access time comes first
+- the lower tag comes first
+
+With AGE_LIMIT at 0 no command is aged. When every evaluated command is aged, the order is
+by access time and tag alone. A take during a rank is handled as in revision 0. The rank
+never chooses the taken command, and offers the best of the others that it evaluates by the
+same three keys.
+
+Rank timing in revision 1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has one more stage, so every rank ends one edge later than in revision 0. The
+rank started by a servo word sampled at edge S ends at edge S + 8 + P, and its choice is
+offered from then on, unless another servo word arrives before it ends. A take at edge
+S + 9 + P or later takes a command ranked on that servo word, and a take before it takes
+an older choice. RANK_TIME records 9 + P for each rank that a servo word starts and that
+ends, which equals the bound. The timing from a take to its first segment is unchanged.
+
+The order now depends on when a rank looks at the counts, so the passes are timed here.
+A rank starts at an edge R. For a servo rank R is S. For a rank started by a queue change,
+R is the edge of the change if no rank is running then, and otherwise the edge at which the
+running rank ends. Pass p (0 to P - 1) evaluates the tags from p * LANES to
+p * LANES + LANES - 1 that are below 32. It reads which of them are still queued, and which
+are aged, in the cycle after edge R + 7 + p. The rank ends at edge R + 8 + P.
+
+A take at edge T therefore removes the taken command from the passes with R + 7 + p at T
+or later, and its added counts are seen by the passes with R + 7 + p at T + 1 or later.
+A rank that starts at T or later sees every count that the take changed. A rank running at
+T may see the old counts in its first passes and the new ones in its later passes, and it
+offers the best over what each pass saw. The take also starts a new rank, which ends by
+edge T + 9 + 2P (T + 21 at six lanes) unless a servo word restarts the ranking. The next
+take comes at T + 24 at the earliest, since the command taken at T must first write its
+last segment. Without a servo word in between, every take therefore gets a choice that saw
+all the counts of the take before it.
+
+Revision 1 with the features off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With HEAD_PENALTY, WRITE_PENALTY and AGE_LIMIT at 0, their reset values, revision 1
+behaves at every port as revision 0, with these exceptions:
+
+- CAPABILITY.REVISION reads 1.
+- Every rank ends one edge later, and RANK_TIME records 9 + P. A take at edge S + 8 + P
+  gets the choice offered before the servo word at S, where revision 0 gives the new one.
+- A write to 0x0008, 0x0009 or 0x000A while WRITABLE is 0 sets REFUSED.
+
+Cases in revision 1
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - penalty or limit written while a command is in use
+     - no effect, REFUSED set
+   * - seek plus penalty above 4095
+     - seek' is 4095
+   * - servo word with a new head during a rank
+     - the rank restarts with the new head, and until it ends the choice ranked with the
+       old head stays offered and can be taken
+   * - take during a rank while the offered command is aged
+     - the rank offers the best of the others, aged ones first
+   * - take during a rank that makes another command aged
+     - seen aged by the passes that read in the cycle after edge T + 1 or later, and by
+       every pass of the rank that the take starts
+   * - command joins the queue at the edge of a take
+     - counted by that take
+   * - every queued command aged
+     - ranked by access time and tag
+   * - HALT set with commands queued
+     - takes go on and keep counting
+   * - core reset with commands queued
+     - queue and counts dropped, penalties and AGE_LIMIT back to 0

@@ -354,3 +354,216 @@ at 37 mW (typical corner, 10% activity, ideal clocks) and the memories at 7 x 5 
 80 mW (44 mA at 1.8 V) was budgeted. With W = 3,950 um, H = 1,129 um and w = 1.6 um, a
 68 um pitch drops 23.3 mV, under half of the 54 mV (3%) limit, which leaves the other half to met4, the rails and the vias.
 This is an estimate that rests on the typical-only memory model.
+
+Final drop
+----------
+
+Revision 1, the final drop, adds the head-switch and write-settle penalties and the aging
+bound specified in the interface note (Revision 1). It keeps LANES = 6, the frozen
+outline, the pins, the macro placement and the power grid, and redoes placement, clock
+tree and routing. The base's RTL stays as frozen, and the drop's RTL is written as patches
+to copies of these files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Change
+   * - tsg_lane
+     - the penalty stage, with the rotational offset moved into it
+   * - tsg_order
+     - head and direction in the target table, pass-over counts, the penalty sums and
+       selects, a seventh pass-tag stage and the aged bit in the minimum tree
+   * - tsg_regs
+     - HEAD_PENALTY, WRITE_PENALTY, AGE_LIMIT and CAPABILITY.REVISION = 1
+   * - tsg_xlate
+     - insert_write on the insert port, driven by the direction register that already
+       fills bit 63 of the extent word
+   * - tsg_top
+     - wiring of the three registers and of insert_write to the ordering unit
+
+The servo word's head field already reaches tsg_order in the base (pos_head), so
+tsg_servo is unchanged.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+The base ends a rank at S + 7 + P, one edge inside the 9 + P bound. The drop spends that
+edge on a penalty stage after the multiply and before the rotational reduction, so its
+rank ends at S + 8 + P and meets the bound with nothing to spare. RANK_TIME and the
+workload's rerank_cycles then read 15 at six lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Base
+     - Final drop
+   * - L1
+     - distance, rotational offset
+     - distance
+   * - L2
+     - 16 breakpoint compares
+     - as base
+   * - L3
+     - segment select, excess distance
+     - as base
+   * - L4
+     - partial products
+     - as base
+   * - L5
+     - product sum plus base time, seek saturated at 4095
+     - as base
+   * - L6
+     - rotational reduction, access time
+     - penalty select and add, seek' saturated at 4095, rotational offset
+   * - L7
+     -
+     - rotational reduction, access time
+
+We also move the rotational offset. The base computes it in L1 and carries its 9 bits
+through five stages. The drop computes it in the penalty stage from the target wedge and
+the current wedge, which saves 45 flops per lane against the new stage's 22 (seek' 12,
+offset 9, valid 1). The ordering unit reads each lane's target wedge, head and direction
+from the target table with the pass number of stage 5 (stage_pass[5]), compares the head
+with the current head, and hands the lane both wedges and a 2-bit penalty select (head
+differs, write).
+
+Reading these late is exact for every pass that reaches the minimum. An entry is rewritten
+only when a new command with its tag joins the queue, long after the previous command with
+that tag was taken and its segments left the port. The current head and wedge change only
+on a servo word, and a servo word discards the rank in progress, so a live pass reads the
+values that its rank started with. In the base, pass 0 of a servo rank takes the servo
+word from the port registers because the current position is loaded only at the next
+edge. By stage 5 the current position holds that word.
+
+seek' is saturated at 4095 rather than widened. The reduction then still needs at most 32
+revolutions at WEDGES = 128, and its 31 compares, the revolution multiples and the 15-bit
+access time field (6 bits of revolutions above 9 bits of offset) stay as in the base.
+
+Ordering control
+~~~~~~~~~~~~~~~~
+
+- Each target table entry adds the target head (3 bits) and the direction (1 bit),
+  written with the cylinder and wedge on the entry's gated clock.
+- A 3-bit current head register sits beside the current cylinder and wedge. It is loaded
+  from pos_head on every servo word and cleared by the core reset.
+- The 9-bit sum of HEAD_PENALTY and WRITE_PENALTY is formed once. The two registers and
+  the sum run to every lane, where the two select bits pick 0, one of them or the sum.
+- stage_pass, stage_rank and stage_valid gain a seventh stage, and the lane clock gate's
+  enable covers it.
+- The pairwise compares of the minimum tree, the two pass minima and the two running bests
+  use a 16-bit key, the inverted aged bit above the access time. The lower lane still wins
+  a tie within a pass and the earlier pass a tie across passes, so ties still go to the
+  lower tag. Each lane's aged bit is read with the pass number of stage 7, as its queued
+  bit is.
+
+Each entry also holds a 4-bit pass-over count on a clock gate of its own. We count down.
+The count is loaded with AGE_LIMIT when the command joins and lowered by one at each
+pass-over until it reaches 0, and the entry is aged while its count is 0 and AGE_LIMIT is
+not 0. AGE_LIMIT cannot change while a command is queued, so this gives exactly the aged
+flag of the interface note, and a zero detect per entry replaces a 4-bit magnitude
+compare.
+
+The pass-overs come from a register of the take (passed_over). At the edge after a take,
+every entry whose queued bit and passed_over are set counts once. The take arrives late
+from the merge loop and already steers the running best's last multiplexer, and 32 more
+loads on it would slow that path. The register is why the counts change at T + 1, and why
+a command that joins at T is counted. The counts have no reset, like the rest of an entry.
+An entry's aged bit matters only while it is queued, and the minimum tree ignores the key
+of a lane that holds no candidate, as it already ignores the cost computed from an empty
+entry's unknown cylinder and wedge. Unknown counts after power-up therefore never reach an
+output.
+
+tsg_regs decodes 0x0008 to 0x000A as table registers, so their write rule and REFUSED
+follow the existing table path. The three registers reset to 0 and run straight to the
+ordering unit.
+
+Area and stage budget
+~~~~~~~~~~~~~~~~~~~~~
+
+The drop must read 48% or less routed in the frozen core of 4,459,302 um2. The base reads
+47.58%, which leaves 0.42 points, about 18,700 um2. The base's cells grew 1.33 times from
+synthesis (345,758 um2) to routing, taps apart, and the taps do not change with the logic.
+The drop's synthesized cells must therefore grow by less than 18,700 / 1.33 = 14,100 um2,
+4.1% of the base. The 8% first planned (27,700 um2) would read about 48.4%, so we designed
+the drop for area.
+
+The estimates are of synthesized cells at ss, from the kit's areas (flop 20 um2, flop with
+reset 25 um2, full adder 20 um2, clock gate 20 um2) and the base's synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Unit
+     - Estimate (um2)
+   * - head and direction in the target table, 128 flops
+     - tsg_order
+     - 2,600
+   * - late selects of wedge, head and direction for each lane, head compares, penalty
+       sum, current head
+     - tsg_order
+     - 1,200
+   * - penalty select, 12-bit add and saturation in six lanes
+     - tsg_lane
+     - 2,300
+   * - penalty stage flops (22 per lane) less the offset's five stages (45 per lane)
+     - tsg_lane
+     - -1,800
+   * - pass-over counts: 128 flops, 32 clock gates, load, decrement and zero detect
+     - tsg_order
+     - 4,800
+   * - aged bit: read for each lane, one more key bit in 30 pairwise compares, minima
+       and bests
+     - tsg_order
+     - 950
+   * - seventh pass-tag stage and passed_over
+     - tsg_order
+     - 170
+   * - three registers, decode and read-back
+     - tsg_regs
+     - 900
+   * - total
+     -
+     - 11,100
+
+At 1.33 times the drop adds about 14,800 um2 at routing and should read about 47.91%,
+0.09 points under the limit. Without the late offset it would read about 47.97%. The
+margin is thin, so the drop's synthesis is the first check of this budget. Its cells must
+stay within 14,100 um2 of the base's 345,758 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - New path
+     - Stage
+     - Logic
+     - Why it fits 13.333 ns at ss
+   * - pass number to seek'
+     - L6
+     - six-way select of head and direction, 3-bit compare, 9-bit select, 12-bit add,
+       saturation
+     - shallower than L3 (16-way select, 20-bit subtract) and L4 (16 x 10 multiply),
+       which set the lanes' worst paths and closed at trial placement (excess3 at
+       +0.51 ns)
+   * - pass number to offset
+     - L6
+     - six-way select of the wedge, 10-bit subtract, wrap select
+     - the base's L1 logic behind the same kind of select, moved
+   * - lane costs to pass minima
+     - minimum
+     - one more bit in each 16-bit compare, aged bit read beside the cost flops
+     - one more compare level, and the aged bit's select starts from a register like
+       the costs
+   * - penalty registers to seek'
+     - L6
+     - tsg_regs at the east end to the lanes at the west end, 9-bit add, lane select and
+       add
+     - WEDGES already crosses the same distance into the revolution multiples through a
+       constant multiply and closes. The path is timed as a full cycle, with no
+       exception.
+   * - passed_over to counts
+     - count gates
+     - AND of passed_over, queued bit and nonzero count into 32 clock gate enables
+     - a few gates from a local register
