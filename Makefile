@@ -258,6 +258,41 @@ clock-report: $(FLOW_DIR)/final.def
 	cp $(FLOW_DIR)/reports/clocks_final.txt $(CHECKS_DIR)/clocks.txt
 	cut -c1-60 $(CHECKS_DIR)/clocks.txt
 
+# FROZEN OUTLINE
+# The drop's routed layout against the base's: die, rows, pins, memories and the supply grid must
+# match exactly. Run it with REV=drop.
+FROZEN_DEF ?= $(BASE_FLOW_DIR)/final.def
+FROZEN_BAD := $(CHECKS_DIR)/frozen_bad
+FROZEN_CASES := moved_pin turned_macro missing_strap
+CHECK_FROZEN = python3 checks/frozen_layout.py --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --frozen $(FROZEN_DEF)
+.PHONY: check-frozen check-frozen-bad
+
+check-frozen: $(FLOW_DIR)/final.def $(SRAM_LEFS)
+	$(if $(filter drop,$(REV)),,$(error check-frozen holds the drop to the base: run it with REV=drop))
+	test -f $(FROZEN_DEF) || (echo "FAIL no frozen layout $(FROZEN_DEF)"; exit 1)
+	mkdir -p $(CHECKS_DIR)
+	$(CHECK_FROZEN) --layout $(FLOW_DIR)/final.def > $(CHECKS_DIR)/frozen.log || (cat $(CHECKS_DIR)/frozen.log; exit 1)
+	cat $(CHECKS_DIR)/frozen.log
+
+# Copies of the base's layout with a pin moved by one track, a memory turned and a supply strap
+# taken out must each fail on that one difference. A copy cut short and one without its supply
+# nets must fail as unreadable.
+check-frozen-bad: $(SRAM_LEFS) $(foreach case,$(FROZEN_CASES),tests/cases/frozen_$(case).sed)
+	test -f $(FROZEN_DEF) || (echo "FAIL no frozen layout $(FROZEN_DEF)"; exit 1)
+	mkdir -p $(FROZEN_BAD)
+	for case in $(FROZEN_CASES); do sed -f tests/cases/frozen_$$case.sed $(FROZEN_DEF) > $(FROZEN_BAD)/$$case.def || exit 1; done
+	head -n 400000 $(FROZEN_DEF) > $(FROZEN_BAD)/truncated.def
+	sed -e '/^SPECIALNETS/,/^END SPECIALNETS/d' $(FROZEN_DEF) > $(FROZEN_BAD)/no_grid.def
+	for case in $(FROZEN_CASES) truncated no_grid; do \
+		if $(CHECK_FROZEN) --layout $(FROZEN_BAD)/$$case.def > $(FROZEN_BAD)/$$case.log; then \
+			echo "the frozen layout check passed $(FROZEN_BAD)/$$case.def"; exit 1; fi; \
+	done
+	grep -x "FAIL pin srv_valid: port 0 FIXED (0.4 783.02) N, frozen FIXED (0.4 782.34) N" $(FROZEN_BAD)/moved_pin.log
+	grep -x "FAIL macro u_zone_hi.u_sram: orientation E, frozen W" $(FROZEN_BAD)/turned_macro.log
+	grep -x "FAIL grid VPWR: missing ROUTED met5 1.6 SHAPE STRIPE (0 592.35) (3969.98 592.35)" $(FROZEN_BAD)/missing_strap.log
+	grep -x "frozen layout check: failed, 1 difference .*" $(FROZEN_BAD)/moved_pin.log $(FROZEN_BAD)/turned_macro.log $(FROZEN_BAD)/missing_strap.log | wc -l | grep -qx 3
+	grep "^FAIL cannot read" $(FROZEN_BAD)/truncated.log $(FROZEN_BAD)/no_grid.log
+
 # SIGN-OFF
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/tsg.toml
@@ -443,7 +478,7 @@ signoff:
 	failed=""; \
 	$(MAKE) --no-print-directory REV=base signoff-rev || failed="$$failed base"; \
 	$(MAKE) --no-print-directory REV=drop signoff-rev || failed="$$failed drop"; \
-	$(MAKE) --no-print-directory check-frozen check-frozen-bad || failed="$$failed frozen"; \
+	$(MAKE) --no-print-directory REV=drop check-frozen check-frozen-bad || failed="$$failed frozen"; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
 
 signoff-rev: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_antenna.txt $(FLOW_DIR)/final.png
