@@ -1,0 +1,432 @@
+Pertuis-TSG integration notes
+=============================
+
+Pertuis-TSG is delivered as one flat hard block, tsg_top, for sky130hd. The die is
+3,969.98 x 1,134.24 um with its long edges north and south, and it holds the seven SRAM
+macros of the block. The host protocol engine connects on the north edge, the disk
+formatter on the south, the servo controller on the west and the firmware register port
+on the east. These notes give what the chip needs to place, clock, reset, power, test and
+time the block.
+
+Figures marked S3 come from the base's sign-off run S3 (make signoff on a clean clone of
+commit 79ceeb5), its routed layout and its own reports. Layout figures (outline, pins,
+grid) hold for both revisions.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 3,969.98 x 1,134.24 um, origin at (0, 0)
+   * - Core (rows)
+     - 3,950.48 x 1,128.80 um from (9.66, 2.72)
+   * - Signal pins
+     - 278, on met2 (north, south) and met3 (east, west)
+   * - Supply pins
+     - VPWR and VGND, the met5 straps
+
+Signal pins stand in bit order along their edge, four routing tracks apart, which is a
+pitch of 1.84 um on met2 and 2.72 um on met3. A met2 pin is 0.14 x 0.49 um and a met3 pin
+is 0.80 x 0.30 um, each touching the die edge. The table gives the centre of the first
+and last pin of each interface along its edge (x on the north and south edges, y on the
+east and west edges). Pin k of an interface, counting from 0 in the listed order, is at
+the first position plus k times the pitch. The positions are those of the S3 layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Layer
+     - Pins
+     - Order (west to east, or south to north)
+     - First (um)
+     - Last (um)
+   * - Host commands
+     - north
+     - met2
+     - 74
+     - cmd_valid, cmd_ready, cmd_data[0] to cmd_data[71]
+     - x 2,212.37
+     - x 2,346.69
+   * - Core clock and reset
+     - north
+     - met2
+     - 2
+     - core_clk, core_rst_n
+     - x 1,984.67
+     - x 1,986.51
+   * - Formatter
+     - south
+     - met2
+     - 66
+     - seg_valid, seg_ready, seg_data[0] to seg_data[63]
+     - x 3,828.81
+     - x 3,948.41
+   * - Servo
+     - west
+     - met3
+     - 33
+     - srv_valid, srv_pos[0] to srv_pos[31]
+     - y 782.34
+     - y 869.38
+   * - Register port
+     - east
+     - met3
+     - 85
+     - reg_clk, reg_rst_n, reg_req, reg_we, reg_addr[0] to [15], reg_wdata[0] to [31],
+       reg_ack, reg_rdata[0] to [31]
+     - y 812.94
+     - y 1,041.42
+   * - Test
+     - east
+     - met3
+     - 18
+     - scan_en, test_mode, scan_in[0] to [7], scan_out[0] to [7]
+     - y 360.06
+     - y 406.30
+
+The abstract obstructs every layer from li1 to met5 over the whole die, so the chip
+routes around the block and not over it.
+
+Clocks
+------
+
+- core_clk (13.333 ns, 75 MHz) clocks every core flop, the clock gates and both clock
+  pins of each memory. Its pin is at the middle of the north edge.
+- reg_clk (40 ns, 25 MHz) clocks only the register side of the register port and is
+  asynchronous to core_clk. All crossings between the two are inside the block.
+- In scan shift both clocks run at 40 ns.
+
+The insertion delay is the clock's arrival at the register clock pins after its port,
+taken midway between early and late arrival as sign-off measures it, in functional mode
+with extracted parasitics (maximum RC rules at the slow corner, minimum at the fast one).
+
+.. list-table:: Clock insertion delay, S3
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Mean (ns)
+     - Earliest (ns)
+     - Latest (ns)
+     - Skew (ns)
+   * - core_clk
+     - slow, ss_100C_1v60
+     - 6,829
+     - 3.548
+     - 3.427
+     - 3.875
+     - 0.448
+   * - core_clk
+     - fast, ff_n40C_1v95
+     - 6,829
+     - 1.315
+     - 1.236
+     - 1.422
+     - 0.186
+   * - reg_clk
+     - slow, ss_100C_1v60
+     - 95
+     - 1.083
+     - 1.079
+     - 1.086
+     - 0.007
+   * - reg_clk
+     - fast, ff_n40C_1v95
+     - 95
+     - 0.419
+     - 0.417
+     - 0.421
+     - 0.005
+
+The registers behind the ports are closer together. In S3 the 180 core_clk port registers
+lie within 0.121 ns (slow) and 0.065 ns (fast) of the core_clk mean, and the 84 reg_clk
+port registers within 0.004 ns and 0.003 ns of theirs. The flow's own clock report of the
+same layout, made with nominal RC at both corners and so only a guide, puts the 14 memory
+clock pins between 0.078 ns early and 0.071 ns late against the register mean at the slow
+corner, and between 0.026 ns early and 0.035 ns late at the fast one.
+
+The port budgets below are counted from the clock at the mean arrival of the block's
+registers. The chip's tree should bring each neighbour's clock to its registers at the
+same time, which it does by treating the core_clk and reg_clk pins as sinks with the mean
+insertion delay of the table. Any difference between the two arrivals comes off the
+budget.
+
+Resets
+------
+
+core_rst_n and reg_rst_n are active low. Each asserts asynchronously and is released
+through a reset synchronizer two edges of its own clock after the pin rises. Each must be
+held low for at least 160 ns with both clocks running, alone or together. What a reset of
+one domain alone does is given in the interface note (Pertuis-TSG interface, Resets).
+
+The reset pins have no clock. The block's constraints bound each reset wire to its
+synchronizers by one core period and check no hold from the pins, so the chip may release
+a reset at any phase of either clock. With test_mode at 1 the internal resets follow the
+pins directly.
+
+Port budgets
+------------
+
+The budgets are the time that the chip may use outside the block, counted from the clock
+edge at the block's register mean. Minimum input and output delays are 0 ns throughout.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Direction
+     - Clock
+     - Outside the block, maximum (ns)
+   * - Host commands
+     - cmd_valid, cmd_data
+     - in
+     - core_clk
+     - 6.0
+   * - Host commands
+     - cmd_ready
+     - out
+     - core_clk
+     - 6.0
+   * - Formatter
+     - seg_ready
+     - in
+     - core_clk
+     - 5.3
+   * - Formatter
+     - seg_valid, seg_data
+     - out
+     - core_clk
+     - 5.3
+   * - Servo
+     - srv_valid, srv_pos
+     - in
+     - core_clk
+     - 6.7
+   * - Register port
+     - reg_req, reg_we, reg_addr, reg_wdata
+     - in
+     - reg_clk
+     - 16.0
+   * - Register port
+     - reg_ack, reg_rdata
+     - out
+     - reg_clk
+     - 16.0
+   * - Test
+     - scan_en, scan_in[0] to [6]
+     - in
+     - core_clk
+     - 5.333 (40% of the period)
+   * - Test
+     - scan_out[0] to [6]
+     - out
+     - core_clk
+     - 5.333
+   * - Test
+     - scan_in[7]
+     - in
+     - reg_clk
+     - 16.0
+   * - Test
+     - scan_out[7]
+     - out
+     - reg_clk
+     - 16.0
+
+In scan shift every port has 16.0 ns on its clock at the 40 ns period, the register port
+and chain 7 on reg_clk and all others on core_clk. Both modes assume the following:
+
+- 0.4 ns setup and 0.05 ns hold uncertainty on both clocks
+- every input driven by a sky130_fd_sc_hd__buf_4 and every output loaded with 15 fF
+- 1.5 ns maximum transition
+- 5% on-chip variation (derates of 0.95 early and 1.05 late)
+
+scan_en and test_mode are held at 0 in functional mode. In S3 the worst output setup
+slack was 2.758 ns (seg_data[47], slow) and the worst output hold slack 0.380 ns
+(cmd_ready, fast).
+
+Scan and test controls
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Functional
+     - Shift
+     - Effect at 1
+   * - scan_en
+     - 0
+     - 1
+     - every flop shifts along its chain, and every clock gate passes its clock
+   * - test_mode
+     - 0
+     - 1
+     - the internal resets follow core_rst_n and reg_rst_n directly
+
+Each chain runs from scan_in[i] to scan_out[i] and ends through an AND gate with scan_en,
+so every scan_out reads 0 in functional operation. The seven core_clk chains are slices
+of the core flops from west to east (chain 0 westmost), stitched by location after the
+first placement. No chain mixes clocks.
+
+.. list-table:: Scan chains, S3
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0, 2, 4
+     - core_clk
+     - 975 each
+   * - 1, 3, 5, 6
+     - core_clk
+     - 976 each
+   * - 7
+     - reg_clk
+     - 95
+
+The order changes with every layout, so test patterns must be made with the order file
+of the same build as the netlist. The flow writes it to reports/scan_chains.txt in the
+flow's build folder. For each chain a line ``chain N CLOCK COUNT`` is followed by COUNT
+instance names, from the flop at scan_in[N] to the flop at scan_out[N], with brackets
+escaped by a backslash as the layout database writes them. checks/scan_chain_file.py
+reads the file. In S3 the shift simulation of the routed netlist passed on all eight
+chains.
+
+Supply hookup and static drop
+-----------------------------
+
+The block's supply pins are its met5 straps, 1.6 um wide. In the S3 layout each net has
+16 straps across the full die width at a 68 um pitch, VGND from y = 44.95 um and VPWR
+from y = 48.35 um.
+A shorter strap of each net runs in the south channel (VGND at y = 22.10 um, VPWR at
+y = 18.70 um, from x = 78.86 to 3,880.46 um) and does not reach the edges.
+
+The chip's grid must join the block at both ends of every full-width strap, on the west
+and east edges, which makes 32 points per net. Sign-off feeds the grid from exactly these
+points, 1 um inside the die edge, as ideal sources (make power-sources prints them). A
+chip grid that feeds fewer points was not analysed.
+
+.. list-table:: Static drop, S3
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Limit
+     - Left to the chip
+   * - VPWR
+     - 48.8 mV (2.71%)
+     - 3% (54 mV at 1.8 V)
+     - 5.2 mV (0.29%)
+   * - VGND
+     - 45.3 mV (2.52%)
+     - 3% (54 mV at 1.8 V)
+     - 8.7 mV (0.48%)
+
+Both worst points lie at u_slip_lo's memory, at (2,488.49, 384.27) um. The currents come
+from the S3 power run (73.11 mW on the workload, typical corner). Each memory is counted
+at its typical Liberty power on that workload plus the 5 mW that the specification adds
+per memory, which gives 7.89 mW for a 256 x 32 macro, 9.16 mW for a 512 x 32 macro and
+59.03 mW for all seven. The drop is therefore an estimate.
+
+In a hierarchy the drops of the levels add. The block's figure is measured from the strap
+ends, so a chip that holds the whole path to 3% per rail may lose at most the last column
+of the table in its own grid up to those ends.
+
+Metal fill and density
+----------------------
+
+The block contains filler cells in its rows but no metal fill. S3's DRC deck ran without
+the density rules, and it treated the seven memories as black boxes, since they are the
+kit's own layout. The chip must add fill over the block and check density with the
+block's layout in place. The hand-off parasitics are extracted without fill.
+
+Memory timing views
+-------------------
+
+The kit gives the memories' Liberty at the typical corner only. The flow and sign-off use
+that view at the slow and fast corners too, under a derate of 0.90 early and 1.10 late,
+so every figure that depends on a memory pin is an estimate. This covers the paths into
+and out of the memories, their minimum period and pulse width, and the memory power in
+the static drop and power figures. The hand-off timing models are made with the same
+views. The view's 0.04 ns input slew limit, which no cell of the kit can meet, is held to
+the constraints' 1.5 ns instead.
+
+Hand-off views
+--------------
+
+make handoff writes the views of each revision from its finished layout, the base's to
+build/handoff and the final drop's to build/drop/handoff. It then checks them against the
+layout and reads each mode's constraints alone on the hand-off netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Use
+   * - tsg_top.gds
+     - the whole layout, with the cells' and memories' layouts merged in
+     - chip stream-out, DRC and LVS
+   * - tsg_top.lef
+     - abstract with the die size, 280 pins with antenna data, and obstructions over the
+       whole die
+     - chip floorplan and routing
+   * - tsg_top.v
+     - netlist without filler cells, signals only
+     - chip timing with the parasitics, simulation
+   * - tsg_top.pg.v
+     - the same netlist with every cell joined to VPWR and VGND
+     - chip LVS
+   * - tsg_top_slow.lib, tsg_top_fast.lib
+     - timing models of functional mode (libraries tsg_top_ss_100C_1v60 and
+       tsg_top_ff_n40C_1v95)
+     - chip timing with the block as a black box
+   * - tsg_top_slow.spef, tsg_top_fast.spef
+     - parasitics from the maximum and the minimum RC rules
+     - flat chip timing with tsg_top.v
+   * - func.sdc, shift.sdc
+     - each mode's constraints, standalone, with the port budgets counted from the clock
+       ports
+     - timing the block in the chip, and deriving the neighbours' budgets
+
+Note the following when using them:
+
+- The timing models hold scan_en and test_mode at 0, so the scan ports have no arcs.
+  Shift timing needs the netlist, the parasitics and shift.sdc.
+- The base does not read srv_pos[11:9] (the head), so the models have no arcs for these
+  pins. The chip must drive them all the same, since the final drop's head-switch
+  penalty uses the head.
+- The hand-off constraints count the budgets from the clock ports. For that they add the
+  mean insertion delay of the hand-off session's own extraction, which each file states
+  in a comment.
+- Both revisions are the cell tsg_top with the same abstract, so a chip holds one of
+  them, never both.
+
+Revisions
+---------
+
+The base and the final drop share the outline, the pins, the macro placement and the
+power grid. Placement, clock tree and routing are redone for the drop. make check-frozen
+runs checks/frozen_layout.py, which compares the drop's routed layout with the base's
+and fails unless the die, the rows, every pin, every macro and every wire and via of
+VPWR and VGND match exactly.
+
+Firmware tells the revisions apart by CAPABILITY.REVISION (bits 23:16), which reads 0 in
+the base and 1 in the final drop. The drop adds head-switch and write-settle penalties to
+every lane's access-time estimate, and an aging bound that forces a command that has been
+passed over a firmware-set number of times. It has three new registers for them.
+
+Final drop figures
+~~~~~~~~~~~~~~~~~~
+
+The figures above are the base's. The final drop's clock insertion delay, static drop
+and port timing come from the drop's own sign-off run.
