@@ -258,6 +258,23 @@ clock-report: $(FLOW_DIR)/final.def
 	cp $(FLOW_DIR)/reports/clocks_final.txt $(CHECKS_DIR)/clocks.txt
 	cut -c1-60 $(CHECKS_DIR)/clocks.txt
 
+# AREA GROWTH
+# The layout's growth over the synthesized netlist, item by item, from the database of every stage.
+# The same query with the global-route and routed databases exchanged must fail on its remainder.
+AREA_RUN = $(ROUTE_ENV) NETLIST=$(SYNTH_DIR)/netlist.v $(LAYOUT_RUN) flow/area_breakdown.tcl
+AREA_STAGES_BAD := floorplan netlist scan scan global placement placed design cts setup \
+	routed design groute setup repaired antenna final fill
+.PHONY: area-breakdown area-breakdown-bad
+
+area-breakdown: $(FLOW_DIR)/final.def flow/area_breakdown.tcl
+	REPORT=$(FLOW_DIR)/reports/area_breakdown.txt $(AREA_RUN) > $(FLOW_DIR)/area_breakdown.log 2>&1 || (tail -20 $(FLOW_DIR)/area_breakdown.log; exit 1)
+	grep "^AREA PASS" $(FLOW_DIR)/reports/area_breakdown.txt
+
+area-breakdown-bad: $(FLOW_DIR)/final.def flow/area_breakdown.tcl
+	if REPORT=$(FLOW_DIR)/reports/area_breakdown_bad.txt STAGES="$(AREA_STAGES_BAD)" $(AREA_RUN) > $(FLOW_DIR)/area_breakdown_bad.log 2>&1; then \
+		echo "the area query passed two stages exchanged"; exit 1; fi
+	grep "^FAIL remainder" $(FLOW_DIR)/reports/area_breakdown_bad.txt
+
 # FROZEN OUTLINE
 # The drop's routed layout against the base's: die, rows, pins, memories and the supply grid must
 # match exactly. Run it with REV=drop.

@@ -95,3 +95,4 @@ Records
    trial-placement
    routing
    first-pass
+   area-growth
