@@ -615,17 +615,35 @@ core_rst_n alone:
   every core register to its reset value, so all tags are free, HALT is 1, and no
   segment is lost in flight but every queued command is dropped;
 - holds cmd_ready and seg_valid low and ignores srv_valid until the core leaves reset;
-- holds reg_ack low while the core is in reset, from at most three reg_clk cycles after
-  core_rst_n falls (the port sees the core reset through a synchronizer). An access
-  acknowledged within those three cycles was performed before the reset, or ends with
-  ABORT. An access that the port had started when the core reset asserted, and that is
-  not acknowledged by then, ends once the core leaves reset: reg_ack rises once,
-  with reg_rdata 0 and STATUS.ABORT set, and the access is not performed again. A write
-  that the core had already performed is lost with the rest of the core state. An access
-  requested while the core is in reset waits, and is performed once the core leaves
-  reset. The port sees the core reset through a synchronizer, so a request raised in
+- holds reg_ack low from the edge given in the table below until the register port
+  sees the core leave reset. An access acknowledged before that edge was performed
+  before the reset, or ends with ABORT. An access that the port had started when the
+  core reset asserted, and that is not acknowledged by then, ends at the edge where the
+  port sees the core leave reset: reg_ack rises once at that edge, with reg_rdata 0 and
+  STATUS.ABORT set, and the access is not performed again. A write that the core had already performed is lost
+  with the rest of the core state. An access requested while the core is in reset
+  waits, and the port starts it at that same edge, after which it takes as long as any
+  access. The port sees the core reset through a synchronizer, so a request raised in
   the three reg_clk cycles after core_rst_n falls may instead end with ABORT, as a
   started one does.
+
+The register port sees the core reset through a two-flop synchronizer on reg_clk. With
+test_mode at 0 the edges are counted as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Rising edge of reg_clk
+     - At the port
+   * - core_rst_n falls
+     - third after the fall
+     - reg_ack is low from this edge on
+   * - the core leaves reset, at the second rising edge of core_clk after core_rst_n
+       rises
+     - third after the core leaves reset
+     - an access cut by the reset is acknowledged with ABORT, and a waiting request is
+       started
 
 reg_rst_n alone:
 
@@ -646,6 +664,16 @@ With test_mode at 1 the internal resets follow the reset pins directly, so that 
 scan tester controls them. With scan_en at 1 every flip-flop shifts along one of eight
 chains from scan_in[i] to scan_out[i]. Both are 0 in functional operation. The chains'
 order is given in the integration notes.
+
+With test_mode at 1 and scan_en at 0, the setting in which a scan test captures, the
+block works as in functional operation except at its resets. Nothing then synchronizes
+a reset pin, so the tester must change core_rst_n and reg_rst_n away from the rising
+edges of both clocks. The core leaves reset as core_rst_n rises, and the register port
+sees the core reset without delay:
+
+- reg_ack is low from the first rising edge of reg_clk after core_rst_n falls;
+- at the first rising edge of reg_clk after core_rst_n rises, an access cut by the reset
+  is acknowledged with ABORT, and a waiting request is started.
 
 Cases where requests meet
 -------------------------

@@ -42,19 +42,50 @@
   bit          slip_written [512];
   bit          memories_loaded = 1'b0;
 
-  // The port sees a core reset through a synchronizer, so reg_ack may stay high for three
-  // reg_clk cycles after core_rst_n falls.
+  // PORT VIEW OF THE CORE RESET
+  // reg_ack is low from the third reg_clk edge after core_rst_n falls (the first in test mode) until the
+  // port sees the core leave reset, at the third reg_clk edge after the core's own release (the first
+  // reg_clk edge after the pin rises in test mode). An access can still end normally in the three
+  // reg_clk cycles before the port sees the reset.
   localparam real ACK_RESET_WINDOW = 3.0 * 40.0;
-  realtime   core_reset_fall = 0;
-  always @(negedge core_rst_n) core_reset_fall = $realtime;
+  longint    reg_cycle = 0;
+  realtime   reg_rise_time = 0;
+  realtime   core_rise_time = 0;
+  int        core_fall_edges = 0;
+  bit        port_waking = 1'b0;
+
+  always @(posedge reg_clk) begin
+    reg_cycle++;
+    reg_rise_time = $realtime;
+    if (!core_rst_n) core_fall_edges++;
+  end
+
+  always @(posedge core_clk) core_rise_time = $realtime;
+
+  always @(negedge core_rst_n) core_fall_edges = 0;
+
+  always @(posedge core_rst_n) begin
+    port_waking = 1'b1;
+    if (!test_mode) begin
+      repeat (2) @(posedge core_clk);
+      repeat (2) @(posedge reg_clk);
+    end
+    @(posedge reg_clk);
+    port_waking = 1'b0;
+  end
+
+  function automatic int port_stop_edges();
+    return test_mode ? 1 : 3;
+  endfunction
 
   // HANDSHAKE MONITOR
   always begin
     @(negedge reg_clk);
     #(REG_HALF - 1.0);
     if (!reg_rst_n && reg_ack) fail("reg_ack high during register-port reset");
-    if (!core_rst_n && reg_ack && $realtime - core_reset_fall > ACK_RESET_WINDOW)
-      fail("reg_ack high while the core is in reset");
+    if (reg_ack && !core_rst_n && core_fall_edges >= port_stop_edges())
+      fail($sformatf("reg_ack high %0d reg_clk edges after core_rst_n fell", core_fall_edges));
+    if (reg_ack && core_rst_n && port_waking) fail("reg_ack high before the port could see the core leave reset");
     if (reg_ack && !ack_previous) begin
       if (!reg_req) fail("reg_ack rose with no request");
       else begin
@@ -143,13 +174,16 @@
   endtask
 
   // ACCESS SERVER
-  // Tests post accesses here, so that the handshake code exists once in the compiled bench.
+  // Tests post accesses here, so that the handshake code exists once in the compiled bench. Callers
+  // wait on one event, because the simulator builds and polls a trigger for every inlined wait on an
+  // expression, which slowed every run several times over.
   bit          post_write [$];
   logic [15:0] post_address [$];
   logic [31:0] post_data [$];
   int          posted = 0;
   int          served = 0;
   logic [31:0] served_data [int];
+  event        served_event;
 
   initial begin
     forever begin
@@ -169,6 +203,7 @@
       register_busy = 1'b0;
       served++;
       served_data[served] = data;
+      ->served_event;
     end
   end
 
@@ -183,14 +218,14 @@
     int ticket;
     post_access(1'b1, address, data);
     ticket = posted;
-    wait (served >= ticket);
+    while (served < ticket) @(served_event);
   endtask
 
   task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
     int ticket;
     post_access(1'b0, address, '0);
     ticket = posted;
-    wait (served >= ticket);
+    while (served < ticket) @(served_event);
     data = served_data[ticket];
     served_data.delete(ticket);
   endtask

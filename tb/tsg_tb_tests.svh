@@ -362,7 +362,7 @@
     servo_period = 0;
     wait_done(40000);
     ranking_disk();
-    load_tables(1'b1);
+    load_tables(1'b0);
     run_commands();
     take_offset_sweep();
     close_track();
@@ -840,6 +840,142 @@
     check(data[5:0] == 6'b000011, $sformatf("STATUS %h after a core reset with no access", data));
   endtask
 
+  // PORT TIMING AROUND A CORE RESET
+  function automatic real clearance(realtime moment, realtime edge_time, real period);
+    real distance;
+    distance = moment - edge_time;
+    distance = distance - period * $floor(distance / period);
+    return distance < period - distance ? distance : period - distance;
+  endfunction
+
+  // Pins change on a core_clk falling edge at least 3 ns from every reg_clk edge, so that each edge
+  // count is unambiguous. A release in functional mode also keeps the core's own release edge clear.
+  task automatic quiet_edge(bit releasing);
+    bit clear;
+    do begin
+      @(negedge core_clk);
+      clear = clearance($realtime, reg_rise_time, REG_PERIOD) >= 3.0;
+      if (releasing && !test_mode && clearance(core_rise_time + 2.0 * core_period, reg_rise_time, REG_PERIOD) < 3.0)
+        clear = 1'b0;
+    end while (!clear);
+  endtask
+
+  // start_edge is the reg_clk edge that starts the access while the core runs.
+  task automatic raise_request(input logic [15:0] address, output longint start_edge);
+    @(posedge reg_clk);
+    #1.0;
+    request_id++;
+    accesses++;
+    reg_we = 1'b0;
+    reg_addr = address;
+    reg_req = 1'b1;
+    start_edge = reg_cycle + 2;
+  endtask
+
+  task automatic drop_request();
+    @(posedge reg_clk);
+    #1.0;
+    reg_req = 1'b0;
+  endtask
+
+  // Returns the reg_clk edge at which reg_ack reached level.
+  task automatic await_ack(input bit level, output longint edge_number);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      #(REG_HALF - 1.0);
+      waited++;
+    end while (reg_ack != level && waited < REG_TIMEOUT);
+    check(reg_ack == level, $sformatf("reg_ack never went to %0d", level));
+    edge_number = reg_cycle;
+  endtask
+
+  realtime reset_down_time = 0;
+
+  task automatic core_reset_down();
+    quiet_edge(1'b0);
+    core_rst_n = 1'b0;
+    reset_down_time = $realtime;
+    core_reset_flush();
+  endtask
+
+  // Returns the reg_clk edge at which the port sees the core leave reset.
+  task automatic core_reset_up(output longint wake_edge);
+    while ($realtime - reset_down_time < 160.0) @(negedge core_clk);
+    quiet_edge(1'b1);
+    core_rst_n = 1'b1;
+    core_release_edge = cycle;
+    add_virtual_servo(cycle);
+    if (test_mode) begin
+      wake_edge = reg_cycle + 1;
+    end else begin
+      repeat (2) @(posedge core_clk);
+      wake_edge = reg_cycle + 3;
+    end
+  endtask
+
+  // Exact reg_clk edges at which the port stops and resumes around a core reset. The pins are driven
+  // here, with the access server held off.
+  task automatic core_reset_port_timing(bit scan_capture);
+    longint start_edge;
+    longint edge_number;
+    longint wake_edge;
+    int handshake;
+
+    test_mode = scan_capture;
+    lock_port();
+
+    // The handshake time is compared with a reference access, which holds while no core_clk edge comes
+    // near the reg_clk edges. At the stated periods the clocks drift by 1 ps per reg_clk cycle.
+    while (clearance(reg_rise_time + REG_PERIOD, core_rise_time, core_period) < 0.5) repeat (100) @(posedge reg_clk);
+    raise_request(CAPABILITY, start_edge);
+    await_ack(1'b1, edge_number);
+    handshake = int'(edge_number - start_edge);
+    check(reg_rdata == capability_value, $sformatf("CAPABILITY read %h before the core reset", reg_rdata));
+
+    // reg_ack, held high by reg_req, falls a fixed number of edges after core_rst_n
+    core_reset_down();
+    start_edge = reg_cycle;
+    await_ack(1'b0, edge_number);
+    check(edge_number == start_edge + 64'(port_stop_edges()),
+          $sformatf("test_mode %0d: reg_ack fell %0d reg_clk edges after core_rst_n, expected %0d",
+                    scan_capture, edge_number - start_edge, port_stop_edges()));
+
+    // a request raised during the reset starts at the edge where the port sees the core leave reset
+    drop_request();
+    repeat (2) @(posedge reg_clk);
+    raise_request(CAPABILITY, start_edge);
+    repeat (2) @(posedge reg_clk);
+    core_reset_up(wake_edge);
+    await_ack(1'b1, edge_number);
+    check(clearance(reg_rise_time, core_rise_time, core_period) > 0.25, "clock phase moved too far to compare handshake times");
+    check(edge_number == wake_edge + 64'(handshake) && reg_rdata == capability_value,
+          $sformatf("test_mode %0d: read waiting in a core reset acknowledged %0d reg_clk edges after the release edge with %h, expected %0d",
+                    scan_capture, edge_number - wake_edge, reg_rdata, handshake));
+    drop_request();
+    await_ack(1'b0, edge_number);
+
+    // an access started before the reset ends with ABORT at the edge where the port sees the core again
+    raise_request(CAPABILITY, start_edge);
+    do begin
+      @(posedge reg_clk);
+      #1.0;
+    end while (reg_cycle < start_edge);
+    core_reset_down();
+    core_reset_up(wake_edge);
+    await_ack(1'b1, edge_number);
+    check(edge_number == wake_edge && reg_rdata == 32'd0,
+          $sformatf("test_mode %0d: access cut by a core reset acknowledged %0d reg_clk edges after the release edge with %h, expected 0 edges and 0",
+                    scan_capture, edge_number - wake_edge, reg_rdata));
+    drop_request();
+    await_ack(1'b0, edge_number);
+    register_busy = 1'b0;
+    expect_register(STATUS, 32'h3f, 32'h13, "STATUS after an access cut by a core reset");
+    expect_register(STATUS, 32'h3f, 32'h03, "STATUS read after ABORT was returned");
+    test_mode = 1'b0;
+  endtask
+
   task automatic test_resets();
     power_up();
     reset_disk();
@@ -878,6 +1014,7 @@
     request_through_reset(1'b1, 1'b0);
     request_through_reset(1'b1, 1'b1);
     phantom_check();
+    core_reset_port_timing(1'b0);
 
     // traffic again after all of it
     restore_registers();
@@ -1548,6 +1685,9 @@
     sectors.push_back(150);
     rank_round(tags, cylinders, sectors, 0, 0);
     expect_idle();
+
+    // test mode: the port sees the core reset straight from the pin
+    core_reset_port_timing(1'b1);
   endtask
 
   // TABLES, REFUSALS AND REGISTERS
@@ -1816,8 +1956,8 @@
 
   // WATCHDOG
   initial begin
-    #(20.0e6);
-    fail("watchdog: the run did not finish within 20 ms of simulated time");
+    #(5.0e6);
+    fail("watchdog: the run did not finish within 5 ms of simulated time");
     dump_pending();
     $display("BENCH FAIL: watchdog");
     $finish;
