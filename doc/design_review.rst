@@ -3,7 +3,8 @@ Plan review
 
 The plan was reviewed before design work by readers who had only the requirements and
 the plan, working concrete cases through it. A second reading added R17 to R21, and
-the testbench found R22, which changed the merge engine's split stream. Each row gives
+the testbench found R22, which changed the merge engine's split stream. The final drop's
+plan got the same review, and its rows are R23 to R31. Each row gives
 the failing case, its severity, the fix now in the specification, and the test or run
 that covers it. A cover marked "not yet run" has no result so far.
 
@@ -164,3 +165,86 @@ that covers it. A cover marked "not yet run" has no result so far.
      - The zone's split points are held in registers, loaded once per extent, so a cut
        consumes them without waiting for a stream.
      - Bench segment run with this case; the workload rate.
+   * - R23
+     - AGE_LIMIT 1, A far and N1, N2 near: the take of N1 ages A and N2, the take of N2
+       ages N3, and so on. Aged commands are ordered by access time, so A can be passed
+       over without limit, and a model of 5,000 takes never took A at limits 1, 2, 4, 8
+       and 15. The interface's introduction also ranked an aged command ahead of all
+       others, against Order of a rank.
+     - serious
+     - No count falls while any queued command is aged, so an aged command is taken
+       within 31 takes of others. The interface bounds the takes of others from transfer
+       to take at AGE_LIMIT + 62, plus one per take in a servo rank, and its introduction
+       ranks aged commands ahead of those that are not.
+     - +test=aging (several aged, the bound); drop bench, not yet run.
+   * - R24
+     - The count started at the join, so the aging outcome depended on a join edge that
+       no port shows and the interface does not bound. A slow translation changed which
+       takes counted.
+     - serious
+     - The count follows the tag's use (tags_in_use). It is held at AGE_LIMIT while the
+       tag is free and lowered after each take of another command. A take at T counts for a
+       command transferred at X exactly when X < T, which the ports show by the first
+       segment at T + 25. The taken command is not counted by its own take, and a freed
+       tag reloads its count.
+     - +test=aging (forcing at the limit, limit 0, resets mid-count); drop bench, not yet
+       run.
+   * - R25
+     - The argument that the stage-5 reads of wedge, head and direction are exact did not
+       say what it rests on. An entry rewritten between the L1 read and stage 5 would mix
+       two targets.
+     - minor
+     - The specification rests it on the base's candidate rule (candidate =
+       lane_cost_valid & lane_present & pass_live in tsg_order), and no entry can be
+       taken, freed and rewritten between the two reads.
+     - +test=penalties (head change, write, both); +test=ranking and +test=random for the
+       base rule; drop bench, not yet run.
+   * - R26
+     - The count's clock-gate enable listed only the pass-over, so the load edge was
+       gated off and a count kept the previous command's value.
+     - minor
+     - The stage table gives the whole enable, NOT tags_in_use[t] OR (passed_over AND
+       tags_in_use[t] AND taken tag not t AND count not 0 AND NOT aged_any).
+     - +test=aging (forcing at the limit, resets mid-count); drop bench, not yet run.
+   * - R27
+     - A servo word at T - 1 before a take at T puts the take's own rank at T + 13 to
+       T + 27, so "the take's rank ends by T + 21" was false.
+     - minor
+     - The interface now says that a choice which saw every count changed by the take is
+       offered by T + 9 + 2P unless a servo word discards the rank that would offer it.
+     - +test=aging (a take during a rank); drop bench, not yet run.
+   * - R28
+     - AGE_LIMIT runs from tsg_regs at the east end to the 32 counts and every lane's aged
+       bit at the west, and the stage table had no row for it.
+     - minor
+     - A register of AGE_LIMIT not 0 (aging on) sits beside the target table. The stage
+       table lists AGE_LIMIT to the count loads and AGE_LIMIT to that register, each a
+       full cycle with no exception.
+     - The drop's sign-off timing (not yet run).
+   * - R29
+     - The features-off list claimed equality at every port, but the scan chains differ
+       in length, and after a join into an idle engine the take and the first segment
+       also come one edge later, not only after servo words.
+     - minor
+     - The list now covers functional operation, every rank, the later take and segments,
+       and outcomes that revision 0 leaves free.
+     - +test=workload, +test=ranking and +test=random with the features off, allowing the
+       listed differences; drop bench, not yet run.
+   * - R30
+     - The penalty-stage line, 22 - 45 flops per lane over six lanes, is -2,760 um2 at
+       20 um2 a flop, not -1,800, and the pass-over counts come to about 6,200 um2, not
+       4,800.
+     - minor
+     - The table is recomputed with the freeze, the tags_in_use wiring and the aging-on
+       register, 11,800 um2, and at the flow's present growth of 1.290 the drop should
+       read about 47.64% routed (estimate).
+     - The drop's synthesis and routed layout (not yet run).
+   * - R31
+     - The plan left open where a pending queue-change rank starts when a servo word
+       discards the running rank.
+     - minor
+     - The servo word's rank takes over every queue change at an edge up to S, and a
+       change at S + 1 or later starts a rank when the servo rank ends, in both
+       revisions.
+     - +test=ranking and +test=random; +test=aging (a take during a rank); drop bench,
+       not yet run.

@@ -718,11 +718,11 @@ Revision 1 (final drop)
 -----------------------
 
 Revision 1 is the final drop of the block. It adds a head-switch penalty and a
-write-settle penalty to the access time of every queued command, and an aging bound
-that ranks a command ahead of the others once it has been passed over a number of times
-set by firmware. Everything above describes revision 0 and holds for revision 1 unless
-this section says otherwise. CAPABILITY.REVISION reads 1 in revision 1 and 0 in
-revision 0.
+write-settle penalty to the access time of every queued command, and aging. A command
+becomes aged once a number of takes of other commands set by firmware has counted
+against it, and an aged command ranks ahead of every command that is not aged.
+Everything above describes revision 0 and holds for revision 1 unless this section says
+otherwise. CAPABILITY.REVISION reads 1 in revision 1 and 0 in revision 0.
 
 Added registers
 ~~~~~~~~~~~~~~~
@@ -749,13 +749,13 @@ Added registers
      - AGE_LIMIT
      - RW, table
      - 0
-     - 3:0 pass-overs after which a command is aged, 0 for no aging
+     - 3:0 counted pass-overs after which a command is aged, 0 for no aging
 
-These are table registers, so the rules of Table accesses apply to them. A write is done
-only while STATUS.WRITABLE is 1. At any other time it has no effect and sets
-STATUS.REFUSED. A read is served at any time. Bits above a field are ignored by a write
-and read as 0. WRITABLE requires an empty queue, so the penalties and the limit never
-change while a command is queued.
+These are table registers. A write is done only while STATUS.WRITABLE is 1, and at any
+other time it has no effect and sets STATUS.REFUSED, as in Table accesses. A read is
+served at any time. Bits above a field are ignored by a write and read as 0. WRITABLE
+requires that no tag is in use, so the penalties and the limit never change while a
+command is in use.
 
 In revision 0 the three addresses are unmapped. They read 0, and a write there has no
 effect and does not set REFUSED.
@@ -783,16 +783,38 @@ times are equal.
 Aging
 ~~~~~
 
-Every queued command has a pass-over count, which is 0 when the command joins the queue.
-A take at edge T adds one to the count of every command in the queue after edge T. That
-is every queued command except the taken one, together with a command that joins the
-queue at edge T. The count stops at 15 and cannot be read.
+Each tag has a pass-over count from 0 to AGE_LIMIT, which cannot be read. While the tag
+is not in use its count is held at AGE_LIMIT, so every command starts with AGE_LIMIT at
+its transfer.
 
-A command is aged while AGE_LIMIT is not 0 and its count is AGE_LIMIT or more. Its count
-never falls while it is queued, and AGE_LIMIT cannot change then, so an aged command stays
-aged until it is taken. A core reset empties the queue, so no count outlives it. HALT and
-a register-port reset leave the counts as they are, and takes made while HALT is 1 count
-as usual.
+A take at edge T is a pass-over for every other command whose tag is in use after edge T.
+That is every command transferred at an edge X before T (X < T) whose last segment was
+not transferred before T. At edge T + 1 each such command's count falls by one, unless it
+is already 0 or a command that is queued after edge T is aged. A take at the edge of a
+command's own transfer (T = X) is not a pass-over for it.
+
+A command is aged while it is queued, its count is 0 and AGE_LIMIT is not 0. It is queued
+from the edge at which it joins the queue, after its translation, until its take. While
+any queued command is aged no count falls, so a command can then become aged only by
+joining with a count that is already 0. An aged command stays aged until it is taken.
+
+The taken command's count is not lowered by its own take. Later takes may lower it while
+its segments leave, which has no effect because the command is no longer queued, and it
+is held at AGE_LIMIT again once the tag is free. A command refused for RANGE, EXTENTS or
+TRACK frees its tag in the same way. A command refused for PARITY, TAG or COUNT never
+marks a tag in use and changes no count.
+
+AGE_LIMIT cannot change while a tag is in use, and its reset value 0 turns aging off. A
+core reset frees every tag, so no count outlives it. HALT and a register-port reset leave
+the counts as they are, and takes made while HALT is 1 count as usual.
+
+The take edge is not a port signal. With seg_ready held high and the output FIFO empty,
+the first segment of the command taken at edge T is on the port from edge T + 25 (Output
+FIFO and port), so a take is a pass-over for a command transferred at edge X exactly when
+that first segment appears at edge X + 26 or later. The join is not visible at the ports
+either. It matters only for a command whose count reaches 0 before it joins, since that
+command stops the counts from its join on. Where such a command may or may not have
+joined by a take, either outcome of that take is allowed.
 
 Order of a rank
 ~~~~~~~~~~~~~~~
@@ -816,36 +838,87 @@ Each lane has one more stage, so every rank ends one edge later than in revision
 rank started by a servo word sampled at edge S ends at edge S + 8 + P, and its choice is
 offered from then on, unless another servo word arrives before it ends. A take at edge
 S + 9 + P or later takes a command ranked on that servo word, and a take before it takes
-an older choice. RANK_TIME records 9 + P for each rank that a servo word starts and that
-ends, which equals the bound. The timing from a take to its first segment is unchanged.
+an older choice. A take at an edge T with S < T < S + 9 + P is called a take in a servo
+rank below. RANK_TIME records 9 + P for each rank that a servo word starts and that ends,
+which equals the bound. The timing from a take to its first segment is unchanged.
 
 The order now depends on when a rank looks at the counts, so the passes are timed here.
-A rank starts at an edge R. For a servo rank R is S. For a rank started by a queue change,
-R is the edge of the change if no rank is running then, and otherwise the edge at which the
-running rank ends. Pass p (0 to P - 1) evaluates the tags from p * LANES to
-p * LANES + LANES - 1 that are below 32. It reads which of them are still queued, and which
-are aged, in the cycle after edge R + 7 + p. The rank ends at edge R + 8 + P.
+A rank starts at an edge R. For a servo rank R is S. A queue change (a join, or a take at
+edge T) starts a rank at its own edge if no rank is running then, and otherwise at the
+edge at which the running rank ends. A servo word sampled at S takes over every queue
+change at an edge up to S. Its rank evaluates those changes, so no other rank starts for
+them. A change at S + 1 or later starts a rank when the servo rank ends. This holds in
+revision 0 as well. Pass p (0 to P - 1) evaluates the tags from p * LANES to
+p * LANES + LANES - 1 that are below 32. It evaluates a command that is queued after edge
+R + p and still queued after edge R + 7 + p, and it reads which commands are aged in the
+cycle after edge R + 7 + p. The rank ends at edge R + 8 + P.
 
 A take at edge T therefore removes the taken command from the passes with R + 7 + p at T
-or later, and its added counts are seen by the passes with R + 7 + p at T + 1 or later.
-A rank that starts at T or later sees every count that the take changed. A rank running at
-T may see the old counts in its first passes and the new ones in its later passes, and it
-offers the best over what each pass saw. The take also starts a new rank, which ends by
-edge T + 9 + 2P (T + 21 at six lanes) unless a servo word restarts the ranking. The next
+or later, and its count changes are seen by the passes with R + 7 + p at T + 1 or later.
+A rank that starts at T - 6 or later sees every count that the take changed. A rank that
+started earlier and is running at T may see the old counts in its first passes and the
+new ones in its later passes, and it offers the best over what each pass saw.
+
+Unless a servo word discards the rank that would offer it, a choice that saw every count
+changed by the take at T is offered by edge T + 9 + 2P (T + 21 at six lanes). If the rank
+running at T started at T - 7 or earlier, it ends by T + 1 + P, and the rank that the take
+starts then ends by T + 9 + 2P. A rank that started later sees the new counts itself and
+ends by T + 7 + P. With no rank running, the take's own rank ends at T + 8 + P. The next
 take comes at T + 24 at the earliest, since the command taken at T must first write its
-last segment. Without a servo word in between, every take therefore gets a choice that saw
-all the counts of the take before it.
+last segment. A take that is not in a servo rank therefore gets a choice that saw all the
+counts of the take before it.
+
+Bound on pass-overs
+~~~~~~~~~~~~~~~~~~~
+
+With AGE_LIMIT at A (1 to 15), take a command transferred at edge X and taken at edge
+T_C. The takes of other commands at edges from X to T_C - 1 number at most A + 62, plus
+one for each of them that is a take in a servo rank. The bound is 63 at A = 1 and 77 at
+A = 15. Once the command is aged, at most 31 other commands are taken before it, plus one
+for each take in a servo rank. The bound holds for any traffic that keeps to the port
+rules, and it is derived as follows:
+
+- At most 31 of the takes are of commands transferred before X, since at most 31 other
+  tags are in use at X.
+- Commands transferred after X (later commands) join the queue after this one, since
+  commands are translated in the order of their transfers, so they are taken only while
+  this one is queued. Their counts are never below its count, because every pass-over
+  that lowers theirs also lowers its count while that is above 0.
+- At most A takes lower the command's count. Any other take while its count is above 0
+  comes while an aged command is queued. Outside a servo rank such a take is never of a
+  later command, because a later command cannot be aged while this one is not, and a rank
+  that evaluates a later command also sees every aged command that joined before it (the
+  specification shows this in its Final drop section).
+- While the command is queued with count 0 it is aged, and no count falls until its take.
+  Outside a servo rank every take in that time is of a command that was in use when it
+  became aged, at most 31.
+- A take in a servo rank can take a choice made before the latest change of the aged
+  commands, and it adds at most one.
+
+This gives at most 31 + A + 31 takes outside servo ranks.
 
 Revision 1 with the features off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With HEAD_PENALTY, WRITE_PENALTY and AGE_LIMIT at 0, their reset values, revision 1
-behaves at every port as revision 0, with these exceptions:
+behaves in functional operation at every port as revision 0, with these exceptions:
 
 - CAPABILITY.REVISION reads 1.
-- Every rank ends one edge later, and RANK_TIME records 9 + P. A take at edge S + 8 + P
-  gets the choice offered before the servo word at S, where revision 0 gives the new one.
-- A write to 0x0008, 0x0009 or 0x000A while WRITABLE is 0 sets REFUSED.
+- Every rank ends one edge later, whether a servo word or a queue change started it, and
+  a rank that waits for the running one starts one edge later. RANK_TIME reads one more
+  than in revision 0.
+- A take at edge S + 8 + P gets the choice offered before the servo word at S, where
+  revision 0 gives the new one.
+- A take that waits for a choice comes one edge later, and the command's segments with
+  it. For example, after a command joins an empty queue while the merge engine is idle,
+  its take and its first segment come one edge later than in revision 0.
+- Where revision 0 leaves an outcome free, such as whether a rank evaluates a command that
+  joins during it, the two revisions can differ.
+- Writes to 0x0008 to 0x000A follow the rule of Added registers, where revision 0 treats
+  the addresses as unmapped.
+
+The scan chains differ in length between the revisions, so scan shift is not covered by
+this list.
 
 Cases in revision 1
 ~~~~~~~~~~~~~~~~~~~
@@ -856,7 +929,7 @@ Cases in revision 1
    * - Case
      - Outcome
    * - penalty or limit written while a command is in use
-     - no effect, REFUSED set
+     - refused as a table write (Added registers)
    * - seek plus penalty above 4095
      - seek' is 4095
    * - servo word with a new head during a rank
@@ -867,11 +940,24 @@ Cases in revision 1
    * - take during a rank that makes another command aged
      - seen aged by the passes that read in the cycle after edge T + 1 or later, and by
        every pass of the rank that the take starts
-   * - command joins the queue at the edge of a take
-     - counted by that take
+   * - command transferred at the edge of a take
+     - not a pass-over for it, though later takes are
+   * - command transferred before a take and not yet queued
+     - the take is a pass-over for it
+   * - command whose count reaches 0 before it joins
+     - aged from its join, and no count falls from then on while it is queued
+   * - take while a queued command is aged
+     - no count falls
    * - every queued command aged
      - ranked by access time and tag
+   * - taken command
+     - its count is not lowered by its own take, and is held at AGE_LIMIT again once its
+       tag is free
+   * - command refused for RANGE, EXTENTS or TRACK
+     - its tag is freed and its count held at AGE_LIMIT
+   * - AGE_LIMIT at 0
+     - no command is aged, every count stays 0
    * - HALT set with commands queued
      - takes go on and keep counting
    * - core reset with commands queued
-     - queue and counts dropped, penalties and AGE_LIMIT back to 0
+     - queue dropped and every tag freed, penalties and AGE_LIMIT back to 0

@@ -372,15 +372,17 @@ to copies of these files.
    * - tsg_lane
      - the penalty stage, with the rotational offset moved into it
    * - tsg_order
-     - head and direction in the target table, pass-over counts, the penalty sums and
-       selects, a seventh pass-tag stage and the aged bit in the minimum tree
+     - head and direction in the target table, pass-over counts with their freeze, the
+       aging-on register, the penalty sums and selects, a seventh pass-tag stage and the
+       aged bit in the minimum tree
    * - tsg_regs
      - HEAD_PENALTY, WRITE_PENALTY, AGE_LIMIT and CAPABILITY.REVISION = 1
    * - tsg_xlate
      - insert_write on the insert port, driven by the direction register that already
        fills bit 63 of the extent word
    * - tsg_top
-     - wiring of the three registers and of insert_write to the ordering unit
+     - wiring of the three registers, of insert_write and of tags_in_use to the ordering
+       unit
 
 The servo word's head field already reaches tsg_order in the base (pos_head), so
 tsg_servo is unchanged.
@@ -429,13 +431,18 @@ from the target table with the pass number of stage 5 (stage_pass[5]), compares 
 with the current head, and hands the lane both wedges and a 2-bit penalty select (head
 differs, write).
 
-Reading these late is exact for every pass that reaches the minimum. An entry is rewritten
-only when a new command with its tag joins the queue, long after the previous command with
-that tag was taken and its segments left the port. The current head and wedge change only
-on a servo word, and a servo word discards the rank in progress, so a live pass reads the
-values that its rank started with. In the base, pass 0 of a servo rank takes the servo
-word from the port registers because the current position is loaded only at the next
-edge. By stage 5 the current position holds that word.
+Reading these late is exact for every lane that the minimum counts. This rests on the
+base's candidate rule. A lane is a candidate only if its entry was queued at the L1 read
+(lane_cost_valid) and is still queued when the pass reaches the minimum (lane_present),
+and tsg_order forms exactly that (candidate = lane_cost_valid & lane_present & pass_live).
+An entry is rewritten only when a new command with its tag joins the queue, which needs
+the previous command's take, the transfer of its last segment and a whole translation,
+far more than the seven cycles between those two reads. An entry that is queued at both
+reads therefore holds at stage 5 the target that L1 read. The current head and wedge
+change only on a servo word, and a servo word discards the rank in progress, so a live
+pass reads the values that its rank started with. In the base, pass 0 of a servo rank
+takes the servo word from the port registers because the current position is loaded only
+at the next edge. By stage 5 the current position holds that word.
 
 seek' is saturated at 4095 rather than widened. The reduction then still needs at most 32
 revolutions at WEDGES = 128, and its 31 compares, the revolution multiples and the 15-bit
@@ -457,23 +464,56 @@ Ordering control
   a tie within a pass and the earlier pass a tie across passes, so ties still go to the
   lower tag. Each lane's aged bit is read with the pass number of stage 7, as its queued
   bit is.
+- A 1-bit aging-on register (AGE_LIMIT not 0) sits beside the target table and feeds the
+  32 aged bits and the freeze, so the 4-bit AGE_LIMIT from tsg_regs reaches only the count
+  loads. It lags AGE_LIMIT by one edge, which no port shows, because AGE_LIMIT is written
+  only while the block is halted and empty and a command needs another access to clear
+  HALT first.
 
-Each entry also holds a 4-bit pass-over count on a clock gate of its own. We count down.
-The count is loaded with AGE_LIMIT when the command joins and lowered by one at each
-pass-over until it reaches 0, and the entry is aged while its count is 0 and AGE_LIMIT is
-not 0. AGE_LIMIT cannot change while a command is queued, so this gives exactly the aged
-flag of the interface note, and a zero detect per entry replaces a 4-bit magnitude
-compare.
+Each tag also has a 4-bit pass-over count beside its entry, on a clock gate of its own.
+We count down. While the tag's bit of tags_in_use is 0 the count is loaded with
+AGE_LIMIT, and while it is 1 the count is lowered by one at each counted pass-over until
+it reaches 0. An entry is aged while it is queued, its count is 0 and aging is on, so a
+zero detect per entry replaces a 4-bit magnitude compare. tags_in_use is the bitmap of
+tsg_intake that tsg_top already routes to the register file for TAGS_IN_USE. Loading
+from it starts each count at the command's transfer, which the ports show. A load at the
+join would make the outcome depend on the join edge, which no port shows and which a slow
+translation can delay by many takes.
 
-The pass-overs come from a register of the take (passed_over). At the edge after a take,
-every entry whose queued bit and passed_over are set counts once. The take arrives late
-from the merge loop and already steers the running best's last multiplexer, and 32 more
-loads on it would slow that path. The register is why the counts change at T + 1, and why
-a command that joins at T is counted. The counts have no reset, like the rest of an entry.
-An entry's aged bit matters only while it is queued, and the minimum tree ignores the key
-of a lane that holds no candidate, as it already ignores the cost computed from an empty
-entry's unknown cylinder and wedge. Unknown counts after power-up therefore never reach an
-output.
+The pass-overs come from a register of the take (passed_over) and of the taken tag. At
+the edge after a take, every other tag in use whose count is not 0 counts once, unless
+some queued entry is aged. The take arrives late from the merge loop and already steers
+the running best's last multiplexer, and 32 more loads on it would slow that path. The
+register is why the counts change at T + 1. A command transferred at T gets its
+tags_in_use bit only at T + 1, so the take at T does not count for it. The taken tag is
+left out by its own take. Its count may fall at later takes while the command's segments
+leave, which is harmless since the entry is no longer queued, and the release of the tag
+reloads it. A command refused for RANGE, EXTENTS or TRACK frees its tag and reloads its
+count in the same way. offer_tag cannot serve as the taken tag, because a publish at the
+edge of a take replaces it.
+
+We stop every count while a queued entry is aged (aged_any, the OR over the 32 entries of
+queued and aged). Without the freeze, aged commands are ordered among themselves by access
+time while new ones keep becoming aged, and a far aged command can be passed over without
+limit. At AGE_LIMIT 1 with A far and N1 and N2 near, the take of N1 ages A and N2, the take
+of N2 ages N3, and so on. With the freeze no count reaches 0 while a command is aged, so
+the aged set can only shrink, apart from commands whose count reached 0 before they
+joined. Those were in use when the freeze began, so outside servo ranks every aged
+command is taken within 31 takes of others, and the interface note derives the bound from
+transfer to take.
+
+That bound also needs every take outside a servo rank to see the aged commands. Two facts
+of the design give it. A take comes at least 24 edges after the one before it, and a rank
+that saw the earlier take's counts ends within 9 + 2P = 21 edges of it unless a servo word
+discards it. Two commands join at least 40 edges apart, since each translation runs three
+bit-serial searches (10, 9 and 10 steps) besides its other states. A rank misses a queued
+command only if it joined after the rank's L1 read for its pass, within P edges of the
+start, so the rank never evaluates a command that joined after one that it missed.
+
+The counts have no reset, like the rest of an entry. The core reset clears tags_in_use and
+AGE_LIMIT, so every count is loaded with 0 at each edge while the reset is held. The aged
+bits also need the queued bit, which the reset clears, so no unknown count reaches the
+freeze or the minimum tree.
 
 tsg_regs decodes 0x0008 to 0x000A as table registers, so their write rule and REFUSED
 follow the existing table path. The three registers reset to 0 and run straight to the
@@ -482,12 +522,14 @@ ordering unit.
 Area and stage budget
 ~~~~~~~~~~~~~~~~~~~~~
 
-The drop must read 48% or less routed in the frozen core of 4,459,302 um2. The base reads
-47.58%, which leaves 0.42 points, about 18,700 um2. The base's cells grew 1.33 times from
-synthesis (345,758 um2) to routing, taps apart, and the taps do not change with the logic.
-The drop's synthesized cells must therefore grow by less than 18,700 / 1.33 = 14,100 um2,
-4.1% of the base. The 8% first planned (27,700 um2) would read about 48.4%, so we designed
-the drop for area.
+The drop must read 48% or less routed in the frozen core of 4,459,302 um2. With the flow's
+two area changes (setup repair at global routing only where a path fails, and a 0.05 ns
+hold margin) the base's routed layout reads 47.30%, which leaves 0.70 points, about
+31,200 um2. Taps (46,705 um2) and macros (1,616,466 um2) do not change with the logic, so
+the base's routed cells are 0.4730 x 4,459,302 - 1,616,466 - 46,705 = 446,079 um2, 1.290
+times its 345,758 um2 of synthesized cells. The drop's synthesized cells must therefore
+grow by less than 31,200 / 1.290 = 24,200 um2, 7.0% of the base. The 8% first planned
+(27,700 um2) would read about 48.1%, so we designed the drop for area.
 
 The estimates are of synthesized cells at ss, from the kit's areas (flop 20 um2, flop with
 reset 25 um2, full adder 20 um2, clock gate 20 um2) and the base's synthesis.
@@ -508,30 +550,42 @@ reset 25 um2, full adder 20 um2, clock gate 20 um2) and the base's synthesis.
    * - penalty select, 12-bit add and saturation in six lanes
      - tsg_lane
      - 2,300
-   * - penalty stage flops (22 per lane) less the offset's five stages (45 per lane)
+   * - penalty stage flops (22 per lane) less the offset's five stages (45 per lane), 138
+       flops fewer over six lanes
      - tsg_lane
-     - -1,800
-   * - pass-over counts: 128 flops, 32 clock gates, load, decrement and zero detect
+     - -2,760
+   * - pass-over counts: 128 flops (2,560), 32 clock gates (640), and about 95 um2 per
+       tag of load, decrement, zero detect and gate enable (3,040)
      - tsg_order
-     - 4,800
+     - 6,200
+   * - count freeze: aged_any over the 32 entries and its fanout to the 32 enables
+     - tsg_order
+     - 100
+   * - aging-on register and the zero detect of AGE_LIMIT
+     - tsg_order
+     - 40
+   * - tags_in_use to the ordering unit, 32 wires
+     - tsg_top
+     - 0
    * - aged bit: read for each lane, one more key bit in 30 pairwise compares, minima
        and bests
      - tsg_order
      - 950
-   * - seventh pass-tag stage and passed_over
+   * - seventh pass-tag stage, passed_over and the taken tag
      - tsg_order
-     - 170
+     - 270
    * - three registers, decode and read-back
      - tsg_regs
      - 900
    * - total
      -
-     - 11,100
+     - 11,800
 
-At 1.33 times the drop adds about 14,800 um2 at routing and should read about 47.91%,
-0.09 points under the limit. Without the late offset it would read about 47.97%. The
-margin is thin, so the drop's synthesis is the first check of this budget. Its cells must
-stay within 14,100 um2 of the base's 345,758 um2.
+The buffers that the tags_in_use wires get at layout are part of the growth factor. At
+1.290 times, the drop adds about 15,200 um2 at routing and should read about 47.64%, 0.36
+points under the limit. Without the late offset it would read about 47.72%. Both figures
+are estimates, and the drop's synthesis is the first check of this budget. Its cells must
+stay within 24,200 um2 of the base's 345,758 um2.
 
 .. list-table::
    :header-rows: 1
@@ -563,7 +617,29 @@ stay within 14,100 um2 of the base's 345,758 um2.
      - WEDGES already crosses the same distance into the revolution multiples through a
        constant multiply and closes. The path is timed as a full cycle, with no
        exception.
-   * - passed_over to counts
+   * - AGE_LIMIT to counts
+     - count load
+     - tsg_regs at the east end to the 32 count load multiplexers beside the target table
+     - the same distance as the penalty registers with less logic, timed as a full cycle
+       with no exception
+   * - AGE_LIMIT to aging on
+     - aging on
+     - the same wires, a 4-input OR, and the aging-on flop beside the target table
+     - one gate after the wire, full cycle, no exception
+   * - tags_in_use to counts
      - count gates
-     - AND of passed_over, queued bit and nonzero count into 32 clock gate enables
-     - a few gates from a local register
+     - tsg_intake's bitmap register over the zone and slip boundary to the 32 count gate
+       enables and load selects
+     - the insert port from the translator, beside tsg_intake, crosses the same distance
+       and closes
+   * - counts to count gates
+     - count gates
+     - enable of tag t: NOT tags_in_use[t] OR (passed_over AND tags_in_use[t] AND taken
+       tag not t AND count not 0 AND NOT aged_any). aged_any is the OR over the 32 entries
+       of queued AND count 0 AND aging on.
+     - local registers, zero detects, a 32-input OR in three levels and a fanout of 32,
+       about ten gate levels
+   * - aging on to aged bits
+     - minimum
+     - the aging-on flop to the 32 aged bits that the lanes' reads select
+     - a local register, one gate ahead of the existing select
