@@ -3,8 +3,8 @@ Runs
 
 Each row is one run of the flow. Its record, where it decided something, follows the
 table. Timing is setup at ss_100C_1v60 with 5% derates and 0.4 ns uncertainty, and clocks
-are ideal before the clock tree. runs/signoff.csv holds the figures of S2, written by the
-sign-off command's record option (``make signoff SIGNOFF_FLAGS=--record``); later whole runs
+are ideal before the clock tree. runs/signoff.csv holds the figures of the base closure run S4, written by the
+sign-off command's record option (``SIGNOFF_FLAGS=--record``); later whole runs
 are held within 2% of them. The routing runs' earlier rows (R0 to R8, R10) are in
 their record.
 
@@ -86,6 +86,16 @@ their record.
      - 0 router, 0 KLayout
      - 47.6% utilization
 
+   * - base closure S4
+     - 15ecfc8, clean clone, make signoff-rev REV=base with --record, then --release
+     - GDS, whole sign-off run, own checks and release run
+     - +0.125 (sign-off, all corners)
+     - 0
+     - +0.079
+     - 277 over the adjusted capacity, no edge short of tracks
+     - 0 router, 0 KLayout
+     - 47.30% utilization
+
 Records
 -------
 
@@ -96,3 +106,4 @@ Records
    routing
    first-pass
    area-growth
+   closure

@@ -10,48 +10,52 @@ evaluator lanes.
 
 ![Routed layout](runs/routed.png)
 
-The block is **not signed off**. `make signoff` on a clean clone of commit 79ceeb5 (run S3
-in runs/first-pass.rst) built it from synthesis to GDS, passed every project check and 29
-sign-off checks, and ended `SIGNOFF OPEN` on the mutant score alone (25 of 30 against 26).
-The RTL is frozen at commit 75f0106, and the outline below is derived from its netlist. The
-figures in the table come from S3 (the same layout as S2, whose figures runs/signoff.csv
-records) unless the source says otherwise.
+The base revision is **signed off**: `make signoff-rev REV=base SIGNOFF_FLAGS=--record` on a
+clean clone of commit 15ecfc8 (run S4, runs/closure.rst) built it from synthesis to GDS, passed
+every project check and ended `SIGNOFF PASS tsg-base`, and `signoff run signoff/tsg.toml
+--release` on that build passed with nothing open. The figures below come from S4. The final
+drop (revision 1), which adds head-switch and write-settle penalties and an aging bound in the
+same outline, is specified and reviewed (doc/spec.rst and doc/interface.rst, Final drop; plan
+review rows R23 to R31) and is being built; it is not signed off.
 
 ## Targets
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Base, measured | Source |
 |---|---|---|---|
-| Core clock, setup | 13.333 ns at ss, 1.60 V, 100 C | +0.489 ns, all modes and corners | sign-off, S3 |
-| Hold | 50 ps uncertainty | +0.125 ns | sign-off, S3 |
-| Register port clock | 40 ns, asynchronous | met in every mode and corner | sign-off, S3 |
-| Scan shift | 25 MHz | setup +10.105 ns, hold +0.125 ns; 8 chains shift correctly | sign-off and scan shift check, S3 |
-| Cells | about 36,000 | 34,509 at six lanes (-4.1%) | utilization check, S3 |
-| Utilization | 44% for the synthesized base and macros | 44.00% netlist, 47.58% routed | utilization check, S3 |
-| Outline | 3.5:1, long edges north and south | die 3,969.98 x 1,134.24 um (4,502,910 um2), core 3,950.48 x 1,128.80 um | doc/spec.rst, Floorplan |
-| Static IR drop | 3% per rail, 5 mW per SRAM | 2.71% VPWR, 2.52% VGND (estimate: typical SRAM view) | sign-off, S3 |
-| Layers | signals met1 to met4, grid met4 and met5 | as specified, routing check passes | sign-off, S3 |
-| DRC and LVS | clean | 0 markers, clean (metal density not checked by the deck) | sign-off, S3 |
-| Segments within a track | 1 per cycle | 1.0000 over 2,827 segments | bench, +test=workload, S3 |
-| Re-rank after a servo word | 9 + passes = 15 cycles | 14 cycles, RANK_TIME agrees | bench, +test=workload, S3 |
+| Core clock, setup | 13.333 ns at ss, 1.60 V, 100 C | +0.125 ns, all modes and corners | sign-off, S4 |
+| Hold | 50 ps uncertainty | +0.079 ns | sign-off, S4 |
+| Register port clock | 40 ns, asynchronous | met in every mode and corner | sign-off, S4 |
+| Scan shift | 25 MHz | setup +9.960 ns, hold +0.079 ns; 8 chains shift correctly | sign-off and scan shift check, S4 |
+| Cells | about 36,000 | 34,509 at six lanes (-4.1%) | utilization check, S4 |
+| Utilization | 44% for the synthesized base and macros | 44.00% netlist, 47.30% routed | utilization check, S4 |
+| Outline | 3.5:1, long edges north and south | die 3,969.98 x 1,134.24 um (4,502,910 um2), core 3,950.48 x 1,128.80 um | doc/spec.rst, Floorplan; die-area goal, S4 |
+| Static IR drop | 3% per rail, 5 mW per SRAM | 2.72% VPWR, 2.52% VGND (estimate: typical SRAM view) | sign-off, S4 |
+| Layers | signals met1 to met4, grid met4 and met5 | as specified, routing check passes | sign-off, S4 |
+| DRC and LVS | clean | 0 markers, clean (metal density not checked by the deck) | sign-off, S4 |
+| Segments within a track | 1 per cycle | 1.0000 over 2,827 segments | bench, +test=workload, S4 |
+| Re-rank after a servo word | 9 + passes = 15 cycles | 14 cycles, RANK_TIME agrees | bench, +test=workload, S4 |
 | Lanes | 4 to 12 | 6 (six passes) | bench, CAPABILITY |
-| Unknown outputs after reset | none | none, RTL and routed netlist | four-state reset check, S3 |
-| Coverage | 90% of lines and branches | 100% (926 lines, 488 branches) | sign-off, S3 |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | sign-off, S3; signoff/pending |
+| Unknown outputs after reset | none | none, RTL and routed netlist | four-state reset check, S4 |
+| Coverage | 90% of lines and branches | 100% (926 lines, 488 branches) | sign-off, S4 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off, S4 |
+| Bench time | 40 s | 9.99 s for nine runs | sign-off, S4 |
 
 ## Building
 
-`make ci` is the test command. It runs the bench, coverage and mutants through the sign-off
-command (`signoff run signoff/tsg.toml --only lock,design,bench,coverage,mutants`), then
-synthesis, the floorplan, scan and placement with the project's placement, floorplan and
-utilization checks, equivalence of the placed netlist with the RTL, and the early sign-off
-of the placed layout.
+`make ci` is the test command. For each revision (the base, then the final drop) it runs the
+bench, coverage and mutants through the sign-off command (`signoff run signoff/tsg.toml -D
+rev=REV --only lock,design,bench,coverage,mutants`), then synthesis, the floorplan, scan and
+placement with the project's placement, floorplan and utilization checks, equivalence of the
+placed netlist with the RTL, and the early sign-off of the placed layout.
 
-`make signoff` builds the block from a clean checkout to GDS, runs the project's own checks
-(scan shift through every chain, the four-state reset check, utilization and cell count,
-the clock report and the hand-off views) and then the whole sign-off in every mode and
-corner. It takes about half an hour and 30 GB. `make handoff` writes the views for chip
-integration (GDS, abstract LEF, netlists, Liberty and SPEF for each corner, SDC) to
-build/handoff/.
+`make signoff` builds both revisions from a clean checkout to GDS, runs the project's own
+checks on each (scan shift through every chain, the four-state reset check, utilization and
+cell count, the clock report and the hand-off views), the whole sign-off of each in every mode
+and corner, and the comparison of the drop's layout with the base's (pins, macros and grid,
+exactly). `make signoff-rev REV=base` (or `REV=drop`) does one revision; a revision takes about
+half an hour and 30 GB. `make handoff` writes the views for chip integration (GDS, abstract
+LEF, netlists with and without supply pins, Liberty and SPEF for each corner, one SDC per mode)
+to build/handoff/ and build/drop/handoff/.
 
 The project needs the installed `signoff` command, which is its sign-off, and the tools
 named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
@@ -67,20 +71,25 @@ the content of its inputs changes.
 | flow/ | floorplan, grid, scan, placement, clock tree, routing, finishing and hand-off stages, with their checks |
 | checks/ | the project's own checks of the finished block |
 | tools/ | the synthesis script and the tool commands |
-| signoff/ | sign-off configuration and the specification's locked limits |
-| doc/ | specification, interface and plan review |
+| signoff/ | sign-off configuration of both revisions and the specification's locked limits |
+| eco/drop/ | the final drop's patches to the RTL, model and bench, and its design file |
+| doc/ | specification, interface, plan review and integration notes |
 | runs/ | run table and run records |
 
 ## Status
 
-Closed: the specification, the full RTL at six lanes (frozen), the testbench (nine runs, all
-passing, 100% line and branch coverage), the flow to GDS with its own checks, the hand-off
-views, and the CI flow.
+Closed: the base revision, signed off in S4 with its release run (runs/closure.rst): the
+specification, the RTL at six lanes (frozen at commit 75f0106), the testbench (nine runs, all
+passing, 100% line and branch coverage, 26 of 30 mutants), the flow to GDS with its own checks,
+the hand-off views with stand-alone constraints, the integration notes (doc/integration.rst)
+and the CI flow. The breakdown of the layout's growth over synthesis is in runs/area-growth.rst.
 
 RTL freeze: the base revision's RTL is frozen as it stands at commit 75f0106, and the outline
-is fixed from its netlist (doc/spec.rst, RTL freeze and Floorplan). An RTL change from here
-on names its reason (a report, a row of the plan review or a failing test) in its commit.
+is fixed from its netlist (doc/spec.rst, RTL freeze and Floorplan). The final drop's RTL,
+model and bench changes stand as patches in eco/drop/, which make applies to a copy under
+build/drop/.
 
-Open (`signoff/pending`): the mutant score, 25 of 30 against 26. The five survivors (0, 1, 7,
-26 and 27) are not seen at any port within the specification, for the reasons the pending
-row gives, but no proof sets them aside. Known weaknesses of the own checks are listed in runs/first-pass.rst.
+Open: the final drop (its RTL, bench, layout and sign-off). Four mutants of the base survive
+(0, 7, 26 and 27); the arguments that no legal input shows them are in runs/closure.rst, and
+their checks by enumeration and proof are not yet landed. Known weaknesses of the own checks
+are listed in runs/first-pass.rst and runs/closure.rst.
