@@ -131,9 +131,13 @@ $(BASE_FLOW_DIR)/floorplan.def: FORCE
 	$(MAKE) --no-print-directory REV=base $@
 
 $(eval $(call digest,$(FLOW_DIR)/floorplan.inputs,$(SYNTH_DIR)/netlist.v $(BASE_FLOW_DIR)/floorplan.def flow/floorplan_frozen.tcl flow/pdn.tcl flow/settings.tcl flow/libs.tcl))
+# The base's DEF also lists its own cells and nets, whose names the drop's netlist does not share, so
+# the drop reads a copy that keeps only the memories among the components and no signal nets.
 $(FLOW_DIR)/floorplan.def: $(FLOW_DIR)/floorplan.inputs
 	mkdir -p $(FLOW_DIR)
-	$(FLOW_ENV) NETLIST=$(SYNTH_DIR)/netlist.v FROZEN_DEF=$(BASE_FLOW_DIR)/floorplan.def $(LAYOUT_RUN) flow/floorplan_frozen.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || (tail -20 $(FLOW_DIR)/floorplan.log; exit 1)
+	sed -e '/^NETS /,/^END NETS/d' -e 's/^COMPONENTS [0-9]* ;/COMPONENTS 7 ;/' \
+		-e '/^COMPONENTS /,/^END COMPONENTS/{/^    - /{/ sky130_sram_/!d}}' $(BASE_FLOW_DIR)/floorplan.def > $(FLOW_DIR)/frozen.def
+	$(FLOW_ENV) NETLIST=$(SYNTH_DIR)/netlist.v FROZEN_DEF=$(FLOW_DIR)/frozen.def $(LAYOUT_RUN) flow/floorplan_frozen.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || (tail -20 $(FLOW_DIR)/floorplan.log; exit 1)
 	grep -E "^(OUTLINE|MACRO|PINS|POWER)" $(FLOW_DIR)/floorplan.log
 endif
 

@@ -255,7 +255,7 @@ module reset_x_tb;
     // REGISTER READS
     expect_read(STATUS, 32'h0000_0003, "STATUS");
     reg_access(1'b0, CAPABILITY, '0, data);
-    if (data[7:0] < 4 || data[7:0] > 12 || data[15:8] != (32 + data[7:0] - 1) / data[7:0] || data[31:16] != 0)
+    if (data[7:0] < 4 || data[7:0] > 12 || data[15:8] != (32 + data[7:0] - 1) / data[7:0] || data[23:16] > 1 || data[31:24] != 0)
       fail($sformatf("CAPABILITY read %h", data));
 
     // One command is refused for RANGE, since CAPACITY is still 0 and no table is read.

@@ -33,8 +33,13 @@ if {[llength $pins]} {
         set box [$iterm getBBox]
         set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
         lappend touched [$iterm getNet]
+        # A port buffer is kept from repair, so it is released for its own shield and held again.
+        set inst [$iterm getInst]
+        set held [$inst isDoNotTouch]
+        if {$held} { $inst setDoNotTouch 0 }
         insert_buffer -buffer_cell $antenna_buffer -load_pins $pin -location $location \
             -buffer_name antenna_buffer -net_name antenna_net
+        if {$held} { $inst setDoNotTouch 1 }
         lappend touched [$iterm getNet]
     }
     detailed_placement
