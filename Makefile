@@ -262,6 +262,23 @@ clock-report: $(FLOW_DIR)/final.def
 	cp $(FLOW_DIR)/reports/clocks_final.txt $(CHECKS_DIR)/clocks.txt
 	cut -c1-60 $(CHECKS_DIR)/clocks.txt
 
+# MUTANT SURVIVORS
+# Survivors 0, 7, 26 and 27 of the sign-off mutant check, decided by enumeration or by proofs on the unit
+# and a copy with the mutant. The same checks on mutants that the bench catches must fail.
+SURVIVORS = taskset -c $(PIN_CPUS) python3 checks/survivors/survivors.py --build $(CHECKS_DIR)/survivors
+.PHONY: survivors survivors-bad
+
+survivors: $(RTL_FILES)
+	mkdir -p $(CHECKS_DIR)
+	$(SURVIVORS) > $(CHECKS_DIR)/survivors.log 2>&1 || (cat $(CHECKS_DIR)/survivors.log; exit 1)
+	tail -1 $(CHECKS_DIR)/survivors.log
+
+survivors-bad: $(RTL_FILES)
+	mkdir -p $(CHECKS_DIR)
+	if $(SURVIVORS) --bad > $(CHECKS_DIR)/survivors_bad.log 2>&1; then \
+		echo "the survivor checks passed mutants that the bench catches"; exit 1; fi
+	grep -E "^0 passed, 4 failed$$" $(CHECKS_DIR)/survivors_bad.log
+
 # AREA GROWTH
 # The layout's growth over the synthesized netlist, item by item, from the database of every stage.
 # The same query with the global-route and routed databases exchanged must fail on its remainder.

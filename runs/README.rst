@@ -107,3 +107,4 @@ Records
    first-pass
    area-growth
    closure
+   survivors

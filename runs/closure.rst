@@ -115,10 +115,11 @@ them stands in signoff/pending. Each one was taken on its own:
 - **27** (``best_other_tag[0]`` stuck at 1 where the running best is held). The second-best tag
   held between ranks is rewritten by each rank's first pass before it is read.
 
-These four, if the arguments hold, are findings about the design: logic whose fault no legal
-input shows. They stay in the design. The arguments for 0, 26 and 27, and the formal side of 7,
-are being checked by enumeration and by proof in checks/survivors/; until that lands they rest on
-reasoning and on the directed run above.
+Each argument was then checked, survivor 0 by enumeration and the others by proofs on their
+units (runs/survivors.rst, ``make survivors``): all four are unobservable at their units' outputs
+within the legal range. The check showed that the argument for 27 was not exactly true (the held
+tag is read, but only into choice_tag while choice_valid is low), and that 7 rests on an
+unproved assumption of legal tables. These are findings about the design, and they stay in it.
 
 Not checked
 -----------

@@ -90,6 +90,7 @@ model and bench changes stand as patches in eco/drop/, which make applies to a c
 build/drop/.
 
 Open: the final drop (its RTL, bench, layout and sign-off). Four mutants of the base survive
-(0, 7, 26 and 27); the arguments that no legal input shows them are in runs/closure.rst, and
-their checks by enumeration and proof are not yet landed. Known weaknesses of the own checks
+(0, 7, 26 and 27). Enumeration and unit proofs (`make survivors`, runs/survivors.rst) show
+each of them unobservable within the legal range, 7 under an unproved assumption of legal
+tables. Known weaknesses of the own checks
 are listed in runs/first-pass.rst and runs/closure.rst.
