@@ -22,3 +22,10 @@ proc repair_on_routes {hold_margin limit_margin} {
     repair_routed_timing -hold_margin $hold_margin \
         -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin]
 }
+
+# SETUP ECO
+# Setup, slew and load on wires extracted with the given rules; hold was repaired before.
+proc repair_setup_on_slow_wires {rules setup_margin limit_margin} {
+    repair_routed_timing -skip_hold -skip_antennas -setup_margin $setup_margin -extract_args [list -ext_model_file $rules] \
+        -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin]
+}
