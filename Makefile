@@ -399,9 +399,16 @@ $(ANTENNA_CELL_LEF): $(CELL_LEF)
 	mkdir -p $(@D)
 	sed -e '/^MACRO sky130_fd_sc_hd__diode_2$$/,/^END sky130_fd_sc_hd__diode_2$$/{/ANTENNAGATEAREA/d}' $< > $@
 
-$(eval $(call digest,$(FLOW_DIR)/routed_antenna.inputs,$(FLOW_DIR)/routed.def flow/antenna_check.tcl $(ANTENNA_CELL_LEF)))
+# SETUP ECO
+# A scripted round on the routed database: setup on wires extracted with sign-off's slow-corner rules.
+$(eval $(call digest,$(FLOW_DIR)/eco.inputs,$(FLOW_DIR)/routed.def flow/eco.tcl $(ROUTE_SCRIPTS)))
+$(FLOW_DIR)/eco.def: $(FLOW_DIR)/eco.inputs
+	$(ROUTE_ENV) RCX_RULES_SLOW=$(RCX_RULES_slow) $(LAYOUT_RUN) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (tail -20 $(FLOW_DIR)/eco.log; exit 1)
+	cat $(FLOW_DIR)/reports/stage_eco.txt
+
+$(eval $(call digest,$(FLOW_DIR)/routed_antenna.inputs,$(FLOW_DIR)/eco.def flow/antenna_check.tcl $(ANTENNA_CELL_LEF)))
 $(FLOW_DIR)/routed_antenna.txt: $(FLOW_DIR)/routed_antenna.inputs
-	$(FLOW_ENV) CELL_LEF=$(ANTENNA_CELL_LEF) DEF=$(FLOW_DIR)/routed.def REPORT=$(FLOW_DIR)/reports/routed_antenna.rpt PINS=$@ $(OPENROAD_RUN) flow/antenna_check.tcl > $(FLOW_DIR)/routed_antenna.log 2>&1 || (tail -20 $(FLOW_DIR)/routed_antenna.log; exit 1)
+	$(FLOW_ENV) CELL_LEF=$(ANTENNA_CELL_LEF) DEF=$(FLOW_DIR)/eco.def REPORT=$(FLOW_DIR)/reports/routed_antenna.rpt PINS=$@ $(OPENROAD_RUN) flow/antenna_check.tcl > $(FLOW_DIR)/routed_antenna.log 2>&1 || (tail -20 $(FLOW_DIR)/routed_antenna.log; exit 1)
 	wc -l $@
 
 $(eval $(call digest,$(FLOW_DIR)/repaired.inputs,$(FLOW_DIR)/routed_antenna.txt flow/antenna_repair.tcl $(ROUTE_SCRIPTS)))
