@@ -518,11 +518,16 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad utilization utilization-bad clock-report handoff-rev handoff-check-bad
 .PHONY: signoff signoff-rev
 
-# Both revisions, the base first, since the drop is compared with the base's finished layout.
+# Both revisions. The base's layout is finished first, since the drop starts from its floorplan and
+# is compared with its finished layout; the two sign-off runs then go side by side, each with its log.
 signoff:
 	failed=""; \
-	$(MAKE) --no-print-directory REV=base signoff-rev || failed="$$failed base"; \
-	$(MAKE) --no-print-directory REV=drop signoff-rev || failed="$$failed drop"; \
+	$(MAKE) --no-print-directory REV=base $(BASE_FLOW_DIR)/final.def $(BASE_FLOW_DIR)/final.gds || failed="$$failed base-layout"; \
+	$(MAKE) --no-print-directory REV=base signoff-rev > $(BUILD)/signoff_base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory REV=drop signoff-rev > $(BUILD)/signoff_drop.log 2>&1 & drop=$$!; \
+	wait $$base || failed="$$failed base"; \
+	wait $$drop || failed="$$failed drop"; \
+	tail -3 $(BUILD)/signoff_base.log $(BUILD)/signoff_drop.log; \
 	$(MAKE) --no-print-directory REV=drop check-frozen check-frozen-bad || failed="$$failed frozen"; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
 

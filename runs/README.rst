@@ -108,3 +108,4 @@ Records
    area-growth
    closure
    survivors
+   drop-layout
