@@ -67,7 +67,9 @@
       "+test=ranking",
       "+test=segments",
       "+test=tables_errors",
-      "+test=corners"
+      "+test=corners",
+      "+test=penalties",
+      "+test=aging"
     ]
   },
   "spec": "doc/interface.rst",
