@@ -96,6 +96,16 @@ their record.
      - 0 router, 0 KLayout
      - 47.30% utilization
 
+   * - final drop D1
+     - flow of 7daed6d, working build
+     - GDS, sign-off timing, limits, antennas and clocks
+     - +0.205 (sign-off, all corners)
+     - 0
+     - +0.102
+     - 7,775 over the adjusted capacity, no edge short of tracks
+     - 0 router
+     - 47.91% utilization
+
 Records
 -------
 

@@ -13,10 +13,18 @@ evaluator lanes.
 The base revision is **signed off**: `make signoff-rev REV=base SIGNOFF_FLAGS=--record` on a
 clean clone of commit 15ecfc8 (run S4, runs/closure.rst) built it from synthesis to GDS, passed
 every project check and ended `SIGNOFF PASS tsg-base`, and `signoff run signoff/tsg.toml
---release` on that build passed with nothing open. The figures below come from S4. The final
-drop (revision 1), which adds head-switch and write-settle penalties and an aging bound in the
-same outline, is specified and reviewed (doc/spec.rst and doc/interface.rst, Final drop; plan
-review rows R23 to R31) and is being built; it is not signed off.
+--release` on that build passed with nothing open. The figures below come from S4. Since S4 the
+flow gained a setup ECO round after routing (runs/drop-layout.rst); on the base it gave sign-off
+setup +0.443 ns and hold +0.080 ns at 47.31% (`--only slack,electrical,clocks,antenna` on the
+working build of commit 7daed6d), but no whole run has been made with it.
+
+The final drop (revision 1), which adds head-switch and write-settle penalties and an aging bound
+in the same outline, is **not signed off**. Its plan is reviewed (rows R23 to R31), its RTL,
+model and bench stand as patches in eco/drop/, and its layout passes sign-off's timing, limits,
+antennas and clocks (setup +0.205 ns, hold +0.102 ns), the frozen layout check against the
+base's layout and the utilization check (47.91% routed) on the working build of commit 7daed6d.
+Three of its eleven bench runs still fail (signoff/pending), and no whole sign-off run of it has
+been made. Release 1.0 is not made.
 
 ## Targets
 
@@ -39,6 +47,19 @@ review rows R23 to R31) and is being built; it is not signed off.
 | Coverage | 90% of lines and branches | 100% (926 lines, 488 branches) | sign-off, S4 |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off, S4 |
 | Bench time | 40 s | 9.99 s for nine runs | sign-off, S4 |
+
+The final drop's figures so far come from its working build at commit 7daed6d's flow (`make
+REV=drop finish`, then `signoff run signoff/tsg.toml -D rev=drop --only
+slack,electrical,clocks,antenna`), not from a whole run:
+
+| Target | Specification | Final drop, measured | Source |
+|---|---|---|---|
+| Core clock, setup | 13.333 ns at ss | +0.205 ns, all modes and corners | sign-off timing only |
+| Hold | 50 ps uncertainty | +0.102 ns | sign-off timing only |
+| Utilization | 48% or less routed | 47.91% routed (44.28% synthesized netlist) | utilization check |
+| Outline, pins, macros, grid | as the base's, exactly | equal | frozen layout check, sign-off frozen check not yet run |
+| Cells | about 8% more logic | 35,991 (+12,498 um2, 3.6%) | synthesis |
+| Bench | every run passes | 8 of 11 runs pass | signoff/pending |
 
 ## Building
 
@@ -79,18 +100,24 @@ the content of its inputs changes.
 ## Status
 
 Closed: the base revision, signed off in S4 with its release run (runs/closure.rst): the
-specification, the RTL at six lanes (frozen at commit 75f0106), the testbench (nine runs, all
-passing, 100% line and branch coverage, 26 of 30 mutants), the flow to GDS with its own checks,
-the hand-off views with stand-alone constraints, the integration notes (doc/integration.rst)
-and the CI flow. The breakdown of the layout's growth over synthesis is in runs/area-growth.rst.
+specification, the RTL at six lanes (frozen at commit 75f0106), the testbench (nine runs in
+9.99 s, 100% line and branch coverage, 26 of 30 mutants, the four survivors decided in
+runs/survivors.rst), the flow to GDS with its own checks, the hand-off views with stand-alone
+constraints, the integration notes (doc/integration.rst) and the CI flow for both revisions.
+The breakdown of the layout's growth over synthesis is in runs/area-growth.rst.
 
 RTL freeze: the base revision's RTL is frozen as it stands at commit 75f0106, and the outline
 is fixed from its netlist (doc/spec.rst, RTL freeze and Floorplan). The final drop's RTL,
 model and bench changes stand as patches in eco/drop/, which make applies to a copy under
 build/drop/.
 
-Open: the final drop (its RTL, bench, layout and sign-off). Four mutants of the base survive
-(0, 7, 26 and 27). Enumeration and unit proofs (`make survivors`, runs/survivors.rst) show
-each of them unobservable within the legal range, 7 under an unproved assumption of legal
-tables. Known weaknesses of the own checks
-are listed in runs/first-pass.rst and runs/closure.rst.
+Open:
+
+- The final drop's bench: workload, ranking and aging fail (signoff/pending), so its coverage
+  and mutants are not judged, and its whole sign-off run, hand-off views and release run have
+  not been made.
+- A whole sign-off run of the base with the setup ECO round, and release 1.0.
+- The placement guide that holds the lanes west over the small memories was tried twice and
+  overflowed global routing at the channel mouths (runs/drop-layout.rst); the lanes are left
+  unguided.
+- Known weaknesses of the own checks are listed in runs/first-pass.rst and runs/closure.rst.
