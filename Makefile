@@ -296,6 +296,14 @@ area-breakdown-bad: $(FLOW_DIR)/final.def flow/area_breakdown.tcl
 		echo "the area query passed two stages exchanged"; exit 1; fi
 	grep "^FAIL remainder" $(FLOW_DIR)/reports/area_breakdown_bad.txt
 
+# IMPLANT SPACING
+# Pairs of the layout's cells whose n-implant breaks npc.2 when they abut. Every pair must hold one
+# of the spaced cells of the flow's settings, which keep a site free on each side.
+.PHONY: npc-pairs
+
+npc-pairs: $(FLOW_DIR)/final.def flow/npc_pairs.py
+	$(PYTHON_EXE) flow/npc_pairs.py --gds $(CELL_GDS) --def $(FLOW_DIR)/final.def
+
 # FROZEN OUTLINE
 # The drop's routed layout against the base's: die, rows, pins, memories and the supply grid must
 # match exactly. Run it with REV=drop.

@@ -76,7 +76,7 @@ set supply_layers {met1 met4 met5}
 
 # CLOCK TREE AND REPAIR
 set port_buffer sky130_fd_sc_hd__buf_4
-set spaced_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0}   ;# their n-implant breaks npc.2 beside and2_0 and others
+set spaced_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}   ;# one of them is in every pair that breaks npc.2 (make npc-pairs)
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.20
