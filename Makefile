@@ -297,8 +297,8 @@ area-breakdown-bad: $(FLOW_DIR)/final.def flow/area_breakdown.tcl
 	grep "^FAIL remainder" $(FLOW_DIR)/reports/area_breakdown_bad.txt
 
 # IMPLANT SPACING
-# Pairs of the layout's cells whose n-implant breaks npc.2 when they abut. Every pair must hold one
-# of the spaced cells of the flow's settings, which keep a site free on each side.
+# Pairs of the layout's masters whose n-implant breaks npc.2 when they abut, from which the spaced
+# cells of the flow's settings are chosen, and the layout's abutting pairs of them.
 .PHONY: npc-pairs
 
 npc-pairs: $(FLOW_DIR)/final.def flow/npc_pairs.py
