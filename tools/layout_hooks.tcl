@@ -7,7 +7,9 @@ proc wire_estimates {} { set_extraction_rules_file $::env(RCX_RULES) }
 
 # CLOCK TREE
 # The builder spends skew on setup slack unless a limit bounds it.
-proc clock_tree_limits {max_skew sink_slew} { return [list -max_skew $max_skew -max_sink_slew $sink_slew] }
+proc clock_tree_limits {max_skew sink_slew cluster_diameter} {
+    return [list -max_skew $max_skew -max_sink_slew $sink_slew -sink_clustering_max_diameter $cluster_diameter]
+}
 
 # EXTRACTION
 proc extract_for_timing {} { extract_parasitics -for_timing }
