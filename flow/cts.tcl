@@ -32,7 +32,7 @@ puts "PORTS [llength $port_buffers] port buffers"
 
 # CLOCK TREES
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    {*}[clock_tree_limits $clock_max_skew $clock_sink_slew]
+    {*}[clock_tree_limits $clock_max_skew $clock_sink_slew $clock_cluster_diameter]
 detailed_placement
 
 # PORT BUDGETS FROM THE TREE

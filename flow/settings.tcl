@@ -81,6 +81,7 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.20
 set clock_sink_slew 0.30                ;# at ss, about 0.15 ns at typical
+set clock_cluster_diameter 200          ;# um; a drop leaf of 12 pins over 290 x 230 um reached 153 ps at typical after routing
 set hold_margin 0.05                     ;# over the SDC's 50 ps; at 0.10 the router padded 1,584 endpoints that met it
 set limit_margin 20                     ;# percent of slew and load limits; the maximum wires read up to 18% over nominal
 set max_wire_length 1000               ;# um; a 2.2 mm wire from a read channel to the merge engine reached 1.75 ns of slew
