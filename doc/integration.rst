@@ -8,9 +8,9 @@ formatter on the south, the servo controller on the west and the firmware regist
 on the east. These notes give what the chip needs to place, clock, reset, power, test and
 time the block.
 
-Figures marked S3 come from the base's sign-off run S3 (make signoff on a clean clone of
-commit 79ceeb5), its routed layout and its own reports. Layout figures (outline, pins,
-grid) hold for both revisions.
+The figures come from the release run R1 (make signoff on a clean clone of commit 03819e7),
+which built and signed off both revisions, and from its layouts and reports. The outline,
+pins and grid are the same in both revisions. Where other figures differ, both are given.
 
 Outline and pins
 ----------------
@@ -34,7 +34,7 @@ pitch of 1.84 um on met2 and 2.72 um on met3. A met2 pin is 0.14 x 0.49 um and a
 is 0.80 x 0.30 um, each touching the die edge. The table gives the centre of the first
 and last pin of each interface along its edge (x on the north and south edges, y on the
 east and west edges). Pin k of an interface, counting from 0 in the listed order, is at
-the first position plus k times the pitch. The positions are those of the S3 layout.
+the first position plus k times the pitch.
 
 .. list-table::
    :header-rows: 1
@@ -106,11 +106,12 @@ The insertion delay is the clock's arrival at the register clock pins after its 
 taken midway between early and late arrival as sign-off measures it, in functional mode
 with extracted parasitics (maximum RC rules at the slow corner, minimum at the fast one).
 
-.. list-table:: Clock insertion delay, S3
+.. list-table:: Clock insertion delay, R1
    :header-rows: 1
 
    * - Clock
      - Corner
+     - Revision
      - Registers
      - Mean (ns)
      - Earliest (ns)
@@ -118,39 +119,76 @@ with extracted parasitics (maximum RC rules at the slow corner, minimum at the f
      - Skew (ns)
    * - core_clk
      - slow, ss_100C_1v60
+     - base
      - 6,829
-     - 3.548
-     - 3.427
-     - 3.875
-     - 0.448
+     - 3.786
+     - 3.678
+     - 4.119
+     - 0.441
+   * - core_clk
+     - slow, ss_100C_1v60
+     - final drop
+     - 6,993
+     - 4.213
+     - 4.085
+     - 4.628
+     - 0.543
    * - core_clk
      - fast, ff_n40C_1v95
+     - base
      - 6,829
-     - 1.315
-     - 1.236
-     - 1.422
-     - 0.186
+     - 1.403
+     - 1.347
+     - 1.512
+     - 0.164
+   * - core_clk
+     - fast, ff_n40C_1v95
+     - final drop
+     - 6,993
+     - 1.534
+     - 1.475
+     - 1.651
+     - 0.176
    * - reg_clk
      - slow, ss_100C_1v60
+     - base
      - 95
-     - 1.083
-     - 1.079
-     - 1.086
-     - 0.007
+     - 1.137
+     - 1.133
+     - 1.141
+     - 0.008
+   * - reg_clk
+     - slow, ss_100C_1v60
+     - final drop
+     - 95
+     - 1.220
+     - 1.213
+     - 1.229
+     - 0.016
    * - reg_clk
      - fast, ff_n40C_1v95
+     - base
      - 95
-     - 0.419
-     - 0.417
-     - 0.421
+     - 0.443
+     - 0.440
+     - 0.445
      - 0.005
+   * - reg_clk
+     - fast, ff_n40C_1v95
+     - final drop
+     - 95
+     - 0.469
+     - 0.459
+     - 0.472
+     - 0.012
 
-The registers behind the ports are closer together. In S3 the 180 core_clk port registers
-lie within 0.121 ns (slow) and 0.065 ns (fast) of the core_clk mean, and the 84 reg_clk
-port registers within 0.004 ns and 0.003 ns of theirs. The flow's own clock report of the
-same layout, made with nominal RC at both corners and so only a guide, puts the 14 memory
-clock pins between 0.078 ns early and 0.071 ns late against the register mean at the slow
-corner, and between 0.026 ns early and 0.035 ns late at the fast one.
+The registers behind the ports are closer together. In R1 the core_clk port registers (180
+in the base, 182 in the drop) lie within 0.211 and 0.194 ns of the core_clk mean at the slow
+corner and within 0.066 and 0.072 ns at the fast one. The reg_clk port registers lie within
+0.008 ns of theirs. The flow's own clock report of the same layouts, made with nominal RC at
+both corners and so only a guide, puts the 14 memory clock pins between 0.088 ns early and
+0.209 ns late against the register mean at the slow corner in the base (0.093 early and
+0.175 late in the drop), and within 0.060 ns at the fast one.
 
 The port budgets below are counted from the clock at the mean arrival of the block's
 registers. The chip's tree should bring each neighbour's clock to its registers at the
@@ -249,9 +287,9 @@ and chain 7 on reg_clk and all others on core_clk. Both modes assume the followi
 - 1.5 ns maximum transition
 - 5% on-chip variation (derates of 0.95 early and 1.05 late)
 
-scan_en and test_mode are held at 0 in functional mode. In S3 the worst output setup
-slack was 2.758 ns (seg_data[47], slow) and the worst output hold slack 0.380 ns
-(cmd_ready, fast).
+scan_en and test_mode are held at 0 in functional mode. In R1 the worst output setup slack
+was 2.806 ns in the base (seg_data[47], slow) and 1.498 ns in the drop (seg_data[48]), and
+the worst output hold slack 0.377 ns (cmd_ready, fast) and 0.415 ns (reg_rdata[18]).
 
 Scan and test controls
 ----------------------
@@ -277,20 +315,24 @@ so every scan_out reads 0 in functional operation. The seven core_clk chains are
 of the core flops from west to east (chain 0 westmost), stitched by location after the
 first placement. No chain mixes clocks.
 
-.. list-table:: Scan chains, S3
+.. list-table:: Scan chains, R1
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Flops
+     - Flops, base
+     - Flops, final drop
    * - 0, 2, 4
      - core_clk
      - 975 each
+     - 999 each
    * - 1, 3, 5, 6
      - core_clk
      - 976 each
+     - 999 each
    * - 7
      - reg_clk
+     - 95
      - 95
 
 The order changes with every layout, so test patterns must be made with the order file
@@ -298,13 +340,13 @@ of the same build as the netlist. The flow writes it to reports/scan_chains.txt 
 flow's build folder. For each chain a line ``chain N CLOCK COUNT`` is followed by COUNT
 instance names, from the flop at scan_in[N] to the flop at scan_out[N], with brackets
 escaped by a backslash as the layout database writes them. checks/scan_chain_file.py
-reads the file. In S3 the shift simulation of the routed netlist passed on all eight
-chains.
+reads the file. In R1 the shift simulation of each revision's routed netlist passed on all
+eight chains.
 
 Supply hookup and static drop
 -----------------------------
 
-The block's supply pins are its met5 straps, 1.6 um wide. In the S3 layout each net has
+The block's supply pins are its met5 straps, 1.6 um wide. Each net has
 16 straps across the full die width at a 68 um pitch, VGND from y = 44.95 um and VPWR
 from y = 48.35 um.
 A shorter strap of each net runs in the south channel (VGND at y = 22.10 um, VPWR at
@@ -315,27 +357,40 @@ and east edges, which makes 32 points per net. Sign-off feeds the grid from exac
 points, 1 um inside the die edge, as ideal sources (make power-sources prints them). A
 chip grid that feeds fewer points was not analysed.
 
-.. list-table:: Static drop, S3
+.. list-table:: Static drop, R1
    :header-rows: 1
 
    * - Rail
+     - Revision
      - Worst drop
      - Limit
      - Left to the chip
    * - VPWR
-     - 48.8 mV (2.71%)
+     - base
+     - 49.0 mV (2.72%)
      - 3% (54 mV at 1.8 V)
-     - 5.2 mV (0.29%)
+     - 5.0 mV (0.28%)
    * - VGND
-     - 45.3 mV (2.52%)
+     - base
+     - 45.5 mV (2.53%)
      - 3% (54 mV at 1.8 V)
-     - 8.7 mV (0.48%)
+     - 8.5 mV (0.47%)
+   * - VPWR
+     - final drop
+     - 49.3 mV (2.74%)
+     - 3% (54 mV at 1.8 V)
+     - 4.7 mV (0.26%)
+   * - VGND
+     - final drop
+     - 45.8 mV (2.54%)
+     - 3% (54 mV at 1.8 V)
+     - 8.2 mV (0.46%)
 
-Both worst points lie at u_slip_lo's memory, at (2,488.49, 384.27) um. The currents come
-from the S3 power run (73.11 mW on the workload, typical corner). Each memory is counted
-at its typical Liberty power on that workload plus the 5 mW that the specification adds
-per memory, which gives 7.89 mW for a 256 x 32 macro, 9.16 mW for a 512 x 32 macro and
-59.03 mW for all seven. The drop is therefore an estimate.
+Every worst point lies at u_slip_lo's memory, at (2,488.49, 384.27) um. The currents come
+from R1's power runs on the workload at the typical corner (73.52 mW in the base, 75.77 mW in
+the drop). Each memory is counted at its typical Liberty power on that workload plus the 5 mW
+that the specification adds per memory, which gives 7.89 mW for a 256 x 32 macro, 9.16 mW for
+a 512 x 32 macro and 59.03 mW for all seven. The drop is therefore an estimate.
 
 In a hierarchy the drops of the levels add. The block's figure is measured from the strap
 ends, so a chip that holds the whole path to 3% per rail may lose at most the last column
@@ -344,7 +399,7 @@ of the table in its own grid up to those ends.
 Metal fill and density
 ----------------------
 
-The block contains filler cells in its rows but no metal fill. S3's DRC deck ran without
+The block contains filler cells in its rows but no metal fill. R1's DRC deck ran without
 the density rules, and it treated the seven memories as black boxes, since they are the
 kit's own layout. The chip must add fill over the block and check density with the
 block's layout in place. The hand-off parasitics are extracted without fill.
@@ -425,8 +480,6 @@ the base and 1 in the final drop. The drop adds head-switch and write-settle pen
 every lane's access-time estimate, and an aging bound that forces a command that has been
 passed over a firmware-set number of times. It has three new registers for them.
 
-Final drop figures
-~~~~~~~~~~~~~~~~~~
-
-The figures above are the base's. The final drop's clock insertion delay, static drop
-and port timing come from the drop's own sign-off run.
+The drop's timing model has arcs for srv_pos[11:9], which the base's lacks. Its sign-off
+figures in R1 were setup +0.217 ns and hold +0.100 ns against the base's +0.477 ns and
++0.103 ns, at 47.97% utilization against 47.32%.

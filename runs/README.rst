@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. Its record, where it decided something, follows the
 table. Timing is setup at ss_100C_1v60 with 5% derates and 0.4 ns uncertainty, and clocks
-are ideal before the clock tree. runs/signoff.csv holds the figures of the base closure run S4, written by the
+are ideal before the clock tree. runs/signoff.csv holds the figures of both variants from the release run R1, written by the
 sign-off command's record option (``SIGNOFF_FLAGS=--record``); later whole runs
 are held within 2% of them. The routing runs' earlier rows (R0 to R8, R10) are in
 their record.
@@ -106,6 +106,34 @@ their record.
      - 0 router
      - 47.91% utilization
 
+   * - release S5, base and drop
+     - 38768d5, clean clone, make signoff
+     - GDS, whole sign-off of both variants and own checks
+     - base +0.443, drop +0.205 (sign-off, all corners)
+     - 0
+     - base +0.080, drop +0.102
+     - drop 7,775 over the adjusted capacity, no edge short of tracks
+     - base 0, drop 1 npc.2 (KLayout)
+     - 47.31% and 47.91% utilization
+   * - release S6, base and drop
+     - 73fb179, clean clone, make signoff
+     - GDS, whole sign-off of both variants and own checks
+     - base +0.323, drop +0.458
+     - 0
+     - base +0.099, drop +0.066
+     - 172 and 7,833 over the adjusted capacity, no edge short of tracks
+     - 0 and 0
+     - 47.41% and 47.85% utilization
+   * - release R1, base and drop
+     - 03819e7, clean clone, make signoff with --record
+     - GDS, SIGNOFF PASS of both variants, own checks, frozen check
+     - base +0.477, drop +0.217
+     - 0
+     - base +0.103, drop +0.100
+     - 266 and 7,480 over the adjusted capacity, no edge short of tracks
+     - 0 and 0
+     - 47.32% and 47.97% utilization
+
 Records
 -------
 
@@ -119,3 +147,4 @@ Records
    closure
    survivors
    drop-layout
+   release

@@ -10,56 +10,40 @@ evaluator lanes.
 
 ![Routed layout](runs/routed.png)
 
-The base revision is **signed off**: `make signoff-rev REV=base SIGNOFF_FLAGS=--record` on a
-clean clone of commit 15ecfc8 (run S4, runs/closure.rst) built it from synthesis to GDS, passed
-every project check and ended `SIGNOFF PASS tsg-base`, and `signoff run signoff/tsg.toml
---release` on that build passed with nothing open. The figures below come from S4. Since S4 the
-flow gained a setup ECO round after routing (runs/drop-layout.rst); on the base it gave sign-off
-setup +0.443 ns and hold +0.080 ns at 47.31% (`--only slack,electrical,clocks,antenna` on the
-working build of commit 7daed6d), but no whole run has been made with it.
-
-The final drop (revision 1), which adds head-switch and write-settle penalties and an aging bound
-in the same outline, is **not signed off**. Its plan is reviewed (rows R23 to R31), its RTL,
-model and bench stand as patches in eco/drop/, and its layout passes sign-off's timing, limits,
-antennas and clocks (setup +0.205 ns, hold +0.102 ns), the frozen layout check against the
-base's layout and the utilization check (47.91% routed) on the working build of commit 7daed6d.
-Three of its eleven bench runs still fail (signoff/pending), and no whole sign-off run of it has
-been made. Release 1.0 is not made.
+Both revisions are **signed off** in release 1.0: the base (revision 0) and the final drop
+(revision 1), which adds head-switch and write-settle penalties and an aging bound in the same
+outline. `make signoff SIGNOFF_FLAGS=--record` on a clean clone of commit 03819e7 (run R1,
+runs/release.rst) built both from synthesis to GDS, passed every project check and the
+comparison of the drop's layout with the base's, and ended `SIGNOFF PASS tsg-base` and
+`SIGNOFF PASS tsg-drop`. The release runs (`signoff run signoff/tsg.toml -D rev=REV --release`
+on R1's build) are given under Release 1.0 below. Every figure in the table comes from R1.
 
 ## Targets
 
-| Target | Specification | Base, measured | Source |
-|---|---|---|---|
-| Core clock, setup | 13.333 ns at ss, 1.60 V, 100 C | +0.125 ns, all modes and corners | sign-off, S4 |
-| Hold | 50 ps uncertainty | +0.079 ns | sign-off, S4 |
-| Register port clock | 40 ns, asynchronous | met in every mode and corner | sign-off, S4 |
-| Scan shift | 25 MHz | setup +9.960 ns, hold +0.079 ns; 8 chains shift correctly | sign-off and scan shift check, S4 |
-| Cells | about 36,000 | 34,509 at six lanes (-4.1%) | utilization check, S4 |
-| Utilization | 44% for the synthesized base and macros | 44.00% netlist, 47.30% routed | utilization check, S4 |
-| Outline | 3.5:1, long edges north and south | die 3,969.98 x 1,134.24 um (4,502,910 um2), core 3,950.48 x 1,128.80 um | doc/spec.rst, Floorplan; die-area goal, S4 |
-| Static IR drop | 3% per rail, 5 mW per SRAM | 2.72% VPWR, 2.52% VGND (estimate: typical SRAM view) | sign-off, S4 |
-| Layers | signals met1 to met4, grid met4 and met5 | as specified, routing check passes | sign-off, S4 |
-| DRC and LVS | clean | 0 markers, clean (metal density not checked by the deck) | sign-off, S4 |
-| Segments within a track | 1 per cycle | 1.0000 over 2,827 segments | bench, +test=workload, S4 |
-| Re-rank after a servo word | 9 + passes = 15 cycles | 14 cycles, RANK_TIME agrees | bench, +test=workload, S4 |
-| Lanes | 4 to 12 | 6 (six passes) | bench, CAPABILITY |
-| Unknown outputs after reset | none | none, RTL and routed netlist | four-state reset check, S4 |
-| Coverage | 90% of lines and branches | 100% (926 lines, 488 branches) | sign-off, S4 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | sign-off, S4 |
-| Bench time | 40 s | 9.99 s for nine runs | sign-off, S4 |
+| Target | Specification | Base, measured | Final drop, measured | Source |
+|---|---|---|---|---|
+| Core clock, setup | 13.333 ns at ss, 1.60 V, 100 C | +0.477 ns, all modes and corners | +0.217 ns | sign-off, R1 |
+| Hold | 50 ps uncertainty | +0.103 ns | +0.100 ns | sign-off, R1 |
+| Register port clock | 40 ns, asynchronous | met in every mode and corner | met | sign-off, R1 |
+| Scan shift | 25 MHz | setup +10.392 ns; 8 chains shift correctly | setup +7.595 ns; 8 chains | sign-off and scan shift check, R1 |
+| Cells | about 36,000 | 34,502 at six lanes (-4.1%) | 35,984 | synthesis, utilization check, R1 |
+| Utilization | 44% for the synthesized base and macros; drop 48% or less routed | 44.00% netlist, 47.32% routed | 44.28% netlist, 47.97% routed | utilization check, R1 |
+| Outline | 3.5:1, long edges north and south | die 3,969.98 x 1,134.24 um, core 3,950.48 x 1,128.80 um | the base's, exactly | doc/spec.rst, Floorplan; frozen check, R1 |
+| Pins, macros, grid of the drop | as the base's, exactly | | equal | frozen layout check and sign-off frozen check, R1 |
+| Static IR drop | 3% per rail, 5 mW per SRAM | 2.72% VPWR, 2.53% VGND | 2.74%, 2.54% | sign-off, R1 (estimate: typical SRAM view) |
+| Layers | signals met1 to met4, grid met4 and met5 | as specified | as specified | sign-off routing check, R1 |
+| DRC and LVS | clean | 0 markers, clean | 0 markers, clean | sign-off, R1 (metal density not checked by the deck) |
+| Segments within a track | 1 per cycle | 1.0 over 2,827 segments | 1.0 over 2,827 | bench, +test=workload, R1 |
+| Re-rank after a servo word | 9 + passes = 15 cycles | 14 cycles | 15 cycles | bench, +test=workload, R1 |
+| Lanes | 4 to 12 | 6 (six passes) | 6 | bench, CAPABILITY |
+| Unknown outputs after reset | none | none, RTL and routed netlist | none | four-state reset check, R1 |
+| Coverage | 90% of lines and branches | 100% (926 lines, 488 branches) | 100% (953, 510) | sign-off, R1 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | 26 of 30, 19 of 20 | sign-off, R1 |
+| Bench time | 40 s | 11.9 s for nine runs | 18.2 s for eleven runs | sign-off bench logs, R1 |
 
-The final drop's figures so far come from its working build at commit 7daed6d's flow (`make
-REV=drop finish`, then `signoff run signoff/tsg.toml -D rev=drop --only
-slack,electrical,clocks,antenna`), not from a whole run:
+The drop's routed layout is shown below. Both pictures are from R1.
 
-| Target | Specification | Final drop, measured | Source |
-|---|---|---|---|
-| Core clock, setup | 13.333 ns at ss | +0.205 ns, all modes and corners | sign-off timing only |
-| Hold | 50 ps uncertainty | +0.102 ns | sign-off timing only |
-| Utilization | 48% or less routed | 47.91% routed (44.28% synthesized netlist) | utilization check |
-| Outline, pins, macros, grid | as the base's, exactly | equal | frozen layout check, sign-off frozen check not yet run |
-| Cells | about 8% more logic | 35,991 (+12,498 um2, 3.6%) | synthesis |
-| Bench | every run passes | 8 of 11 runs pass | signoff/pending |
+![Routed layout of the final drop](runs/routed-drop.png)
 
 ## Building
 
@@ -99,25 +83,50 @@ the content of its inputs changes.
 
 ## Status
 
-Closed: the base revision, signed off in S4 with its release run (runs/closure.rst): the
-specification, the RTL at six lanes (frozen at commit 75f0106), the testbench (nine runs in
-9.99 s, 100% line and branch coverage, 26 of 30 mutants, the four survivors decided in
-runs/survivors.rst), the flow to GDS with its own checks, the hand-off views with stand-alone
-constraints, the integration notes (doc/integration.rst) and the CI flow for both revisions.
-The breakdown of the layout's growth over synthesis is in runs/area-growth.rst.
+Closed: both revisions, signed off in R1 (runs/release.rst): the specification with the final
+drop's reviewed plan (doc/spec.rst, doc/interface.rst, doc/design_review.rst), the base's RTL
+at six lanes (frozen at commit 75f0106) and the drop's RTL, model and bench as patches in
+eco/drop/, both testbenches with their coverage and mutant bars, the flow to GDS with its
+setup ECO round and its own checks, the frozen comparison of the drop's layout with the
+base's, the hand-off views of both revisions with stand-alone constraints, the integration
+notes (doc/integration.rst) and the CI flow for both revisions.
 
 RTL freeze: the base revision's RTL is frozen as it stands at commit 75f0106, and the outline
 is fixed from its netlist (doc/spec.rst, RTL freeze and Floorplan). The final drop's RTL,
 model and bench changes stand as patches in eco/drop/, which make applies to a copy under
 build/drop/.
 
-Open:
+Open and known weaknesses:
 
-- The final drop's bench: workload, ranking and aging fail (signoff/pending), so its coverage
-  and mutants are not judged, and its whole sign-off run, hand-off views and release run have
-  not been made.
-- A whole sign-off run of the base with the setup ECO round, and release 1.0.
+- The drop's routed layout reads 47.97% against the specification's 48%, so any later change
+  to the drop's logic or to the flow's repairs has almost no room.
 - The placement guide that holds the lanes west over the small memories was tried twice and
-  overflowed global routing at the channel mouths (runs/drop-layout.rst); the lanes are left
+  overflowed global routing at the channel mouths (runs/drop-layout.rst). The lanes are left
   unguided.
-- Known weaknesses of the own checks are listed in runs/first-pass.rst and runs/closure.rst.
+- The DRC deck does not check metal density, the four-state reset check runs at one reset
+  phase, and the scan check is a logical shift simulation. Memory timing, power and IR drop
+  rest on the typical-only SRAM view and are estimates.
+- Surviving mutants: 0, 7, 26 and 27 of the 30 drawn survive in both revisions. They are
+  decided by enumeration and unit proofs on the base (runs/survivors.rst, make survivors), and
+  the drop's copies are read as the same cases but were not proved again. Of the 20 control
+  mutants, 94 (a request flop without reset) and 108 survive in the base and 94 in the drop.
+  These two were not decided.
+- Known weaknesses of the own checks and the benches are listed in runs/first-pass.rst,
+  runs/closure.rst and runs/release.rst.
+
+## Release 1.0
+
+Release 1.0 is the design and scripts of commit 03819e7, both revisions. The commits after it
+change only documents, run records and runs/signoff.csv. It was signed off by these runs, all
+on one clean clone of 03819e7 beside the lock folder, on one build:
+
+| Run | Command | Verdict |
+|---|---|---|
+| R1 | `make signoff THREADS=6 PIN_CPUS=0-11 SIGNOFF_FLAGS=--record` (52 min) | `SIGNOFF PASS tsg-base` (29 checks), `SIGNOFF PASS tsg-drop` (30 checks), every own check and the frozen layout check pass |
+| R1 release, base | `signoff run signoff/tsg.toml -D rev=base --release` (32 min) | `SIGNOFF PASS tsg-base: 30 passed`, record included |
+| R1 release, drop | `signoff run signoff/tsg.toml -D rev=drop --release` (36 min) | `SIGNOFF PASS tsg-drop: 31 passed`, record and frozen included |
+
+The hand-off views of both revisions (GDS, abstract LEF, netlists with and without supply
+pins, Liberty and SPEF for each corner, func.sdc and shift.sdc) were written and checked in R1
+(`make handoff` rebuilds them to build/handoff/ and build/drop/handoff/), and
+doc/integration.rst gives their use with R1's figures.
