@@ -8,7 +8,7 @@ and cuts the chosen command into track segments for the disk formatter, one segm
 cycle within a track. It is built for sky130hd at 75 MHz with seven SRAM macros and six
 evaluator lanes.
 
-![Routed layout](runs/routed.png)
+![Routed layout of the base](runs/routed.png)
 
 Both revisions are **signed off** in release 1.0: the base (revision 0) and the final drop
 (revision 1), which adds head-switch and write-settle penalties and an aging bound in the same
