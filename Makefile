@@ -146,10 +146,10 @@ $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.inputs
 	$(FLOW_ENV) $(LAYOUT_RUN) flow/scan_replace.tcl > $(FLOW_DIR)/scan_replace.log 2>&1 || (tail -20 $(FLOW_DIR)/scan_replace.log; exit 1)
 	grep "^SCAN" $(FLOW_DIR)/scan_replace.log
 
-$(eval $(call digest,$(FLOW_DIR)/placed.inputs,$(FLOW_DIR)/scan.odb flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl flow/settings.tcl))
+$(eval $(call digest,$(FLOW_DIR)/placed.inputs,$(FLOW_DIR)/scan.odb flow/place.tcl flow/regions.tcl flow/spares.tcl flow/scan_stitch.tcl flow/settings.tcl))
 $(FLOW_DIR)/placed.def: $(FLOW_DIR)/placed.inputs
 	$(FLOW_ENV) $(LAYOUT_RUN) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || (tail -20 $(FLOW_DIR)/place.log; exit 1)
-	grep -E "^(REGION|SCAN)" $(FLOW_DIR)/place.log
+	grep -E "^(REGION|SPARES|SCAN)" $(FLOW_DIR)/place.log
 
 $(eval $(call digest,$(FLOW_DIR)/report.inputs,$(FLOW_DIR)/placed.def flow/report_place.tcl))
 $(FLOW_DIR)/reports/timing.txt: $(FLOW_DIR)/report.inputs

@@ -34,6 +34,7 @@ puts "PORTS [llength $port_buffers] port buffers"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     {*}[clock_tree_limits $clock_max_skew $clock_sink_slew $clock_cluster_diameter]
 detailed_placement
+set_dont_touch [get_cells "${spare_prefix}*"]
 
 # PORT BUDGETS FROM THE TREE
 set ::clock_tree_built 1

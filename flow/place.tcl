@@ -16,6 +16,9 @@ source flow/regions.tcl
 global_placement -timing_driven -density $place_density
 write_db $::env(FLOW_DIR)/global.odb
 
+# SPARE CLUSTERS
+source flow/spares.tcl
+
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
@@ -25,6 +28,9 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "${spare_prefix}*" [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
 
 # Scan-out and repair buffers arrive after the grid, so their supply pins are joined here.
 global_connect

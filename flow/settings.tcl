@@ -56,6 +56,26 @@ set signal_layers met1-met4
 set place_density 0.40                 ;# at 0.5 the lanes packed into the middle and global routing overflowed
 set tie_padding 1
 
+# SPARES
+set spare_prefix spare_
+set spare_tie sky130_fd_sc_hd__conb_1
+set spare_cells {
+    inv0  sky130_fd_sc_hd__inv_2
+    inv1  sky130_fd_sc_hd__inv_2
+    nand0 sky130_fd_sc_hd__nand2_2
+    nand1 sky130_fd_sc_hd__nand2_2
+    nor0  sky130_fd_sc_hd__nor2_2
+    nor1  sky130_fd_sc_hd__nor2_2
+    aoi   sky130_fd_sc_hd__a21oi_1
+    oai   sky130_fd_sc_hd__o21ai_1
+    xor   sky130_fd_sc_hd__xor2_1
+    mux   sky130_fd_sc_hd__mux2_1
+    flop  sky130_fd_sc_hd__sdfrtp_1
+}
+set spare_reach 300.0                   ;# um of route; two such wires and a spare cost under 1 ns at ss
+set spare_row_pitch 200.0
+set spare_column_pitch 400.0
+
 # SCAN
 set scan_chains 8
 set scan_clock_chains {reg_clk 7}

@@ -1,0 +1,148 @@
+# Spare clusters go in after the first placement, so that each flop joins a scan chain by place and
+# becomes a sink of the clock tree like any other flop.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set halo [expr {$macro_halo * $dbu}]
+set reach [expr {$spare_reach * $dbu}]
+
+# FREE SPACE
+# Macro boxes with their halos, and the gaps between them along the strip, west to east.
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set macros [lsort -real -index 0 $macros]
+set gaps {}
+set west [$core xMin]
+foreach box $macros {
+    lappend gaps [list $west [lindex $box 0]]
+    set west [lindex $box 2]
+}
+lappend gaps [list $west [$core xMax]]
+
+proc inside_macro {x y} {
+    foreach box $::macros {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return $box }
+    }
+    return ""
+}
+
+# The centre of the gap beside a macro that lies nearer to x.
+proc nearest_gap {x} {
+    set best ""
+    foreach gap $::gaps {
+        set centre [expr {([lindex $gap 0] + [lindex $gap 1]) / 2.0}]
+        if {$best eq "" || abs($centre - $x) < abs($best - $x)} { set best $centre }
+    }
+    return $best
+}
+
+# SITES
+# Rows run from the top of the core down at the row pitch, and alternate rows are offset by half
+# the column pitch. A site that falls on a macro moves to the channel beside it, on the same row.
+set row_pitch [expr {$spare_row_pitch * $dbu}]
+set column_pitch [expr {$spare_column_pitch * $dbu}]
+set sites {}
+set row 0
+for {set y [expr {[$core yMax] - $row_pitch / 2}]} {$y > [$core yMin]} {set y [expr {$y - $row_pitch}]} {
+    set offset [expr {($row % 2) * $column_pitch / 2}]
+    for {set x [expr {[$core xMin] + $column_pitch / 4 + $offset}]} {$x < [$core xMax]} {set x [expr {$x + $column_pitch}]} {
+        set site_x $x
+        if {[inside_macro $x $y] ne ""} { set site_x [nearest_gap $x] }
+        set key [list [expr {round($site_x)}] [expr {round($y)}]]
+        if {$key ni $sites} { lappend sites $key }
+    }
+    incr row
+}
+
+# Every cell of the design adopts its nearest site, and a site that no cell adopts is left out.
+set centres {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    lappend centres [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set adopted [dict create]
+foreach {cx cy} $centres {
+    set best ""
+    foreach site $sites {
+        lassign $site x y
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set nearest $site
+        }
+    }
+    dict set adopted $nearest 1
+}
+set kept [lmap site $sites { expr {[dict exists $adopted $site] ? $site : [continue]} }]
+
+# CLUSTERS
+# Every input is tied on the cluster's own tie cell. The flop's clock and scan enable are those of
+# the core, and its reset is tied off.
+set clock_net [[$block findBTerm core_clk] getNet]
+set scan_net [[$block findBTerm scan_en] getNet]
+set tie_master [$db findMaster $spare_tie]
+file mkdir $::env(FLOW_DIR)/reports
+set plan [open $::env(FLOW_DIR)/reports/spare_plan.txt w]
+puts $plan "reach $spare_reach"
+set index 0
+set held {}
+foreach site $kept {
+    lassign $site x y
+    set cluster "${spare_prefix}$index"
+    set tie [odb::dbInst_create $block $tie_master "${cluster}_tie"]
+    set low [odb::dbNet_create $block "${cluster}_lo"]
+    set high [odb::dbNet_create $block "${cluster}_hi"]
+    [$tie findITerm LO] connect $low
+    [$tie findITerm HI] connect $high
+    set members [list $tie]
+    lappend held $tie
+    foreach {role master_name} $spare_cells {
+        set inst [odb::dbInst_create $block [$db findMaster $master_name] "${cluster}_$role"]
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
+            set iterm [$inst findITerm [$mterm getName]]
+            switch [$mterm getName] {
+                CLK     { $iterm connect $clock_net }
+                SCE     { $iterm connect $scan_net }
+                SCD     { }
+                RESET_B { $iterm connect $high }
+                default { $iterm connect $low }
+            }
+        }
+        lappend members $inst
+        if {[$inst findITerm CLK] eq "NULL"} { lappend held $inst }
+    }
+
+    # A cluster in a read channel joins the channel's region, which keeps other cells out.
+    set group ""
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                set group [lindex [$region getGroups] 0]
+            }
+        }
+    }
+    foreach inst $members {
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        $inst setPlacementStatus PLACED
+        if {$group ne ""} { $group addInst $inst }
+    }
+    puts $plan [format "cluster %s %.2f %.2f" $cluster [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr index
+}
+close $plan
+
+# No repair may size, buffer or remove a spare. The flops are held once the clock tree is built,
+# since the tree builder cannot connect a held sink.
+set_dont_touch [get_nets "${spare_prefix}*"]
+set_dont_touch [get_cells [lmap inst $held { $inst getName }]]
+puts [format "SPARES %d clusters of %d cells from %d sites, reach %.0f um" $index [expr {[llength $spare_cells] / 2 + 1}] [llength $sites] $spare_reach]
