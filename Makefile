@@ -372,7 +372,7 @@ LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 CELL_GDS := $(KIT_HD)/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(foreach name,$(SRAM_NAMES),$(KIT_SRAM)/gds/$(name).gds)
 ROUTE_ENV = $(FLOW_ENV) LIBS_FAST="$(LIB_FAST) $(SRAM_LIBS_SLOW)" RCX_RULES=$(RCX_RULES) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
-ROUTE_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/stage_report.tcl flow/clock_report.tcl flow/read_buffers.tcl $(LAYOUT_HOOKS)
+ROUTE_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/stage_report.tcl flow/clock_report.tcl flow/read_buffers.tcl flow/size_back.tcl $(LAYOUT_HOOKS)
 .PHONY: cts groute route finish gds power-sources signoff-timing signoff-full
 
 cts: $(FLOW_DIR)/cts.def

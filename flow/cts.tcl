@@ -50,7 +50,12 @@ source flow/read_buffers.tcl
 detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin -max_wire_length $max_wire_length
+# Setup repair sizes whole paths up, and many of them end with slack to spare, so the cells that
+# keep the margin without it are sized back.
+source flow/size_back.tcl
+set sizes [record_sizes]
 repair_timing -setup -setup_margin $setup_margin
+size_back $sizes $recover_margin [expr {$max_slew * (1 - $limit_margin / 100.0)}]
 repair_timing -hold -hold_margin $hold_margin
 source flow/read_buffers.tcl
 detailed_placement

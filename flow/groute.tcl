@@ -27,7 +27,10 @@ repair_design -slew_margin $limit_margin -cap_margin $limit_margin -max_wire_len
 # Setup is repaired here only where global routing made it fail. Called with every path met, the
 # repair still upsized about 2,400 cells with positive slack, for 5,300 um2.
 if {[sta::worst_slack -max] < $setup_margin} {
+    source flow/size_back.tcl
+    set sizes [record_sizes]
     repair_timing -setup -setup_margin $setup_margin
+    size_back $sizes $recover_margin [expr {$max_slew * (1 - $limit_margin / 100.0)}]
 }
 repair_timing -hold -hold_margin $hold_margin
 source flow/read_buffers.tcl

@@ -106,6 +106,8 @@ set hold_margin 0.05                     ;# over the SDC's 50 ps; at 0.10 the ro
 set limit_margin 20                     ;# percent of slew and load limits; the maximum wires read up to 18% over nominal
 set max_wire_length 1000               ;# um; a 2.2 mm wire from a read channel to the merge engine reached 1.75 ns of slew
 set setup_margin 0.0
+set recover_margin 1.0                  ;# ns of setup slack that a cell sized back must keep at its pins
+set max_slew 1.5                        ;# ns, the SDC's limit
 set eco_setup_margin 0.30               ;# on wires extracted with the slow corner's rules, after routing
 
 # ROUTING
