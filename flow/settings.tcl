@@ -95,7 +95,7 @@ set clock_pin_tolerance 20.0
 set supply_layers {met1 met4 met5}
 
 # CLOCK TREE AND REPAIR
-set port_buffer sky130_fd_sc_hd__buf_4
+set port_buffer sky130_fd_sc_hd__buf_2
 set spaced_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}   ;# one of them is in every pair that breaks npc.2 (make npc-pairs)
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
