@@ -44,6 +44,7 @@ for line in subprocess.run(["tclsh"], input=script, capture_output=True, text=Tr
     name, _, value = line.partition("\t")
     settings[name] = value
 fill_cells = set(settings["fill_cells"].split())
+decap_cells = set(settings["decap_cells"].split())
 supply_layer = settings["supply_layers"].split()[-1]
 edge_layers = {settings["pin_layer_ns"]: ("north", "south"), settings["pin_layer_ew"]: ("east", "west")}
 low, high = (int(n) for n in re.fullmatch(r"met(\d+)-met(\d+)", settings["signal_layers"]).groups())
@@ -206,9 +207,11 @@ for name, power in (("v", False), ("pg.v", True)):
     check(module == top, f"{name}: module {module}, wanted {top}")
     for bit in sorted(set(wanted) | set(handed)):
         check(wanted.get(bit) == handed.get(bit), f"{name}: port {bit} is {handed.get(bit)}, wanted {wanted.get(bit)}")
+    # Only the supply-pin netlist carries the decap, for LVS.
     cells = instance_counts(path)
-    for master in sorted(set(cells) | set(kept_cells)):
-        check(cells[master] == kept_cells[master], f"{name}: {cells[master]} {master}, the layout {kept_cells[master]} without fill")
+    wanted_cells = kept_cells if power else Counter({master: count for master, count in kept_cells.items() if master not in decap_cells})
+    for master in sorted(set(cells) | set(wanted_cells)):
+        check(cells[master] == wanted_cells[master], f"{name}: {cells[master]} {master}, the layout {wanted_cells[master]} without fill")
     print(f"{name}: {len(handed)} port bits, {sum(cells.values())} cells")
 
 # TIMING MODELS

@@ -60,7 +60,8 @@ if {$corner eq "slow"} {
 
     # NETLISTS
     # Fill cells are left out. The first netlist has signals only, for timing with the parasitics
-    # and for simulation. The second also joins every cell and memory to VPWR and VGND, for LVS.
-    write_verilog -remove_cells $fill_cells $handoff/$top.v
+    # and for simulation, and leaves out the decap too. The second also joins every cell and memory
+    # to VPWR and VGND, for LVS.
+    write_verilog -remove_cells [concat $decap_cells $fill_cells] $handoff/$top.v
     write_verilog -include_pwr_gnd -remove_cells $fill_cells $handoff/$top.pg.v
 }
