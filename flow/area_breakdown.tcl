@@ -48,6 +48,7 @@ set items {
     antenna_repeaters "Antenna repeaters and load gates from routing"
     antenna_shields   "Antenna buffers before long met4 wires"
     tie_cells         "Tie cells added"
+    spares            "Spare clusters, with their tie cells"
     remainder         "Remainder, not assigned"
 }
 foreach {item text} $items {
@@ -117,7 +118,7 @@ proc read_stage {path} {
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
     set totals(core) [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
-    foreach kind {cells taps fill memories} { set totals($kind) 0.0; set totals(${kind}_count) 0 }
+    foreach kind {cells taps decap fill memories} { set totals($kind) 0.0; set totals(${kind}_count) 0 }
     set cells [dict create]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -125,6 +126,8 @@ proc read_stage {path} {
         set size [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
         if {[$master isBlock]} {
             set kind memories
+        } elseif {[$master isFiller] && [string match *__decap_* $name]} {
+            set kind decap
         } elseif {[$master isFiller]} {
             set kind fill
         } elseif {[$master getType] eq "CORE_WELLTAP"} {
@@ -197,7 +200,9 @@ foreach {stage step} $stages {
     dict for {name record} $cells {
         if {[dict exists $previous $name]} continue
         lassign $record master size tag
-        if {[string match *__conb_* $master]} {
+        if {[string match spare_* $name]} {
+            set item spares
+        } elseif {[string match *__conb_* $master]} {
             set item tie_cells
         } elseif {[string match scan_out_gate_* $name]} {
             set item scan_end
@@ -283,6 +288,8 @@ set last_area [lindex $stage_rows end 3]
 set last_taps [lindex $stage_rows end 5]
 set last_fill $totals(fill)
 set last_fill_count $totals(fill_count)
+set last_decap $totals(decap)
+set last_decap_count $totals(decap_count)
 
 # TIMING OF SIZED CELLS
 # Cells that setup repair left larger are binned by the setup slack at their output on the last
@@ -361,6 +368,7 @@ foreach {item text} $items {
 }
 puts $report [format "%-18s %6s %10.1f %7.3f   %s" total "" $booked [points $booked] "Growth over the netlist"]
 puts $report [format "%-18s %6d %10.1f %7.3f   %s" taps $first_tap_count $last_taps [points $last_taps] "Taps, counted but outside the growth"]
+puts $report [format "%-18s %6d %10.1f %7.3f   %s" decap $last_decap_count $last_decap [points $last_decap] "Decap, not counted"]
 puts $report [format "%-18s %6d %10.1f %7.3f   %s" fill $last_fill_count $last_fill [points $last_fill] "Fill, not counted"]
 puts $report ""
 puts $report "items of each stage (um2)"
