@@ -262,6 +262,34 @@ clock-report: $(FLOW_DIR)/final.def
 	cp $(FLOW_DIR)/reports/clocks_final.txt $(CHECKS_DIR)/clocks.txt
 	cut -c1-60 $(CHECKS_DIR)/clocks.txt
 
+# SPARE CELLS
+# Every spare cluster of the finished layout must be complete, tied off, held at its planned place
+# and in its scan chain, and every cell of the synthesized netlist must lie within reach of one.
+SPARE_CHECK = python3 checks/spares.py --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --settings flow/settings.tcl \
+	--plan $(FLOW_DIR)/reports/spare_plan.txt --chains $(FLOW_DIR)/reports/scan_chains.txt --netlist $(SYNTH_DIR)/netlist.v
+SPARE_BAD := $(CHECKS_DIR)/spares_bad
+SPARE_CASES := removed wired moved
+.PHONY: spare-check spare-check-bad
+
+spare-check: $(FLOW_DIR)/final.def $(SRAM_LEFS)
+	mkdir -p $(CHECKS_DIR)
+	$(SPARE_CHECK) --def $(FLOW_DIR)/final.def > $(CHECKS_DIR)/spares.log || (cat $(CHECKS_DIR)/spares.log; exit 1)
+	cat $(CHECKS_DIR)/spares.log
+
+# Copies of the finished layout with cluster spare_3 taken out, with an output of it wired to the
+# port net srv_valid and with its cells moved away must each fail on that fault.
+spare-check-bad: $(FLOW_DIR)/final.def $(SRAM_LEFS) $(foreach case,$(SPARE_CASES),tests/cases/spares_$(case).sed)
+	mkdir -p $(SPARE_BAD)
+	for case in $(SPARE_CASES); do \
+		sed -f tests/cases/spares_$$case.sed $(FLOW_DIR)/final.def > $(SPARE_BAD)/$$case.def || exit 1; \
+		if $(SPARE_CHECK) --def $(SPARE_BAD)/$$case.def > $(SPARE_BAD)/$$case.log; then \
+			echo "the spare check passed $(SPARE_BAD)/$$case.def"; exit 1; fi; \
+	done
+	grep -x "FAIL cluster: spare_3: spare_3_[a-z0-9]* missing" $(SPARE_BAD)/removed.log | wc -l | grep -qx 12
+	grep -x "FAIL output: spare_3: spare output spare_3_nand0 Y drives net srv_valid: port srv_valid, .*" $(SPARE_BAD)/wired.log
+	grep -x "FAIL place: spare_3: spare_3_[a-z0-9]* at .* from its planned (.*), over 20" $(SPARE_BAD)/moved.log | wc -l | grep -qx 12
+	grep "^spare check: failed" $(SPARE_BAD)/removed.log $(SPARE_BAD)/wired.log $(SPARE_BAD)/moved.log
+
 # MUTANT SURVIVORS
 # Survivors 0, 7, 26 and 27 of the sign-off mutant check, decided by enumeration or by proofs on the unit
 # and a copy with the mutant. The same checks on mutants that the bench catches must fail.
@@ -523,7 +551,7 @@ handoff-check-bad: $(HANDOFF_VIEWS) tests/cases/handoff_bad.sed
 # project's own checks. Every step runs even when one before it fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad utilization utilization-bad clock-report handoff-rev handoff-check-bad
+OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad utilization utilization-bad spare-check spare-check-bad clock-report handoff-rev handoff-check-bad
 .PHONY: signoff signoff-rev
 
 # Both revisions. The base's layout is finished first, since the drop starts from its floorplan and

@@ -1,0 +1,3 @@
+/^COMPONENTS /,/^END COMPONENTS/{
+/^    - spare_3_[a-z0-9]* /d
+}
