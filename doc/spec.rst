@@ -355,6 +355,160 @@ at 37 mW (typical corner, 10% activity, ideal clocks) and the memories at 7 x 5 
 68 um pitch drops 23.3 mV, under half of the 54 mV (3%) limit, which leaves the other half to met4, the rails and the vias.
 This is an estimate that rests on the typical-only memory model.
 
+Physical-only cells
+-------------------
+
+Spare cells
+~~~~~~~~~~~
+
+A late fix should be a change of the metal and via masks alone, made with gates that are
+already placed. We size the spare set from the three kinds of change that such a fix makes
+to a pipelined netlist like this one:
+
+- a term added to a condition, or a term inverted: an AND or OR of a new signal into an
+  existing one, or a polarity change;
+- a changed multiplexer select: a new select term, and a choice between an old value and
+  a new one;
+- a bit held one more cycle: a register between an existing driver and its load.
+
+Each spare cluster holds the cells below, all tied off. One cluster serves one fix of any
+of the three kinds, and a fix that needs more cells takes them from the next cluster,
+since the median cell of either revision has two clusters within reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Count
+     - Serves
+   * - inv0, inv1
+     - inv_2
+     - 2
+     - an inverted term, or the missing polarity of another spare
+   * - nand0, nand1
+     - nand2_2
+     - 2
+     - an added AND term, or an OR of inverted terms, and a select term
+   * - nor0, nor1
+     - nor2_2
+     - 2
+     - an added OR term, or an AND of inverted terms
+   * - aoi
+     - a21oi_1
+     - 1
+     - an AND term ORed into a signal in one gate
+   * - oai
+     - o21ai_1
+     - 1
+     - an OR term ANDed into a signal in one gate
+   * - xor
+     - xor2_1
+     - 1
+     - an inversion under a condition, or a one-bit compare
+   * - mux
+     - mux2_1
+     - 1
+     - a choice between an old and a new value under a new select
+   * - flop
+     - sdfrtp_1
+     - 1
+     - a bit held one more cycle, with or without reset
+   * - tie
+     - conb_1
+     - 1
+     - the cluster's own tie-off
+
+A cluster covers 97.6 um2. The gates that drive the legs of a fix are x2 wherever the
+x2 cell costs little more than the x1.
+
+The reach is 300 um of route. The extraction rules give a signal wire on met1 and met2
+1.238 ohm and 0.191 fF per micron, so a 300 um leg is 371 ohm and 57 fF. At ss a
+nand2_2 with a 0.22 ns input slew drives 62 fF (the wire and one input) in 0.46 ns, with
+a 0.47 ns transition, and the wire's own delay is about 11 ps. A fix has two legs, one
+from the existing driver to the spare and one from the spare to the existing load. The
+first adds about 0.4 ns to an x1 driver, so a fix within the reach costs up to 0.9 ns at
+ss, and its slews stay far under the 1.2 ns left of the 1.5 ns limit by the flow's 20%
+margin. A fix therefore fits a path with 1 ns of setup slack, which is why the flow
+keeps 1 ns on every path whose cells it sizes back (see below). A path with less slack
+needs a resized cell or a shorter leg, and so a change of the base layers.
+
+The clusters sit on a staggered lattice. Rows run from the top of the core down at a
+200 um pitch, and sites run along each row at a 400 um pitch, with alternate rows offset
+by 200 um. In the logic band no point is then more than 300 um from a site. A site that
+falls on a memory moves along its row to the centre of the channel beside it, so each
+channel has a column of sites 200 um apart, and the bottom row lies in the south channel.
+A site in a read channel joins the channel's region, which keeps other cells out. Every
+cell of the first placement adopts its nearest site, and a site that no cell adopts is
+left out. The placement keeps 50 of the 55 sites in both revisions.
+
+Cluster N has cells named spare_N_ROLE and a tie cell spare_N_tie, whose nets are
+spare_N_lo and spare_N_hi. Every input of a spare is on its own cluster's tie cell, low
+for the gates and for the flop's D, high for the flop's RESET_B. No spare output has a
+load. Note that the gates' outputs are constant but drive nothing.
+
+The spare flop is a scan flop with an asynchronous reset, like the core's own registers.
+It is placed before the clock tree, so it is a sink of core_clk, on the ungated tree, and
+it joins a scan chain by place like every other flop. Full scan still holds, and a fix
+that uses the flop keeps its chain, because the fix moves D and Q only. Its reset pin is
+tied inactive. A fix that needs a reset moves RESET_B from the tie to the nearest net of
+the core reset tree, whose loads are the 1,141 reset flops of the drop, spread over the
+band. In test mode that net is under pin control like the rest of the tree.
+
+Spares go in after the first global placement and are legalized with the first detailed
+placement. From then on they are FIXED, and the logic cells and ties are dont_touch, so
+that no repair, ECO round, antenna stage or filler moves, resizes or removes them. The
+flops become dont_touch once the clock tree is built, since the tree builder cannot
+connect a held sink. The project's spare check (make spare-check) reads each finished
+layout and holds every cluster to this plan.
+
+Decoupling
+~~~~~~~~~~
+
+The finishing stage fills every gap of three sites or more with decap, the widest of
+decap_12, decap_8, decap_6, decap_4 and decap_3 that fits, and fill_2 and fill_1 take the
+rest. The decap cells are spacers in the kit's LEF, so they add nothing to the
+utilization measure, which counts cells, taps and macros over the core, and the
+project's own utilization check leaves them out in the same way.
+
+Each decap cell is a thin-oxide NMOS and PMOS pair with its gates on the other rail. From
+the gate areas of the kit's netlists (0.55 um and 0.87 um wide, 0.59 um to 4.73 um long)
+and the oxide of the kit's models (4.15 nm and 4.23 nm, about 8.3 and 8.2 fF/um2), a
+decap_12 holds about 55 fF and a decap_3 about 7 fF between VPWR and VGND. These are
+estimates from the oxide alone, without the channel resistance or the junctions.
+
+Area plan
+~~~~~~~~~
+
+The drop read 47.97% in release 1.0, and 50 spare clusters cost 4,880 um2, or 0.11
+points of the 4,459,302 um2 core. To keep 0.10 points of room under 48% for the next
+change, about 0.18 points must come back from what the flow adds. The drop's own growth
+breakdown (runs, Area growth) puts its 117,598 um2 of growth over the netlist mainly in
+scan (0.99 points), the clock tree (0.49), setup repair and the buffers of placement and
+slew repair. We take these levers, each from a report:
+
+- Sizing back. Setup repair sizes whole paths up, and on the drop 9,570 um2 of its
+  sizing sits on cells with 1 ns or more of setup slack at their output. After each setup
+  repair the flow gives such a cell its size from before the repair, one cell at a time,
+  widest slack first, and keeps the change only where every pin of the cell still has
+  1 ns of slack and its output slew stays inside the limit less the 20% margin. That
+  1 ns is what a spare fix may cost (above), so a path that loses sizing keeps room for a
+  fix. On a scratch run of the drop with spares this recovered 0.19 points.
+- Port buffers. All 271 switching ports have a buf_4 of their own (2,034 um2). The ports'
+  budgets leave several nanoseconds at most ports, and a buf_2 still gives each port its
+  own buffer, for 680 um2 less (0.015 points, estimate).
+- The reset tree. In release 1.0 the core reset reaches 1,141 flops through 125 buffers
+  (1,072 um2), and its worst recovery path runs through a chain of 28 of them with 3.4 ns
+  to spare. Rebuilding it could recover only a part of its 0.024 points, so we leave it.
+- The register file's spread. The drop's worst setup path runs from u_regs.address[0]
+  to u_regs.rdata[31] through nets of 100 to 670 fF. A fence around tsg_regs would shorten
+  those nets, but the file's loads are the tables and curve registers spread along the
+  strip, and the sizing on that path is already counted in the first lever. We leave it.
+
+No margin changes. The uncertainty, the derates, the 20% slew and load margin, the
+0.05 ns hold margin and the ECO round's 0.30 ns stay as released. The base takes the same
+flow and is expected near 47.4%.
+
 Final drop
 ----------
 
