@@ -66,13 +66,13 @@ set spare_cells {
     nand1 sky130_fd_sc_hd__nand2_2
     nor0  sky130_fd_sc_hd__nor2_2
     nor1  sky130_fd_sc_hd__nor2_2
-    aoi   sky130_fd_sc_hd__a21oi_1
-    oai   sky130_fd_sc_hd__o21ai_1
-    xor   sky130_fd_sc_hd__xor2_1
-    mux   sky130_fd_sc_hd__mux2_1
+    aoi   sky130_fd_sc_hd__a21oi_2
+    oai   sky130_fd_sc_hd__o21ai_2
+    xor   sky130_fd_sc_hd__xor2_2
+    mux   sky130_fd_sc_hd__mux2_2
     flop  sky130_fd_sc_hd__sdfrtp_1
 }
-set spare_reach 300.0                   ;# um of route; two such wires and a spare cost under 1 ns at ss
+set spare_reach 300.0                   ;# um of route; every spare drives such a wire within the limits less the margin
 set spare_row_pitch 200.0
 set spare_column_pitch 400.0
 

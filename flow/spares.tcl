@@ -61,32 +61,73 @@ for {set y [expr {[$core yMax] - $row_pitch / 2}]} {$y > [$core yMin]} {set y [e
     incr row
 }
 
-# Every cell of the design adopts its nearest site, and a site that no cell adopts is left out.
+# A site is kept where some logic cell of the synthesized netlist lies within the reach. Tie cells
+# and the buffers of the first placement carry no logic to fix. Cells still move after this
+# placement (a drop lane flop was legalized into the south channel, 337 um from every site that
+# cells had adopted as their nearest), so a site is not kept only for the cells nearest to it.
 set centres {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[string match *__conb_* [$master getName]] || [regexp {^(rebuffer|split)[0-9]+$} [$inst getName]]} continue
     set box [$inst getBBox]
     lappend centres [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-set adopted [dict create]
-foreach {cx cy} $centres {
-    set best ""
-    foreach site $sites {
-        lassign $site x y
-        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-        if {$best eq "" || $distance < $best} {
-            set best $distance
-            set nearest $site
+set kept {}
+foreach site $sites {
+    lassign $site x y
+    foreach {cx cy} $centres {
+        if {abs($cx - $x) + abs($cy - $y) <= $reach} {
+            lappend kept $site
+            break
         }
     }
-    dict set adopted $nearest 1
 }
-set kept [lmap site $sites { expr {[dict exists $adopted $site] ? $site : [continue]} }]
+
+# CORE RESET
+# The root that most reset pins trace back to through buffers and inverters is the core's reset
+# tree. Each spare flop takes its reset from the reset pin of the nearest core flop on that tree.
+proc reset_root {net} {
+    global root_of
+    set start $net
+    if {[info exists root_of($start)]} { return $root_of($start) }
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "" || ![regexp {__(buf|inv|clkbuf|clkinv)_} [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    set root_of($start) [$net getName]
+    return $root_of($start)
+}
+set roots [dict create]
+set reset_pins {}
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+    set root [reset_root [$pin getNet]]
+    dict incr roots $root
+    lappend reset_pins [list $root [$pin getNet] {*}[$inst getLocation]]
+}
+set core_root [lindex [lsort -stride 2 -index 1 -integer -decreasing $roots] 0]
+set core_reset_pins [lsearch -all -inline -index 0 -exact $reset_pins $core_root]
+
+proc nearest_reset {x y} {
+    set best ""
+    foreach pin $::core_reset_pins {
+        lassign $pin root net px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set nearest $net
+        }
+    }
+    return $nearest
+}
 
 # CLUSTERS
 # Every input is tied on the cluster's own tie cell. The flop's clock and scan enable are those of
-# the core, and its reset is tied off.
+# the core, and its reset is the core's.
 set clock_net [[$block findBTerm core_clk] getNet]
 set scan_net [[$block findBTerm scan_en] getNet]
 set tie_master [$db findMaster $spare_tie]
@@ -100,9 +141,7 @@ foreach site $kept {
     set cluster "${spare_prefix}$index"
     set tie [odb::dbInst_create $block $tie_master "${cluster}_tie"]
     set low [odb::dbNet_create $block "${cluster}_lo"]
-    set high [odb::dbNet_create $block "${cluster}_hi"]
     [$tie findITerm LO] connect $low
-    [$tie findITerm HI] connect $high
     set members [list $tie]
     lappend held $tie
     foreach {role master_name} $spare_cells {
@@ -114,7 +153,7 @@ foreach site $kept {
                 CLK     { $iterm connect $clock_net }
                 SCE     { $iterm connect $scan_net }
                 SCD     { }
-                RESET_B { $iterm connect $high }
+                RESET_B { $iterm connect [nearest_reset $x $y] }
                 default { $iterm connect $low }
             }
         }
@@ -145,4 +184,5 @@ close $plan
 # since the tree builder cannot connect a held sink.
 set_dont_touch [get_nets "${spare_prefix}*"]
 set_dont_touch [get_cells [lmap inst $held { $inst getName }]]
+puts "SPARES reset from $core_root, [llength $core_reset_pins] core reset pins"
 puts [format "SPARES %d clusters of %d cells from %d sites, reach %.0f um" $index [expr {[llength $spare_cells] / 2 + 1}] [llength $sites] $spare_reach]
