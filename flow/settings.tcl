@@ -109,6 +109,8 @@ set setup_margin 0.0
 set recover_margin 1.0                  ;# ns of setup slack that a cell sized back must keep at its pins
 set max_slew 1.5                        ;# ns, the SDC's limit
 set eco_setup_margin 0.30               ;# on wires extracted with the slow corner's rules, after routing
+set detour_buffer sky130_fd_sc_hd__buf_4
+set detour_slew_margin 10               ;# percent of the slew limit at far loads on the slow corner's wires
 
 # ROUTING
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
