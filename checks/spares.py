@@ -292,6 +292,13 @@ def crosses(boxes, x0, y0, x1, y1):
     return False
 
 
+def blocking(boxes, x, y0, y1):
+    # The box that a vertical leg at x crosses first, if any.
+    low_y, high_y = min(y0, y1), max(y0, y1)
+    crossed = [box for box in boxes if box[0] < x < box[2] and high_y > box[1] and low_y < box[3]]
+    return min(crossed, key=lambda box: abs((box[1] if y1 > y0 else box[3]) - y0)) if crossed else None
+
+
 def route(boxes, cell, cluster):
     (x0, y0), (x1, y1) = cell, cluster
     manhattan = abs(x1 - x0) + abs(y1 - y0)
@@ -299,11 +306,24 @@ def route(boxes, cell, cluster):
         return manhattan
     if not (crosses(boxes, x0, y0, x0, y1) or crosses(boxes, x0, y1, x1, y1)):
         return manhattan
+
+    # Over the memories through the band, or under them through the south channel. An end that lies
+    # under or over a memory first runs along to the nearer side of it.
     low_x, high_x = min(x0, x1), max(x0, x1)
     spanned = [box for box in boxes if box[2] >= low_x and box[0] <= high_x] or boxes
-    over = max(box[3] for box in spanned)
-    under = min(box[1] for box in spanned)
-    return abs(x1 - x0) + min(abs(y0 - over) + abs(y1 - over), abs(y0 - under) + abs(y1 - under))
+    best = float("inf")
+    for y_via in (max(box[3] for box in spanned), min(box[1] for box in spanned)):
+        ends = []
+        for x, y in ((x0, y0), (x1, y1)):
+            box = blocking(boxes, x, y, y_via)
+            ends.append([x] if box is None else [box[0], box[2]])
+        for side0 in ends[0]:
+            for side1 in ends[1]:
+                if crosses(boxes, side0, y_via, side1, y_via):
+                    continue
+                length = abs(x0 - side0) + abs(side0 - side1) + abs(side1 - x1) + abs(y0 - y_via) + abs(y1 - y_via)
+                best = min(best, length)
+    return best
 
 
 def main():
@@ -442,6 +462,21 @@ def main():
         for index, inst in enumerate(order):
             position[inst] = (chain, clock, index)
 
+    # CORE RESET
+    # The driver that most reset pins of the design trace back to is the root of the core reset.
+    roots = defaultdict(int)
+    for name, (master, _, _, _) in components.items():
+        net = net_of.get((name, "RESET_B"))
+        if net is None or name.startswith(prefix) or (name, "CLK") not in net_of:
+            continue
+        found, inverted, _ = trace_back(net)
+        if found is not None and not inverted % 2:
+            roots[found] += 1
+    if not roots:
+        raise InputError("no reset pin of the design traces back to a driver")
+    core_reset = max(roots, key=roots.get)
+    print(f"core reset {name_of(core_reset)}, {roots[core_reset]} reset pins")
+
     # CLUSTER CELLS
     pattern = re.compile(re.escape(prefix) + r"(\d+)_(\w+)")
     for name in sorted(components):
@@ -479,11 +514,15 @@ def main():
             centres[cluster] = (sum(x for x, _ in present) / len(present), sum(y for _, y in present) / len(present))
 
         # TIE NETS
+        # LO holds every spare input. HI is left free for a fix that needs a constant one.
         tie = cells["tie"]
-        low, high = f"{cluster}_lo", f"{cluster}_hi"
-        for net, pin in ((low, "LO"), (high, "HI")):
-            if net_of.get((tie, pin)) != net:
-                problem("tie", f"{tie} {pin} is on {net_of.get((tie, pin), 'no net')}, not {net}")
+        low = f"{cluster}_lo"
+        if net_of.get((tie, "LO")) != low:
+            problem("tie", f"{tie} LO is on {net_of.get((tie, 'LO'), 'no net')}, not {low}")
+        for pin in ("LO", "HI"):
+            net = net_of.get((tie, pin))
+            if net is None:
+                continue
             for load in loads(net, (tie, pin)):
                 inst, load_pin = load
                 own = inst in cells.values() and inst != tie and pin_info(inst, load_pin)[0] == "INPUT"
@@ -501,9 +540,14 @@ def main():
                 if direction == "INPUT":
                     if pin in ("CLK", "SCE", "SCD"):
                         continue
-                    tied = high if pin == "RESET_B" else low
-                    if net != tied:
-                        problem("input", f"spare input {inst} {pin} is on {net or 'no net'}, not {tied}")
+                    if pin == "RESET_B":
+                        found, inverted, error = trace_back(net) if net else (None, 0, "RESET_B on no net")
+                        if found != core_reset or inverted % 2:
+                            problem("input", f"spare input {inst} RESET_B traces back to "
+                                    f"{name_of(found) if found else error} through {inverted} inverters, "
+                                    f"not to the core reset {name_of(core_reset)}")
+                    elif net != low:
+                        problem("input", f"spare input {inst} {pin} is on {net or 'no net'}, not {low}")
                 elif direction == "OUTPUT" and pin != "Q" and net is not None:
                     reached = loads(net, (inst, pin))
                     if reached:
@@ -576,7 +620,8 @@ def main():
     for name in netlist:
         if name not in components:
             absent += 1
-        elif not masters[components[name][0]]["class"].startswith("BLOCK") and components[name][2] is not None:
+        elif not masters[components[name][0]]["class"].startswith("BLOCK") and components[name][2] is not None \
+                and components[name][0] != settings["spare_tie"]:
             unit_cells.append(name)
     if not unit_cells:
         fail("reach", f"no cell of {args.netlist} is in the layout")
@@ -613,7 +658,7 @@ def main():
         distance, name, cluster = farthest
         print(f"largest route to a spare cluster {distance:.1f} um, from {name} to {cluster or 'none'}")
         print(f"the median unit cell has {statistics.median(counts):g} clusters within {reach:g} um "
-              f"(fewest {min(counts)}, most {max(counts)})")
+              f"(fewest {min(counts)}, most {max(counts)}); {counts.count(1)} cells have only one")
     if beyond:
         beyond.sort(reverse=True)
         listed = ", ".join(f"{name} {distance:.0f} um" for distance, name, _ in beyond[:10])
