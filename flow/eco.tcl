@@ -68,6 +68,11 @@ if {[dict size $far_loads]} {
     global_connect
     detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
         -output_drc $::env(FLOW_DIR)/reports/detour_drc.rpt -verbose 1
+
+    # The new halves are long wires again, so the router's antenna cure follows at once.
+    repair_antennas $diode_cell -ratio_margin $antenna_margin
+    detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+        -output_drc $::env(FLOW_DIR)/reports/detour_drc.rpt -verbose 1
     global_connect
 }
 
