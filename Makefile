@@ -312,7 +312,7 @@ survivors-bad: $(RTL_FILES)
 # The same query with the global-route and routed databases exchanged must fail on its remainder.
 AREA_RUN = $(ROUTE_ENV) NETLIST=$(SYNTH_DIR)/netlist.v $(LAYOUT_RUN) flow/area_breakdown.tcl
 AREA_STAGES_BAD := floorplan netlist scan scan global placement placed design cts setup \
-	routed design groute setup repaired antenna final fill
+	routed design groute setup repaired antenna repaired2 antenna final fill
 .PHONY: area-breakdown area-breakdown-bad
 
 area-breakdown: $(FLOW_DIR)/final.def flow/area_breakdown.tcl
@@ -449,15 +449,27 @@ $(FLOW_DIR)/routed_antenna.txt: $(FLOW_DIR)/routed_antenna.inputs
 
 $(eval $(call digest,$(FLOW_DIR)/repaired.inputs,$(FLOW_DIR)/routed_antenna.txt flow/antenna_repair.tcl $(ROUTE_SCRIPTS)))
 $(FLOW_DIR)/repaired.def: $(FLOW_DIR)/repaired.inputs
-	$(ROUTE_ENV) PINS=$(FLOW_DIR)/routed_antenna.txt $(LAYOUT_RUN) flow/antenna_repair.tcl > $(FLOW_DIR)/antenna_repair.log 2>&1 || (tail -20 $(FLOW_DIR)/antenna_repair.log; exit 1)
+	$(ROUTE_ENV) PINS=$(FLOW_DIR)/routed_antenna.txt FROM=eco TO=repaired $(LAYOUT_RUN) flow/antenna_repair.tcl > $(FLOW_DIR)/antenna_repair.log 2>&1 || (tail -20 $(FLOW_DIR)/antenna_repair.log; exit 1)
 	grep "Number of violations" $(FLOW_DIR)/antenna_repair.log | tail -1 || true
+
+# A second round for the pins that the first round's routing broke again. It changes nothing
+# where none is left.
+$(eval $(call digest,$(FLOW_DIR)/repaired_antenna.inputs,$(FLOW_DIR)/repaired.def flow/antenna_check.tcl $(ANTENNA_CELL_LEF)))
+$(FLOW_DIR)/repaired_antenna.txt: $(FLOW_DIR)/repaired_antenna.inputs
+	$(FLOW_ENV) CELL_LEF=$(ANTENNA_CELL_LEF) DEF=$(FLOW_DIR)/repaired.def REPORT=$(FLOW_DIR)/reports/repaired_antenna.rpt PINS=$@ $(OPENROAD_RUN) flow/antenna_check.tcl > $(FLOW_DIR)/repaired_antenna.log 2>&1 || (tail -20 $(FLOW_DIR)/repaired_antenna.log; exit 1)
+	wc -l $@
+
+$(eval $(call digest,$(FLOW_DIR)/repaired2.inputs,$(FLOW_DIR)/repaired_antenna.txt flow/antenna_repair.tcl $(ROUTE_SCRIPTS)))
+$(FLOW_DIR)/repaired2.def: $(FLOW_DIR)/repaired2.inputs
+	$(ROUTE_ENV) PINS=$(FLOW_DIR)/repaired_antenna.txt FROM=repaired TO=repaired2 $(LAYOUT_RUN) flow/antenna_repair.tcl > $(FLOW_DIR)/antenna_repair2.log 2>&1 || (tail -20 $(FLOW_DIR)/antenna_repair2.log; exit 1)
+	grep "Number of violations" $(FLOW_DIR)/antenna_repair2.log | tail -1 || true
 
 $(eval $(call digest,$(FLOW_DIR)/final_antenna.inputs,$(FLOW_DIR)/final.def flow/antenna_check.tcl $(ANTENNA_CELL_LEF)))
 $(FLOW_DIR)/final_antenna.txt: $(FLOW_DIR)/final_antenna.inputs
 	$(FLOW_ENV) CELL_LEF=$(ANTENNA_CELL_LEF) DEF=$(FLOW_DIR)/final.def REPORT=$(FLOW_DIR)/reports/final_antenna_open.rpt PINS=$@ $(OPENROAD_RUN) flow/antenna_check.tcl > $(FLOW_DIR)/final_antenna.log 2>&1 || (tail -20 $(FLOW_DIR)/final_antenna.log; exit 1)
 	wc -l $@
 
-$(eval $(call digest,$(FLOW_DIR)/final.inputs,$(FLOW_DIR)/repaired.def flow/finish.tcl $(ROUTE_SCRIPTS)))
+$(eval $(call digest,$(FLOW_DIR)/final.inputs,$(FLOW_DIR)/repaired2.def flow/finish.tcl $(ROUTE_SCRIPTS)))
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.inputs
 	$(ROUTE_ENV) $(LAYOUT_RUN) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 || (tail -20 $(FLOW_DIR)/finish.log; exit 1)
 	cat $(FLOW_DIR)/reports/clocks_final.txt $(FLOW_DIR)/reports/stage_final.txt

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source $::env(LAYOUT_HOOKS)
-read_db $::env(FLOW_DIR)/eco.odb
+read_db $::env(FLOW_DIR)/$::env(FROM).odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
@@ -41,6 +41,22 @@ if {[llength $pins]} {
             -buffer_name antenna_buffer -net_name antenna_net
         if {$held} { $inst setDoNotTouch 1 }
         lappend touched [$iterm getNet]
+
+        # A shield for a pin that faces a read channel joins the channel's region, or legalization
+        # moves it out of the channel and its wire to the pin stays long. A memory pin lies the
+        # halo's width outside the region.
+        set near [expr {2 * $macro_halo * $dbu}]
+        foreach driver [[$iterm getNet] getITerms] {
+            if {![$driver isOutputSignal]} continue
+            foreach region [$block getRegions] {
+                foreach bound [$region getBoundaries] {
+                    if {[$box xCenter] >= [$bound xMin] - $near && [$box xCenter] <= [$bound xMax] + $near &&
+                        [$box yCenter] >= [$bound yMin] && [$box yCenter] <= [$bound yMax]} {
+                        [lindex [$region getGroups] 0] addInst [$driver getInst]
+                    }
+                }
+            }
+        }
     }
     detailed_placement
     foreach inst [$block getInsts] {
@@ -56,5 +72,5 @@ if {[llength $pins]} {
     global_connect
 }
 
-write_db $::env(FLOW_DIR)/repaired.odb
-write_def $::env(FLOW_DIR)/repaired.def
+write_db $::env(FLOW_DIR)/$::env(TO).odb
+write_def $::env(FLOW_DIR)/$::env(TO).def

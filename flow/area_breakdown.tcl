@@ -13,6 +13,7 @@ set stages {
     groute    setup
     routed    design
     repaired  antenna
+    repaired2 antenna
     final     fill
 }
 if {[info exists ::env(STAGES)]} { set stages $::env(STAGES) }

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/corners.tcl
 source $::env(LAYOUT_HOOKS)
-read_db $::env(FLOW_DIR)/repaired.odb
+read_db $::env(FLOW_DIR)/repaired2.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
