@@ -406,7 +406,7 @@ ROUTE_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/stage_report.tcl flow/c
 cts: $(FLOW_DIR)/cts.def
 groute: $(FLOW_DIR)/groute.def
 route: $(FLOW_DIR)/routed.def
-finish: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.png $(FLOW_DIR)/final_antenna.txt
+finish: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.png $(FLOW_DIR)/spares.png $(FLOW_DIR)/final_antenna.txt
 gds: $(FLOW_DIR)/final.gds
 
 $(eval $(call digest,$(FLOW_DIR)/cts.inputs,$(FLOW_DIR)/placed.def flow/cts.tcl $(ROUTE_SCRIPTS)))
@@ -478,6 +478,11 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.inputs
 $(eval $(call digest,$(FLOW_DIR)/final_picture.inputs,$(FLOW_DIR)/final.def flow/picture_route.tcl))
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final_picture.inputs
 	$(FLOW_ENV) DEF=$(FLOW_DIR)/final.def IMAGE=$@ RESOLUTION=2.0 $(PICTURE_RUN) flow/picture_route.tcl > $(FLOW_DIR)/picture_route.log 2>&1 || (tail -20 $(FLOW_DIR)/picture_route.log; exit 1)
+
+# The finished cells with the spare clusters highlighted, drawn as the placed picture is.
+$(eval $(call digest,$(FLOW_DIR)/spares_picture.inputs,$(FLOW_DIR)/final.def flow/picture.tcl))
+$(FLOW_DIR)/spares.png: $(FLOW_DIR)/spares_picture.inputs
+	$(FLOW_ENV) DEF=$(FLOW_DIR)/final.def IMAGE=$@ RESOLUTION=2.0 $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture_spares.log 2>&1 || (tail -20 $(FLOW_DIR)/picture_spares.log; exit 1)
 
 $(eval $(call digest,$(FLOW_DIR)/gds.inputs,$(FLOW_DIR)/final.def flow/gds_merge.py))
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.inputs

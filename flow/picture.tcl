@@ -3,7 +3,8 @@ read_lef $::env(CELL_LEF)
 foreach lef $::env(SRAM_LEFS) { read_lef $lef }
 read_def $::env(DEF)
 
-# Cells, macros, pins and the met5 straps, without the rails and signal layers that hide them.
+# Cells, macros, pins and the met5 straps, without the rails and signal layers that hide them, and
+# the spare clusters highlighted.
 set view {
     gui::fit
     gui::set_display_controls "*" visible false
@@ -17,6 +18,7 @@ set view {
     gui::set_display_controls "Misc/Instances/Pins" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::set_display_controls "Misc/Instances/Blockages" visible true
+    select -type Inst -name "spare_*" -highlight 3
     save_image -resolution $::env(RESOLUTION) $::env(IMAGE)
 }
 gui::show $view false
