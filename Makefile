@@ -312,7 +312,7 @@ survivors-bad: $(RTL_FILES)
 # The same query with the global-route and routed databases exchanged must fail on its remainder.
 AREA_RUN = $(ROUTE_ENV) NETLIST=$(SYNTH_DIR)/netlist.v $(LAYOUT_RUN) flow/area_breakdown.tcl
 AREA_STAGES_BAD := floorplan netlist scan scan global placement placed design cts setup \
-	routed design groute setup repaired antenna repaired2 antenna final fill
+	routed design eco setup groute setup repaired antenna repaired2 antenna final fill
 .PHONY: area-breakdown area-breakdown-bad
 
 area-breakdown: $(FLOW_DIR)/final.def flow/area_breakdown.tcl

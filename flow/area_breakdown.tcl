@@ -12,6 +12,7 @@ set stages {
     cts       setup
     groute    setup
     routed    design
+    eco       setup
     repaired  antenna
     repaired2 antenna
     final     fill
@@ -48,6 +49,7 @@ set items {
     antenna_diodes    "Antenna diodes"
     antenna_repeaters "Antenna repeaters and load gates from routing"
     antenna_shields   "Antenna buffers before long met4 wires"
+    detour_repeaters  "Repeaters on nets that routing led far round"
     tie_cells         "Tie cells added"
     spares            "Spare clusters, with their tie cells"
     remainder         "Remainder, not assigned"
@@ -219,6 +221,8 @@ foreach {stage step} $stages {
             set item antenna_repeaters
         } elseif {[regexp {^antenna_buffer[0-9]+$} $name]} {
             set item antenna_shields
+        } elseif {[regexp {^detour_buffer[0-9]+$} $name]} {
+            set item detour_repeaters
         } elseif {$tag eq "port scan_en"} {
             set item scan_enable
         } elseif {[regexp {^max_length[0-9]+$} $name]} {
