@@ -514,15 +514,11 @@ def main():
             centres[cluster] = (sum(x for x, _ in present) / len(present), sum(y for _, y in present) / len(present))
 
         # TIE NETS
-        # LO holds every spare input. HI is left free for a fix that needs a constant one.
         tie = cells["tie"]
-        low = f"{cluster}_lo"
-        if net_of.get((tie, "LO")) != low:
-            problem("tie", f"{tie} LO is on {net_of.get((tie, 'LO'), 'no net')}, not {low}")
-        for pin in ("LO", "HI"):
-            net = net_of.get((tie, pin))
-            if net is None:
-                continue
+        low, high = f"{cluster}_lo", f"{cluster}_hi"
+        for net, pin in ((low, "LO"), (high, "HI")):
+            if net_of.get((tie, pin)) != net:
+                problem("tie", f"{tie} {pin} is on {net_of.get((tie, pin), 'no net')}, not {net}")
             for load in loads(net, (tie, pin)):
                 inst, load_pin = load
                 own = inst in cells.values() and inst != tie and pin_info(inst, load_pin)[0] == "INPUT"
@@ -546,8 +542,8 @@ def main():
                             problem("input", f"spare input {inst} RESET_B traces back to "
                                     f"{name_of(found) if found else error} through {inverted} inverters, "
                                     f"not to the core reset {name_of(core_reset)}")
-                    elif net != low:
-                        problem("input", f"spare input {inst} {pin} is on {net or 'no net'}, not {low}")
+                    elif net not in (low, high):
+                        problem("input", f"spare input {inst} {pin} is on {net or 'no net'}, not {low} or {high}")
                 elif direction == "OUTPUT" and pin != "Q" and net is not None:
                     reached = loads(net, (inst, pin))
                     if reached:

@@ -126,8 +126,9 @@ proc nearest_reset {x y} {
 }
 
 # CLUSTERS
-# Every input is tied on the cluster's own tie cell. The flop's clock and scan enable are those of
-# the core, and its reset is the core's.
+# Every input is tied on the cluster's own tie cell, low and high in turn. Two inputs of one cell
+# on the same tie net got access vias that broke the mcon cut spacing at sign-off. The flop's
+# clock and scan enable are those of the core, and its reset is the core's.
 set clock_net [[$block findBTerm core_clk] getNet]
 set scan_net [[$block findBTerm scan_en] getNet]
 set tie_master [$db findMaster $spare_tie]
@@ -141,11 +142,15 @@ foreach site $kept {
     set cluster "${spare_prefix}$index"
     set tie [odb::dbInst_create $block $tie_master "${cluster}_tie"]
     set low [odb::dbNet_create $block "${cluster}_lo"]
+    set high [odb::dbNet_create $block "${cluster}_hi"]
     [$tie findITerm LO] connect $low
+    [$tie findITerm HI] connect $high
     set members [list $tie]
     lappend held $tie
     foreach {role master_name} $spare_cells {
         set inst [odb::dbInst_create $block [$db findMaster $master_name] "${cluster}_$role"]
+        set ties [list $low $high]
+        set tied 0
         foreach mterm [[$inst getMaster] getMTerms] {
             if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
             set iterm [$inst findITerm [$mterm getName]]
@@ -154,7 +159,7 @@ foreach site $kept {
                 SCE     { $iterm connect $scan_net }
                 SCD     { }
                 RESET_B { $iterm connect [nearest_reset $x $y] }
-                default { $iterm connect $low }
+                default { $iterm connect [lindex $ties [expr {[incr tied] % 2 == 0}]] }
             }
         }
         lappend members $inst
