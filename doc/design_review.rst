@@ -4,7 +4,10 @@ Plan review
 The plan was reviewed before design work by readers who had only the requirements and
 the plan, working concrete cases through it. A second reading added R17 to R21, and
 the testbench found R22, which changed the merge engine's split stream. The final drop's
-plan got the same review, and its rows are R23 to R31. Each row gives
+plan got the same review, and its rows are R23 to R31. The plan for spare cells, decap and
+the recovered area of release 1.1 was read by one fresh reader against the requirements and
+against a later change made in metal alone, and its rows are R32 to R41 (R41 came from the
+implant listing of the first layout with decap). Each row gives
 the failing case, its severity, the fix now in the specification, and the test or run
 that covers it. A cover marked "not yet run" has no result so far.
 
@@ -248,3 +251,79 @@ that covers it. A cover marked "not yet run" has no result so far.
        revisions.
      - +test=ranking and +test=random; +test=aging (a take during a rank); drop bench,
        not yet run.
+   * - R32
+     - A 300 um leg is 57 fF of wire. The x1 AND-OR, OR-AND and XOR spares have a
+       maximum capacitance of 45 to 48 fF and reach 1.9 to 2.0 ns transitions there, and a
+       fix at the full reach costs about 1.35 ns at ss from an inv_1 driver, not the 0.9 ns
+       first stated.
+     - serious
+     - The AND-OR, OR-AND and XOR spares are x2 cells and the multiplexer a mux2_2, so
+       every spare drives a full leg within 80% of its limit. The specification states
+       the cost per case: 1.35 ns at the full reach, 0.95 ns with 200 um legs, and a first
+       leg under about 160 um from the third of the drivers that cannot take 62 fF.
+     - The spare check holds every cluster's cells to the settings. No trial metal-only
+       change was run.
+   * - R33
+     - With the spare flop's reset tied off, a fix that needs a reset moves RESET_B to
+       the nearest core reset net. The core's reset flops lie between x 1,200 and 2,800 um,
+       and 23 of the 50 spare flops were more than 300 um from any net of that tree (up to
+       1,303 um).
+     - serious
+     - Each spare flop's RESET_B is on the core reset tree, on the net of the nearest core
+       flop's reset. A fix that needs no reset moves it to the cluster tie's HI output.
+     - The spare check traces every spare RESET_B to the root of the core reset.
+   * - R34
+     - A fix that needs two flops or two multiplexers takes the second from the next
+       cluster, but 29% of the base's cells and 32% of the drop's had only one cluster in
+       reach.
+     - minor
+     - The specification gives the coverage, and such a fix takes its second cell from
+       beyond the reach.
+     - The spare check prints the cells with only one cluster in reach.
+   * - R35
+     - Every spare flop is on core_clk, so a new register among the 95 reg_clk flops of
+       tsg_regport has no spare of its clock, and moving one into chain 7 breaks the chain
+       order file.
+     - minor
+     - Declared outside the plan; the spare gates still serve reg_clk logic.
+     - None.
+   * - R36
+     - Sites were kept for tie cells and placement buffers alone. Eight base and five
+       drop clusters served no logic cell within 300 um, and the spare flops' own clock
+       leaves and scan link buffers (about 0.01 points) were not in the area plan.
+     - minor
+     - A site is kept only where a logic cell of the synthesized netlist lies within the
+       reach. The leaves and link buffers are counted with the clock tree and repair items
+       of the area breakdown.
+     - The cluster counts of run R2; make area-breakdown.
+   * - R37
+     - The area plan cited the drop's growth and a scratch run that had no run record,
+       and counted 271 port buffers for both revisions (the base has 268).
+     - minor
+     - The drop's breakdown and the release's figures are recorded under Area growth.
+     - runs/area-growth.rst.
+   * - R38
+     - The spare check's detour over the memories ran straight up through a memory for an
+       end in the south channel beneath it (881 um read against about 1,390 um).
+     - minor
+     - A detour first runs along to the nearer side of a memory that covers its end.
+     - Worked by hand on three cases; no bad layout for it.
+   * - R39
+     - 174 of the drop's 6,064 congested gcells lie within 50 um of cluster spare_12.
+     - minor
+     - None; the layout routed clean. A change near it looks there first.
+     - Global route of the change.
+   * - R40
+     - A cluster has no antenna diode, and a metal-only change cannot add one, so a long
+       new leg into an x1 input (about 72 um of met2 into a mux2_1 select) can break the
+       antenna rule.
+     - minor
+     - A new leg is protected by a layer change near the gate, and the change's antenna
+       check decides.
+     - Antenna check of the change.
+   * - R41
+     - Decap placed beside and2_0 breaks npc.2, as the other cells of its pairs do: the
+       implant listing found 21 abutting pairs in the base and 36 in the drop.
+     - serious
+     - The free site beside each spaced cell takes a fill cell before decap goes in.
+     - make npc-pairs finds no abutting pair; sign-off DRC.

@@ -371,9 +371,9 @@ to a pipelined netlist like this one:
   a new one;
 - a bit held one more cycle: a register between an existing driver and its load.
 
-Each spare cluster holds the cells below, all tied off. One cluster serves one fix of any
-of the three kinds, and a fix that needs more cells takes them from the next cluster,
-since the median cell of either revision has two clusters within reach.
+Each spare cluster holds the cells below. One cluster serves one fix of any of the three
+kinds. A fix that needs more cells, such as two bits held, takes them from a second
+cluster, which most cells have within reach (see below).
 
 .. list-table::
    :header-rows: 1
@@ -395,72 +395,90 @@ since the median cell of either revision has two clusters within reach.
      - 2
      - an added OR term, or an AND of inverted terms
    * - aoi
-     - a21oi_1
+     - a21oi_2
      - 1
      - an AND term ORed into a signal in one gate
    * - oai
-     - o21ai_1
+     - o21ai_2
      - 1
      - an OR term ANDed into a signal in one gate
    * - xor
-     - xor2_1
+     - xor2_2
      - 1
      - an inversion under a condition, or a one-bit compare
    * - mux
-     - mux2_1
+     - mux2_2
      - 1
      - a choice between an old and a new value under a new select
    * - flop
      - sdfrtp_1
      - 1
-     - a bit held one more cycle, with or without reset
+     - a bit held one more cycle
    * - tie
      - conb_1
      - 1
      - the cluster's own tie-off
 
-A cluster covers 97.6 um2. The gates that drive the legs of a fix are x2 wherever the
-x2 cell costs little more than the x1.
+A cluster covers 112.6 um2.
 
-The reach is 300 um of route. The extraction rules give a signal wire on met1 and met2
-1.238 ohm and 0.191 fF per micron, so a 300 um leg is 371 ohm and 57 fF. At ss a
-nand2_2 with a 0.22 ns input slew drives 62 fF (the wire and one input) in 0.46 ns, with
-a 0.47 ns transition, and the wire's own delay is about 11 ps. A fix has two legs, one
-from the existing driver to the spare and one from the spare to the existing load. The
-first adds about 0.4 ns to an x1 driver, so a fix within the reach costs up to 0.9 ns at
-ss, and its slews stay far under the 1.2 ns left of the 1.5 ns limit by the flow's 20%
-margin. A fix therefore fits a path with 1 ns of setup slack, which is why the flow
-keeps 1 ns on every path whose cells it sizes back (see below). A path with less slack
-needs a resized cell or a shorter leg, and so a change of the base layers.
+The reach is 300 um of route, and every spare drives a leg of that length within its own
+limits. The extraction rules give a signal wire on met1 and met2 1.238 ohm and 0.191 fF
+per micron, so a 300 um leg is 371 ohm and 57 fF, 62 fF with one input at its end. That
+is within 80% of the maximum capacitance of every spare (78 fF for a21oi_2, the least),
+which is why the AND-OR, OR-AND and XOR spares are x2 cells. At ss a nand2_2 with a
+0.22 ns input slew drives such a leg in about 0.50 ns with a 0.52 ns transition, and the
+wire's own delay is about 11 ps. A fix has two legs, one from the existing driver to the
+spare and one from the spare to the existing load. The first loads the existing driver:
+it adds 0.53 ns to an inv_1 and 0.73 ns to a nand2_1, so a fix through a nand2_2 at the
+full reach costs about 1.35 ns at ss from an inv_1, and about 0.95 ns with 200 um legs.
+Weak drivers limit the first leg. A nor2_1 driving 62 fF takes 1.27 ns with a 2.0 ns
+transition, over the limit, and about a third of the design's drivers cannot take 62 fF
+within 80% of their maximum capacitance. A fix that taps such a driver keeps that leg
+under about 160 um or takes the signal from a stronger point of the net. The sizing back described
+under the area plan keeps 1 ns on every path whose cells it resizes, enough for a fix
+with 200 um legs.
 
 The clusters sit on a staggered lattice. Rows run from the top of the core down at a
 200 um pitch, and sites run along each row at a 400 um pitch, with alternate rows offset
 by 200 um. In the logic band no point is then more than 300 um from a site. A site that
 falls on a memory moves along its row to the centre of the channel beside it, so each
 channel has a column of sites 200 um apart, and the bottom row lies in the south channel.
-A site in a read channel joins the channel's region, which keeps other cells out. Every
-cell of the first placement adopts its nearest site, and a site that no cell adopts is
-left out. The placement keeps 50 of the 55 sites in both revisions.
+A site in a read channel joins the channel's region, which keeps other cells out. A site
+is kept where some logic cell of the first placement lies within the reach. Tie cells and
+the first placement's buffers do not count, as they carry no logic to fix. Keeping only
+the sites that some cell has nearest is not enough, since cells still move after the
+first placement: in one drop layout a lane flop was legalized into the south channel,
+337 um from every site so kept. The base keeps 42 and the drop 46 of the 55 sites (R3). The median cell of either revision has two clusters within reach, and
+28% of the base's cells and 31% of the drop's have only one, so for these a fix that needs two flops or
+two multiplexers takes the second from beyond the reach.
 
-Cluster N has cells named spare_N_ROLE and a tie cell spare_N_tie, whose nets are
-spare_N_lo and spare_N_hi. Every input of a spare is on its own cluster's tie cell, low
-for the gates and for the flop's D, high for the flop's RESET_B. No spare output has a
-load. Note that the gates' outputs are constant but drive nothing.
+Cluster N has cells named spare_N_ROLE and a tie cell spare_N_tie, whose LO and HI outputs
+drive the nets spare_N_lo and spare_N_hi. Every input of a spare gate, and the flop's D, is
+on its own cluster's tie cell, low and high in turn along the cell's inputs. With all inputs
+low, two inputs of one cell shared a net, and the router's access vias beside each other
+broke the mcon cut spacing at sign-off. No spare output has a load. Note that the gates'
+outputs are constant but drive nothing.
 
 The spare flop is a scan flop with an asynchronous reset, like the core's own registers.
-It is placed before the clock tree, so it is a sink of core_clk, on the ungated tree, and
+It is placed before the clock tree, so it is a sink of core_clk on the ungated tree, and
 it joins a scan chain by place like every other flop. Full scan still holds, and a fix
-that uses the flop keeps its chain, because the fix moves D and Q only. Its reset pin is
-tied inactive. A fix that needs a reset moves RESET_B from the tie to the nearest net of
-the core reset tree, whose loads are the 1,141 reset flops of the drop, spread over the
-band. In test mode that net is under pin control like the rest of the tree.
+that uses the flop keeps its chain, because the fix moves D and Q's functional load only.
+Its RESET_B is on the core reset tree, on the net of the nearest core flop's reset, so
+the flop is cleared like the registers around it and is under pin control in test mode.
+A fix that needs a register without reset moves RESET_B to the tie's HI net, which is
+always local. The spare flops are all on core_clk. A fix inside the 95 reg_clk flops of
+tsg_regport can use the spare gates, but a new reg_clk register would need a spare flop
+moved onto the reg_clk tree and into chain 7 with a new chain order, which this plan
+does not cover.
 
 Spares go in after the first global placement and are legalized with the first detailed
 placement. From then on they are FIXED, and the logic cells and ties are dont_touch, so
 that no repair, ECO round, antenna stage or filler moves, resizes or removes them. The
 flops become dont_touch once the clock tree is built, since the tree builder cannot
-connect a held sink. The project's spare check (make spare-check) reads each finished
-layout and holds every cluster to this plan.
+connect a held sink. A cluster has no antenna diode, and a metal-only change cannot add
+one, so a long new leg is protected by a layer change near the gate, and the antenna
+check of the change decides. The project's spare check (make spare-check) reads each
+finished layout and holds every cluster to this plan.
 
 Decoupling
 ~~~~~~~~~~
@@ -480,9 +498,9 @@ estimates from the oxide alone, without the channel resistance or the junctions.
 Area plan
 ~~~~~~~~~
 
-The drop read 47.97% in release 1.0, and 50 spare clusters cost 4,880 um2, or 0.11
+The drop read 47.97% in release 1.0, and its spare clusters cost about 5,200 um2, or 0.12
 points of the 4,459,302 um2 core. To keep 0.10 points of room under 48% for the next
-change, about 0.18 points must come back from what the flow adds. The drop's own growth
+change, about 0.19 points must come back from what the flow adds. The drop's own growth
 breakdown (runs, Area growth) puts its 117,598 um2 of growth over the netlist mainly in
 scan (0.99 points), the clock tree (0.49), setup repair and the buffers of placement and
 slew repair. We take these levers, each from a report:
@@ -491,10 +509,10 @@ slew repair. We take these levers, each from a report:
   sizing sits on cells with 1 ns or more of setup slack at their output. After each setup
   repair the flow gives such a cell its size from before the repair, one cell at a time,
   widest slack first, and keeps the change only where every pin of the cell still has
-  1 ns of slack and its output slew stays inside the limit less the 20% margin. That
-  1 ns is what a spare fix may cost (above), so a path that loses sizing keeps room for a
-  fix. On a scratch run of the drop with spares this recovered 0.19 points.
-- Port buffers. All 271 switching ports have a buf_4 of their own (2,034 um2). The ports'
+  1 ns of slack and its output slew stays inside the limit less the 20% margin. The
+  1 ns leaves room on those paths for a spare fix with 200 um legs (above).
+- Port buffers. The drop's 271 switching ports (268 in the base) have a buf_4 of their
+  own (2,034 um2). The ports'
   budgets leave several nanoseconds at most ports, and a buf_2 still gives each port its
   own buffer, for 680 um2 less (0.015 points, estimate).
 - The reset tree. In release 1.0 the core reset reaches 1,141 flops through 125 buffers
@@ -506,8 +524,9 @@ slew repair. We take these levers, each from a report:
   strip, and the sizing on that path is already counted in the first lever. We leave it.
 
 No margin changes. The uncertainty, the derates, the 20% slew and load margin, the
-0.05 ns hold margin and the ECO round's 0.30 ns stay as released. The base takes the same
-flow and is expected near 47.4%.
+0.05 ns hold margin and the ECO round's 0.30 ns stay as released. The repeaters that the
+ECO stage now puts on detoured nets add a check, not a relief: loads within 10% of the slew
+limit on the slow corner's wires. The base takes the same flow and is expected near 47.4%.
 
 Final drop
 ----------
