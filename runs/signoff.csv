@@ -4,40 +4,40 @@ tsg-base,bench_rerank_cycles,14
 tsg-base,bench_rerank_passes,6
 tsg-base,bench_track_segment_rate,1
 tsg-base,bench_track_segments,2827
-tsg-base,cell_area_um2,447160
+tsg-base,cell_area_um2,451214
 tsg-base,core_area_um2,4.4593e+06
 tsg-base,die_area_um2,4.50291e+06
-tsg-base,excepted_endpoints,2926
+tsg-base,excepted_endpoints,3012
 tsg-base,exceptions,10
-tsg-base,hold_slack_ns,0.103287
+tsg-base,hold_slack_ns,0.118358
 tsg-base,max_delays_ns,53.333
 tsg-base,period_ns,13.333
-tsg-base,power_mw,73.5227
+tsg-base,power_mw,73.8215
 tsg-base,rerank_margin_cycles,1
 tsg-base,rerank_passes_cover_queue,36
 tsg-base,rerank_passes_minimal,30
-tsg-base,setup_slack_ns,0.476739
+tsg-base,setup_slack_ns,0.422194
 tsg-base,synth_cells,34502
-tsg-base,timed_endpoints,31004
-tsg-base,wire_length_um,3.56679e+06
+tsg-base,timed_endpoints,31173
+tsg-base,wire_length_um,3.62064e+06
 tsg-drop,bench_lanes,6
 tsg-drop,bench_rerank_cycles,15
 tsg-drop,bench_rerank_passes,6
 tsg-drop,bench_track_segment_rate,1
 tsg-drop,bench_track_segments,2827
-tsg-drop,cell_area_um2,475854
+tsg-drop,cell_area_um2,473005
 tsg-drop,core_area_um2,4.4593e+06
 tsg-drop,die_area_um2,4.50291e+06
-tsg-drop,excepted_endpoints,2976
+tsg-drop,excepted_endpoints,3076
 tsg-drop,exceptions,10
-tsg-drop,hold_slack_ns,0.100482
+tsg-drop,hold_slack_ns,0.090209
 tsg-drop,max_delays_ns,53.333
 tsg-drop,period_ns,13.333
-tsg-drop,power_mw,75.775
+tsg-drop,power_mw,76.2067
 tsg-drop,rerank_margin_cycles,0
 tsg-drop,rerank_passes_cover_queue,36
 tsg-drop,rerank_passes_minimal,30
-tsg-drop,setup_slack_ns,0.216593
+tsg-drop,setup_slack_ns,0.395501
 tsg-drop,synth_cells,35984
-tsg-drop,timed_endpoints,31774
-tsg-drop,wire_length_um,4.26172e+06
+tsg-drop,timed_endpoints,31962
+tsg-drop,wire_length_um,4.30477e+06
