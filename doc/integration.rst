@@ -8,7 +8,7 @@ formatter on the south, the servo controller on the west and the firmware regist
 on the east. These notes give what the chip needs to place, clock, reset, power, test and
 time the block.
 
-The figures come from the release run R1 (make signoff on a clean clone of commit 03819e7),
+The figures come from the release run R3 (make signoff on a clean clone of commit 026b3c9),
 which built and signed off both revisions, and from its layouts and reports. The outline,
 pins and grid are the same in both revisions. Where other figures differ, both are given.
 
@@ -106,7 +106,7 @@ The insertion delay is the clock's arrival at the register clock pins after its 
 taken midway between early and late arrival as sign-off measures it, in functional mode
 with extracted parasitics (maximum RC rules at the slow corner, minimum at the fast one).
 
-.. list-table:: Clock insertion delay, R1
+.. list-table:: Clock insertion delay, R3
    :header-rows: 1
 
    * - Clock
@@ -120,75 +120,75 @@ with extracted parasitics (maximum RC rules at the slow corner, minimum at the f
    * - core_clk
      - slow, ss_100C_1v60
      - base
-     - 6,829
-     - 3.786
-     - 3.678
-     - 4.119
-     - 0.441
+     - 6,871
+     - 4.764
+     - 4.606
+     - 5.054
+     - 0.449
    * - core_clk
      - slow, ss_100C_1v60
      - final drop
-     - 6,993
-     - 4.213
-     - 4.085
-     - 4.628
-     - 0.543
+     - 7,039
+     - 3.807
+     - 3.638
+     - 4.285
+     - 0.647
    * - core_clk
      - fast, ff_n40C_1v95
      - base
-     - 6,829
-     - 1.403
-     - 1.347
-     - 1.512
-     - 0.164
+     - 6,871
+     - 1.760
+     - 1.699
+     - 1.883
+     - 0.184
    * - core_clk
      - fast, ff_n40C_1v95
      - final drop
-     - 6,993
-     - 1.534
-     - 1.475
-     - 1.651
-     - 0.176
+     - 7,039
+     - 1.384
+     - 1.321
+     - 1.532
+     - 0.211
    * - reg_clk
      - slow, ss_100C_1v60
      - base
      - 95
-     - 1.137
-     - 1.133
-     - 1.141
-     - 0.008
+     - 1.083
+     - 1.078
+     - 1.088
+     - 0.011
    * - reg_clk
      - slow, ss_100C_1v60
      - final drop
      - 95
-     - 1.220
-     - 1.213
-     - 1.229
-     - 0.016
+     - 1.242
+     - 1.231
+     - 1.254
+     - 0.023
    * - reg_clk
      - fast, ff_n40C_1v95
      - base
      - 95
-     - 0.443
-     - 0.440
-     - 0.445
-     - 0.005
+     - 0.419
+     - 0.416
+     - 0.422
+     - 0.006
    * - reg_clk
      - fast, ff_n40C_1v95
      - final drop
      - 95
-     - 0.469
-     - 0.459
-     - 0.472
-     - 0.012
+     - 0.476
+     - 0.464
+     - 0.482
+     - 0.017
 
-The registers behind the ports are closer together. In R1 the core_clk port registers (180
-in the base, 182 in the drop) lie within 0.211 and 0.194 ns of the core_clk mean at the slow
-corner and within 0.066 and 0.072 ns at the fast one. The reg_clk port registers lie within
-0.008 ns of theirs. The flow's own clock report of the same layouts, made with nominal RC at
-both corners and so only a guide, puts the 14 memory clock pins between 0.088 ns early and
-0.209 ns late against the register mean at the slow corner in the base (0.093 early and
-0.175 late in the drop), and within 0.060 ns at the fast one.
+The registers behind the ports are closer together. In R3 the core_clk port registers (180
+in the base, 182 in the drop) lie within 0.233 and 0.176 ns of the core_clk mean at the slow
+corner and within 0.122 and 0.067 ns at the fast one. The reg_clk port registers lie within
+0.012 ns of theirs. The flow's own clock report of the same layouts, made with nominal RC at
+both corners and so only a guide, puts the 14 memory clock pins between 0.151 ns early and
+0.151 ns late against the register mean at the slow corner in the base (0.132 early and
+0.179 late in the drop), and within 0.080 ns at the fast one.
 
 The port budgets below are counted from the clock at the mean arrival of the block's
 registers. The chip's tree should bring each neighbour's clock to its registers at the
@@ -287,9 +287,9 @@ and chain 7 on reg_clk and all others on core_clk. Both modes assume the followi
 - 1.5 ns maximum transition
 - 5% on-chip variation (derates of 0.95 early and 1.05 late)
 
-scan_en and test_mode are held at 0 in functional mode. In R1 the worst output setup slack
-was 2.806 ns in the base (seg_data[47], slow) and 1.498 ns in the drop (seg_data[48]), and
-the worst output hold slack 0.377 ns (cmd_ready, fast) and 0.415 ns (reg_rdata[18]).
+scan_en and test_mode are held at 0 in functional mode. In R3 the worst output setup slack
+was 2.760 ns in the base (seg_data[47], slow) and 1.357 ns in the drop (seg_data[49]), and
+the worst output hold slack 0.386 ns (cmd_ready, fast) and 0.459 ns (reg_rdata[27]).
 
 Scan and test controls
 ----------------------
@@ -315,7 +315,7 @@ so every scan_out reads 0 in functional operation. The seven core_clk chains are
 of the core flops from west to east (chain 0 westmost), stitched by location after the
 first placement. No chain mixes clocks.
 
-.. list-table:: Scan chains, R1
+.. list-table:: Scan chains, R3
    :header-rows: 1
 
    * - Chain
@@ -324,12 +324,12 @@ first placement. No chain mixes clocks.
      - Flops, final drop
    * - 0, 2, 4
      - core_clk
-     - 975 each
-     - 999 each
+     - 981 each
+     - 1,005 each
    * - 1, 3, 5, 6
      - core_clk
-     - 976 each
-     - 999 each
+     - 982 each
+     - 1,006 each
    * - 7
      - reg_clk
      - 95
@@ -340,7 +340,7 @@ of the same build as the netlist. The flow writes it to reports/scan_chains.txt 
 flow's build folder. For each chain a line ``chain N CLOCK COUNT`` is followed by COUNT
 instance names, from the flop at scan_in[N] to the flop at scan_out[N], with brackets
 escaped by a backslash as the layout database writes them. checks/scan_chain_file.py
-reads the file. In R1 the shift simulation of each revision's routed netlist passed on all
+reads the file. In R3 the shift simulation of each revision's routed netlist passed on all
 eight chains.
 
 Supply hookup and static drop
@@ -357,7 +357,7 @@ and east edges, which makes 32 points per net. Sign-off feeds the grid from exac
 points, 1 um inside the die edge, as ideal sources (make power-sources prints them). A
 chip grid that feeds fewer points was not analysed.
 
-.. list-table:: Static drop, R1
+.. list-table:: Static drop, R3
    :header-rows: 1
 
    * - Rail
@@ -367,27 +367,27 @@ chip grid that feeds fewer points was not analysed.
      - Left to the chip
    * - VPWR
      - base
-     - 49.0 mV (2.72%)
+     - 49.1 mV (2.73%)
      - 3% (54 mV at 1.8 V)
-     - 5.0 mV (0.28%)
+     - 4.9 mV (0.27%)
    * - VGND
      - base
-     - 45.5 mV (2.53%)
+     - 45.6 mV (2.53%)
      - 3% (54 mV at 1.8 V)
-     - 8.5 mV (0.47%)
+     - 8.4 mV (0.47%)
    * - VPWR
      - final drop
-     - 49.3 mV (2.74%)
+     - 49.4 mV (2.75%)
      - 3% (54 mV at 1.8 V)
-     - 4.7 mV (0.26%)
+     - 4.6 mV (0.25%)
    * - VGND
      - final drop
-     - 45.8 mV (2.54%)
+     - 45.9 mV (2.55%)
      - 3% (54 mV at 1.8 V)
-     - 8.2 mV (0.46%)
+     - 8.1 mV (0.45%)
 
 Every worst point lies at u_slip_lo's memory, at (2,488.49, 384.27) um. The currents come
-from R1's power runs on the workload at the typical corner (73.52 mW in the base, 75.77 mW in
+from R3's power runs on the workload at the typical corner (73.82 mW in the base, 76.21 mW in
 the drop). Each memory is counted at its typical Liberty power on that workload plus the 5 mW
 that the specification adds per memory, which gives 7.89 mW for a 256 x 32 macro, 9.16 mW for
 a 512 x 32 macro and 59.03 mW for all seven. The drop is therefore an estimate.
@@ -399,10 +399,50 @@ of the table in its own grid up to those ends.
 Metal fill and density
 ----------------------
 
-The block contains filler cells in its rows but no metal fill. R1's DRC deck ran without
+The block contains filler and decap cells in its rows but no metal fill. The DRC deck ran without
 the density rules, and it treated the seven memories as black boxes, since they are the
 kit's own layout. The chip must add fill over the block and check density with the
 block's layout in place. The hand-off parasitics are extracted without fill.
+
+Spare cells and decoupling
+--------------------------
+
+Both revisions carry spare clusters for a later fix made in metal and vias alone. The base
+holds 42 clusters and the drop 46, on a staggered lattice: rows every 200 um from the top of
+the core down, sites every 400 um along a row, alternate rows offset by 200 um, with the
+sites that fall on a memory moved to the channel beside it and the bottom row in the south
+channel. reports/spare_plan.txt in each flow folder lists every cluster's planned place,
+and make spare-check lists the clusters of a finished layout with their cells' places.
+Every logic cell of the synthesized netlist lies within 300 um of route of a cluster
+(297.8 um at most in the base and 298.9 um in the drop, R3).
+
+Cluster N holds spare_N_inv0 and inv1 (inv_2), nand0 and nand1 (nand2_2), nor0 and nor1
+(nor2_2), aoi (a21oi_2), oai (o21ai_2), xor (xor2_2), mux (mux2_2), flop (sdfrtp_1) and
+the tie cell spare_N_tie (conb_1), whose nets are spare_N_lo and spare_N_hi. The cells are
+FIXED and dont_touch in the database, and the netlists carry them.
+
+A fix with the spares alone:
+
+- cuts the net at the point to change and joins it to the spare's input pins by metal,
+  taking the pins off spare_N_lo or spare_N_hi;
+- joins the spare's output to the load that the fix feeds, since no spare output drives
+  anything today;
+- for a register, moves the spare flop's D and takes its Q to the load. The flop's clock
+  is a leaf of the core_clk tree, its scan enable and scan path stay as they are, so its
+  chain and the chain order file are unchanged. Its RESET_B is on the core reset tree; a
+  fix that needs no reset moves it to spare_N_hi.
+
+The specification (Physical-only cells) gives the cost of a fix at ss: about 0.95 ns with
+200 um legs and 1.35 ns at the full 300 um from an inv_1 driver, so a fix suits a path with
+that much setup slack. The spare flops are all on core_clk. A cluster has no antenna diode,
+so a long new leg needs a layer change near the gate, and the change's antenna check
+decides.
+
+The finishing stage fills every gap of three sites or more with decap (decap_12 to decap_3)
+and the rest with fill_2 and fill_1. The GDS and the supply-pin netlist carry the decap,
+the signal netlist does not. From the gate areas in the kit's netlists and the oxide of its
+models, the decap adds about 7.8 nF between VPWR and VGND in the base (187,681 cells) and
+7.7 nF in the drop (186,107 cells), R3. These figures are estimates from the oxide alone.
 
 Memory timing views
 -------------------
@@ -481,5 +521,5 @@ every lane's access-time estimate, and an aging bound that forces a command that
 passed over a firmware-set number of times. It has three new registers for them.
 
 The drop's timing model has arcs for srv_pos[11:9], which the base's lacks. Its sign-off
-figures in R1 were setup +0.217 ns and hold +0.100 ns against the base's +0.477 ns and
-+0.103 ns, at 47.97% utilization against 47.32%.
+figures in R3 were setup +0.396 ns and hold +0.090 ns against the base's +0.422 ns and
++0.118 ns, at 47.90% utilization against 47.42%.

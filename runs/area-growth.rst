@@ -377,3 +377,87 @@ Not measured
 - Names decide most of the assignment. A cell that a later step removes and adds again under the
   same name counts as resized, and sizing of a cell that another step added is counted with the
   step that sized it.
+
+Release 1.1
+-----------
+
+Release 1.1 puts spare clusters in both revisions, and the drop must keep 0.10 points of room
+under 48% with them. The drop's growth had not been measured, so the first step was the same
+query on the stage databases of release 1.0 rebuilt (B0, commit 794b7d7, drop at 47.97%). Its
+growth over the netlist was 117,598 um2 (2.64 points, 1.328 times), a little above the
+base's ratio. The largest items were the scan flops (0.995 points), the clock tree (0.494),
+placement buffers (0.275), setup sizing up (0.273) and slew and load buffers (0.237). Of the
+drop's setup sizing, 9,570 um2 sat on cells with 1 ns or more of slack at their output::
+
+    slack_ns      cells upsize_um2  points
+    from 0.0        224      495.5   0.011
+    from 1.0       1364     3440.8   0.077
+    from 2.0        801     2498.6   0.056
+    from 4.0       1459     3631.0   0.081
+
+The levers taken were sizing back at a 1 ns margin after the setup repairs of the clock-tree
+and global-route stages, and buf_2 port buffers (Release 1.1, S7). The register file's
+spread and the reset tree were left (specification, Area plan). The table compares B0 with
+the release run R3 (commit 026b3c9), both by this query.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (um2)
+     - Base B0
+     - Base R3
+     - Drop B0
+     - Drop R3
+   * - Setup repair, cells sized up
+     - 7,236
+     - 3,377
+     - 12,183
+     - 6,209
+   * - Setup repair, cells sized down
+     - -2,618
+     - -3,203
+     - -5,005
+     - -3,785
+   * - Port buffers
+     - 2,012
+     - 1,341
+     - 2,035
+     - 1,356
+   * - Hold buffers
+     - 3,353
+     - 6,784
+     - 4,488
+     - 2,372
+   * - Clock tree
+     - 19,231
+     - 18,132
+     - 22,037
+     - 22,353
+   * - Spare clusters
+     - 0
+     - 4,730
+     - 0
+     - 5,180
+   * - Growth over the netlist
+     - 101,402
+     - 105,456
+     - 117,598
+     - 114,749
+   * - Utilization
+     - 47.32%
+     - 47.42%
+     - 47.97%
+     - 47.90%
+
+In R3 sizing back took 6,953 and 3,680 um2 back in the base and 7,366 and 3,316 um2 in the
+drop, at the clock-tree and global-route stages. The cells that setup repair still leaves
+larger with 1 ns or more of slack now hold 2,323 um2 in the base and 3,667 um2 in the drop,
+since a cell is sized back only where every pin keeps the margin. Without its spares the
+drop would read 47.79%, 0.18 points under B0. With them sign-off reads 47.904%, which leaves
+0.096 points, about 180 um2 short of the 0.10 points that the next change was to have. The base's hold buffers
+doubled in R3 (1,590 against 809 cells), 4,633 um2 of them at the global-route stage, so
+part of the sizing that it gave back came back as hold padding. Repair courses move a few thousand um2 between
+items from run to run, so each figure carries that spread.
+
+The decap counts nothing in the measure. R3 placed 187,681 decap cells in the base
+(2,226,903 um2) and 186,107 in the drop (2,201,984 um2).
