@@ -434,9 +434,9 @@ full reach costs about 1.35 ns at ss from an inv_1, and about 0.95 ns with 200 u
 Weak drivers limit the first leg. A nor2_1 driving 62 fF takes 1.27 ns with a 2.0 ns
 transition, over the limit, and about a third of the design's drivers cannot take 62 fF
 within 80% of their maximum capacitance. A fix that taps such a driver keeps that leg
-under about 160 um or takes the signal from a stronger point of the net. The sizing back described
-under the area plan keeps 1 ns on every path whose cells it resizes, enough for a fix
-with 200 um legs.
+under about 160 um or takes the signal from a stronger point of the net. The sizing
+back described under the area plan keeps 1 ns on every path whose cells it resizes,
+enough for a fix with 200 um legs.
 
 The clusters sit on a staggered lattice. Rows run from the top of the core down at a
 200 um pitch, and sites run along each row at a 400 um pitch, with alternate rows offset
@@ -448,9 +448,10 @@ is kept where some logic cell of the first placement lies within the reach. Tie 
 the first placement's buffers do not count, as they carry no logic to fix. Keeping only
 the sites that some cell has nearest is not enough, since cells still move after the
 first placement: in one drop layout a lane flop was legalized into the south channel,
-337 um from every site so kept. The base keeps 42 and the drop 46 of the 55 sites (R3). The median cell of either revision has two clusters within reach, and
-28% of the base's cells and 31% of the drop's have only one, so for these a fix that needs two flops or
-two multiplexers takes the second from beyond the reach.
+337 um from every site so kept. The base keeps 42 and the drop 46 of the 55 sites (R3).
+The median cell of either revision has two clusters within reach, and 28% of the base's
+cells and 31% of the drop's have only one, so for these a fix that needs two flops or two
+multiplexers takes the second from beyond the reach.
 
 Cluster N has cells named spare_N_ROLE and a tie cell spare_N_tie, whose LO and HI outputs
 drive the nets spare_N_lo and spare_N_hi. Every input of a spare gate, and the flop's D, is

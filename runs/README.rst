@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow. Its record, where it decided something, follows the
 table. Timing is setup at ss_100C_1v60 with 5% derates and 0.4 ns uncertainty, and clocks
-are ideal before the clock tree. runs/signoff.csv holds the figures of both variants from the release run R1, written by the
+are ideal before the clock tree. runs/signoff.csv holds the figures of both variants from the release run R3 (release 1.1), written by the
 sign-off command's record option (``SIGNOFF_FLAGS=--record``); later whole runs
 are held within 2% of them. The routing runs' earlier rows (R0 to R8, R10) are in
 their record.
@@ -134,6 +134,52 @@ their record.
      - 0 and 0
      - 47.32% and 47.97% utilization
 
+   * - release 1.0 rebuilt B0
+     - 794b7d7, layouts only
+     - GDS, no sign-off
+     - base +0.492, drop +0.520 (flow, nominal)
+     - 0
+     - base +0.105, drop +0.101 (flow)
+     - not read
+     - 0 router
+     - 47.32% and 47.97% utilization
+   * - levers S7 (x1, x3, x4)
+     - scratch copies of the flow, spares, sizing back, buf_2 ports
+     - GDS, no sign-off
+     - not compared (flow only)
+     - 0
+     - not compared
+     - not read
+     - 0 router
+     - drop 48.09%, 47.89%, 47.84%
+   * - working build S8
+     - spares, decap and repairs before the review's fixes
+     - GDS, sign-off of placement, structure, electrical, clocks, crossings, routing, equiv
+     - base +0.578, drop +0.472 (flow)
+     - 0
+     - base +0.115, drop +0.103 (flow)
+     - not read
+     - 0 router; drop slew 1.525 ns at sign-off
+     - 47.39% and 47.88% utilization
+   * - release 1.1 R2
+     - 1040612, clean clone, make signoff with --record
+     - GDS, whole sign-off of both variants and own checks
+     - base +0.612, drop +0.456 (flow)
+     - 0
+     - base +0.124, drop +0.031 (flow)
+     - not read
+     - base 6, drop 5 mcon cut spacing on spare tie nets (router check and KLayout)
+     - 47.49% and 47.90% utilization
+   * - release 1.1 R3
+     - 026b3c9, clean clone, make signoff with --record
+     - GDS, SIGNOFF PASS of both variants, own checks, frozen check
+     - base +0.422, drop +0.396
+     - 0
+     - base +0.118, drop +0.090
+     - not read
+     - 0 and 0
+     - 47.42% and 47.90% (47.904) utilization
+
 Records
 -------
 
@@ -148,3 +194,4 @@ Records
    survivors
    drop-layout
    release
+   release-1.1
