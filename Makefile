@@ -580,7 +580,7 @@ signoff:
 	$(MAKE) --no-print-directory REV=drop signoff-rev > $(BUILD)/signoff_drop.log 2>&1 & drop=$$!; \
 	wait $$base || failed="$$failed base"; \
 	wait $$drop || failed="$$failed drop"; \
-	tail -3 $(BUILD)/signoff_base.log $(BUILD)/signoff_drop.log; \
+	tail -n 3 $(BUILD)/signoff_base.log $(BUILD)/signoff_drop.log; \
 	$(MAKE) --no-print-directory REV=drop check-frozen check-frozen-bad || failed="$$failed frozen"; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
 
