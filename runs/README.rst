@@ -3,9 +3,10 @@ Runs
 
 Each row is one run of the flow. Its record, where it decided something, follows the
 table. Timing is setup at ss_100C_1v60 with 5% derates and 0.4 ns uncertainty, and clocks
-are ideal before the clock tree. runs/signoff.csv holds the figures of both variants from the release run R3 (release 1.1), written by the
-sign-off command's record option (``SIGNOFF_FLAGS=--record``); later whole runs
-are held within 2% of them. The routing runs' earlier rows (R0 to R8, R10) are in
+are ideal before the clock tree. runs/signoff.csv holds the figures of both variants
+from the release run R3 (release 1.1), written by the sign-off command's record option
+(``SIGNOFF_FLAGS=--record``). Later whole runs are held within 2% of them, and R4 gave
+the same figures to the digits kept. The routing runs' earlier rows (R0 to R8, R10) are in
 their record.
 
 .. list-table::
@@ -173,6 +174,15 @@ their record.
    * - release 1.1 R3
      - 026b3c9, clean clone, make signoff with --record
      - GDS, SIGNOFF PASS of both variants, own checks, frozen check
+     - base +0.422, drop +0.396
+     - 0
+     - base +0.118, drop +0.090
+     - not read
+     - 0 and 0
+     - 47.42% and 47.90% (47.904) utilization
+   * - release 1.1 R4
+     - a1c6074 (026b3c9's design and scripts), clean clone, make signoff, then a release run of each variant
+     - GDS, SIGNOFF PASS of both variants with the record check, own checks, frozen check, release runs
      - base +0.422, drop +0.396
      - 0
      - base +0.118, drop +0.090
