@@ -961,3 +961,109 @@ Cases in revision 1
      - takes go on and keep counting
    * - core reset with commands queued
      - queue dropped and every tag freed, penalties and AGE_LIMIT back to 0
+
+Revision 2
+----------
+
+Revision 2 is a metal-only change of revision 1. It adds one status bit, AGED, which tells
+firmware whether a take has come from the aged part of the order (Order of a rank) since
+the bit was last cleared. Firmware can then set AGE_LIMIT from the drive's own workload.
+Everything that holds for revision 1 holds for revision 2 unless this section says
+otherwise. CAPABILITY.REVISION reads 2.
+
+STATUS in revision 2
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 6
+     - AGED
+     - R, W1C
+     - 0
+     - a command that its rank found aged was taken
+
+STATUS keeps its reset value 0x3. In revisions 0 and 1 bit 6 reads 0, and writing 1 to it
+has no effect.
+
+When AGED is set
+~~~~~~~~~~~~~~~~
+
+A take at edge T sets AGED at edge T when the taken command was aged in the rank that
+offered it. The pass that evaluates a command reads whether it is aged in the cycle after
+edge R + 7 + p (Rank timing in revision 1), and the choice carries that reading from the
+end of the rank to the take. An aged command stays aged until its take, so the take of a
+command that was aged when its pass read it always sets AGED. A command whose count
+reaches 0 after its pass read it is offered as not aged, and its take on that offer does
+not set AGED. With AGE_LIMIT at 0 no command is aged and no take sets AGED.
+
+AGED is 1 from edge T on, until a clearing write or a core reset. A STATUS read returns
+AGED as it stands before the core edge that performs the read, and that edge lies after
+reg_req rises and before reg_ack rises (Register port handshake).
+
+The take edge is not a port signal. With seg_ready held high and the output FIFO empty,
+the first segment of the command taken at edge T is on the port from edge T + 25 (Output
+FIFO and port), and later only while the FIFO is full. So a STATUS read whose reg_req
+rises after that segment appears on the port returns AGED = 1, unless a clearing write
+or a core reset came after the take.
+
+Clearing AGED
+~~~~~~~~~~~~~
+
+A write to STATUS with bit 6 at 1 clears AGED at the core edge that performs the write,
+as it clears CMD_ERROR and REFUSED. A write with bit 6 at 0 leaves it as it is, and a read
+never changes it. A take at the edge that performs a clearing write leaves AGED at 1, so
+that no take is lost. A take at an earlier edge is cleared by the write, and a take at a
+later edge sets AGED again after it.
+
+Cases in revision 2
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - take of a command that its rank found aged, with no access at that time
+     - AGED is 1 from the take's edge, and every later STATUS read returns 1 until a
+       clearing write or a core reset
+   * - take and clearing write at one core edge
+     - AGED stays 1
+   * - take while a clearing write is in progress at the port
+     - AGED reads 1 afterwards if the take came at or after the write's core edge, and 0
+       if before; the port does not show which, so either outcome is allowed
+   * - take and STATUS read at one core edge
+     - the read returns the value from before the take, and the next read returns 1
+   * - take while a STATUS read is in progress at the port
+     - the read returns 0 or 1 (either is allowed), and the next read returns 1
+   * - takes while HALT is 1
+     - take and set AGED as at any other time; writing HALT leaves AGED as it is
+   * - core reset, alone or with a register-port reset
+     - AGED is 0 from the reset on, together with the rest of the core; the first STATUS
+       read after the core leaves reset returns 0x3 with AGED at 0
+   * - take at the edge at which core_rst_n falls
+     - the reset wins, AGED is 0
+   * - register-port reset alone
+     - AGED keeps its value; the first STATUS read after the port leaves reset returns it
+   * - clearing write cut by a register-port reset
+     - performed once or not at all (Resets); AGED is either cleared or kept, never set
+       by the write
+   * - AGE_LIMIT at 0
+     - no take sets AGED; a value set while AGE_LIMIT was above 0 stays until cleared
+   * - take of a command that became aged after its pass read it
+     - AGED is not set by that take
+   * - STATUS read with ABORT set
+     - ABORT is returned and cleared as in revision 0; AGED is returned and not cleared
+
+Revision 2 with aging off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With AGE_LIMIT at 0, its reset value, revision 2 behaves at every port as revision 1,
+except that CAPABILITY.REVISION reads 2 and that a STATUS write with bit 6 at 1 clears a
+bit that is already 0. The ranks, takes, segments and their cycle timing are those of
+revision 1, and so are the scan chains' lengths.
