@@ -817,3 +817,208 @@ stay within 24,200 um2 of the base's 345,758 um2.
      - minimum
      - the aging-on flop to the 32 aged bits that the lanes' reads select
      - a local register, one gate ahead of the existing select
+
+Revision 2
+----------
+
+Revision 2 adds STATUS.AGED and reads 2 in CAPABILITY.REVISION (the interface notes,
+Revision 2). We make it as a metal-only change of the drop's finished layout, with the
+spare clusters of release 1.1. No cell is added, removed, moved or resized, fill and decap
+included, and no antenna diode is added.
+
+Logic
+~~~~~
+
+The change in RTL terms is small:
+
+- tsg_order keeps the publishing edge one cycle (publish_seen) and, in the cycle after it,
+  copies the top key bit of the running best into offer_fresh, which then holds it. The
+  take's term is aged_take = take AND NOT offer_fresh_now, where offer_fresh_now is the
+  copy's input (the running best's bit in that cycle, else offer_fresh).
+- tsg_regs sets aged_flag <= (aged_flag AND NOT (status_clear AND wdata[6])) OR
+  aged_take, which the core reset clears, and returns it as STATUS bit 6.
+- REVISION is 2.
+
+The key's top bit is NOT aged for the command that the pass evaluated, so offer_fresh is
+the offered command's mark as its rank read it. That is the reading that decided the
+choice, which the interface notes give as the definition of AGED. The letter of "aged at
+the take" would need the offered tag's count selected out of 32 at the take, a 32-input
+multiplexer that no spare set can build. The two differ only for a command whose count
+reached 0 after its pass read it (interface notes, Cases in revision 2).
+
+The running best is read one cycle late because its input net, where the published key
+is, is driven by an o22ai_1 with a 43 fF limit, 193 um from the nearest cluster. A leg
+from it would break that limit and slow the ranking's last multiplexer, which the take
+already makes the latest path of the ordering unit. After a publishing edge the running
+best is not loaded again for at least eight edges, since a new rank's first pass needs
+eight edges to reach the minimum stage and a servo word at that edge stops the publishing.
+So best_all_key[15] holds the published key in the cycle after it.
+
+Taps and clusters
+~~~~~~~~~~~~~~~~~
+
+The stage's plan (flow/metal_plan.py) finds everything by query on the drop's finished
+netlist and layout. Registers are found by their RTL names. A decode or gate output is
+found by its function: both netlists are simulated over 1,024 random register states, with
+the register file's upper address bits mostly 0, and the net whose values equal the
+function built from the named registers is taken. A register's copy is found along its
+buffer tree with its polarity. Where several nets qualify, the one with the most setup
+slack within the 300 um reach is taken. The rewired netlist is then simulated against
+revision 2's synthesized netlist, and every one of its 7,091 registers must reach the same
+next state. The plan of run M2 (runs/revision-2.rst) found these nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Function
+     - Net (M2)
+     - Setup slack before (ss)
+   * - take
+     - D of u_order.offer_taken, a copy on the merge engine's branch of its tree
+     - net6802 (inv_2)
+     - 2.964 ns
+   * - publish
+     - minimum_valid AND NOT u_servo.valid AND minimum_pass = P - 1
+     - u_order._02458_ (and4b_2)
+     - 6.154 ns
+   * - running best's key bit
+     - Q of u_order.best_all_key[15]
+     - u_order.best_all_key[15]
+     - 7.2 ns
+   * - STATUS read
+     - at_status AND NOT write_q
+     - u_regs._0153_ (and3b_2)
+     - 2.175 ns
+   * - STATUS clear, inverted
+     - NOT (at_status AND write_q AND performing)
+     - u_regs._0628_ (nand2_1)
+     - 1.866 ns
+   * - wdata[6], inverted
+     - a copy of u_regs.wdata[6]'s Q
+     - net705 (inv_2)
+     - 6.242 ns
+   * - CAPABILITY decode, inverted
+     - NOT at_capability
+     - u_regs._0165_ (nand2_2)
+     - 0.926 ns
+   * - write_q, inverted
+     - NOT write_q
+     - u_regs._0085_ (inv_1)
+     - 2.368 ns
+
+The take arrives late in the cycle, and its tree's trunk (the inv_2 and inv_12 that
+follow the merge engine's gate) carries 0.78 ns at ss. The plan taps the copy that serves
+only the merge engine's output multiplexers, which has 2.96 ns, so the ranking's last
+multiplexer sees no added load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Roles used
+     - Carries
+   * - spare_26
+     - flop
+     - publish_seen
+   * - spare_18
+     - flop, mux
+     - offer_fresh and its hold multiplexer (select publish_seen, 1 = the running best)
+   * - spare_9
+     - inv0, nand0, tie HI
+     - NOT offer_fresh_now, and NAND of it with take (the set term, inverted); its HI net
+       takes bit 16's capability input (below)
+   * - spare_10
+     - flop, oai, nand0, nand1, inv0, aoi, inv1
+     - aged_flag: oai gives NOT (aged_flag AND (NOT clear OR NOT wdata[6])), nand0 the
+       next state; nand1 the STATUS term NOT (read AND aged_flag); inv0, aoi and inv1 bit
+       17's capability term
+   * - spare_11
+     - inv0
+     - repeater of the STATUS term, which leaves it active high
+   * - spare_12
+     - aoi
+     - bit 6's read term: the NAND2 term of the read value becomes an AND-OR-invert of the
+       same two inputs and the STATUS term
+
+The read value of each data bit is an OR of terms, each a select with its source. Bit 6
+takes the STATUS term in place of one of its NAND2 terms, u_regs._0851_, whose output then
+has no load. Bit 17 takes at_capability AND NOT write_q ORed into one active-high input of
+its terms, found by simulation among the inputs of six gate levels and chosen by slack
+(u_regs._0942_ C1, 2.482 ns). Bit 16 loses its capability term: the input that brings the
+decode in (u_regs._0933_ B1, an o21ai_0) moves from the decode to the HI tie of spare_9,
+which the simulation shows leaves every other address's value as it was.
+
+Legs and timing
+~~~~~~~~~~~~~~~
+
+Each leg's length below is the routed length of its net after the change (run M2). Setup
+is at ss with the maximum extraction rules, hold at ff with the minimum ones, both from
+the flow's own extraction, before and after the change. Sign-off's figures for the whole
+design are in runs/revision-2.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - From, to
+     - Routed
+     - Setup before, after
+     - Hold after
+   * - metal_aged_set_n
+     - spare_9 nand0 to spare_10 nand0
+     - 421 um
+     - new, 1.932 ns at the flag
+     - 0.698 ns
+   * - metal_offer_fresh
+     - spare_18 mux to its flop and to spare_9
+     - 410 um
+     - new, 7.948 ns
+     - 0.493 ns
+   * - metal_status_aged_n, metal_status_aged
+     - spare_10 nand1 to spare_11 to spare_12
+     - 456 and 459 um
+     - bit 6's NAND2 input 2.495 to 0.886 ns
+     - 0.975 ns
+   * - metal_revision
+     - spare_10 inv1 to u_regs._0942_ C1
+     - 162 um
+     - 2.482 to 2.304 ns
+     - 0.738 ns
+   * - spare_9_hi
+     - tie to u_regs._0933_ B1
+     - 220 um
+     - 0.926 ns before, a constant after
+     - a constant
+   * - taps
+     - take 231 um, publish 214 um, key bit 233 um, read 49 um, clear 174 um, wdata[6]
+       84 um, capability 108 um, write_q 99 um
+     -
+     - every tap keeps its slack within the figures above
+     -
+
+The STATUS term joins the register file's read path, the drop's worst path family. The
+decode arrives at 11.65 ns and crosses 900 um to bit 6 through one repeater, so that input
+falls from 2.495 to 0.886 ns. The worst input of bit 6's last gate keeps its 0.575 ns.
+The set term arrives at the flag with 1.93 ns to spare, after the late take. Hold at ff
+stays above 0.3 ns on every new path. The first trial of the plan (run M1) joined bit 17's
+term to an input three levels from the flop, with 0.988 ns, and missed setup by 0.361 ns,
+since the o21ai_1 that drove that input then drove a 160 um leg. The plan has searched
+six levels since, and takes the input with the most slack.
+
+Ties and spare flops
+~~~~~~~~~~~~~~~~~~~~
+
+Every used spare input leaves its cluster's tie net. The tie nets keep the other spares of
+their clusters tied, so none is left without a load. spare_9_hi also ties u_regs._0933_
+B1, the one existing gate input that the change moves to a tie.
+
+The three used spare flops keep their clock, reset and scan connections. Each is a sink of
+core_clk at the leaf where the tree put it, and its RESET_B stays on the core reset, which
+clears aged_flag, publish_seen and offer_fresh as the RTL does. Each keeps its place in its
+scan chain, so the chains' order and length are those of the drop. Only D and Q's
+functional loads change. In capture the flops now take their functional D.
+
+After the change 40 of the 46 clusters of the drop are untouched and fully tied off.
+spare_10 keeps its two NOR gates, its XOR and its multiplexer, and the five other used
+clusters keep the cells that the table above does not name.
