@@ -19,11 +19,14 @@ BUILD := build
 ifeq ($(REV),drop)
 DESIGN_JSON := eco/drop/design.json
 REV_BUILD := $(BUILD)/drop
+else ifeq ($(REV),metal)
+DESIGN_JSON := eco/metal/design.json
+REV_BUILD := $(BUILD)/metal
 else ifeq ($(REV),base)
 DESIGN_JSON := design.json
 REV_BUILD := $(BUILD)
 else
-$(error REV is base or drop)
+$(error REV is base, drop or metal)
 endif
 
 # DESIGN
@@ -36,6 +39,10 @@ SYNTH_DIR := $(REV_BUILD)/synth
 FLOW_DIR := $(REV_BUILD)/flow
 CHECKS_DIR := $(REV_BUILD)/checks
 BASE_FLOW_DIR := $(BUILD)/flow
+DROP_FLOW_DIR := $(BUILD)/drop/flow
+# Revision 2 keeps the drop's floorplan, scan chains and spare clusters.
+LAYOUT_DIR := $(if $(filter metal,$(REV)),$(DROP_FLOW_DIR),$(FLOW_DIR))
+LAYOUT_SYNTH_DIR := $(if $(filter metal,$(REV)),$(BUILD)/drop/synth,$(SYNTH_DIR))
 KIT_COPY := $(BUILD)/kit
 SRAM_LIBS_SLOW := $(foreach name,$(SRAM_NAMES),$(KIT_COPY)/$(name).lib)
 SRAM_LEFS := $(foreach name,$(SRAM_NAMES),$(KIT_COPY)/$(name).lef)
@@ -101,6 +108,26 @@ $(DROP_DIR)/sources.done: $(DROP_DIR)/sources.inputs
 
 ifeq ($(REV),drop)
 $(RTL_FILES): $(DROP_DIR)/sources.done ;
+endif
+
+# REVISION 2 SOURCES
+# Revision 2 is a metal-only change of the drop. Its sources are the drop's with the patches of
+# eco/metal applied on top, in a copy under build/metal.
+METAL_DIR := $(BUILD)/metal
+METAL_PATCHES := $(sort $(wildcard eco/metal/*.patch))
+.PHONY: metal-sources
+
+metal-sources: $(METAL_DIR)/sources.done
+
+$(eval $(call digest,$(METAL_DIR)/sources.inputs,$(DROP_SOURCES) $(METAL_PATCHES)))
+$(METAL_DIR)/sources.done: $(METAL_DIR)/sources.inputs
+	rm -rf $(METAL_DIR)/rtl $(METAL_DIR)/model $(METAL_DIR)/tb
+	cp -r rtl model tb $(METAL_DIR)/
+	for patch in $(DROP_PATCHES) $(METAL_PATCHES); do patch -d $(METAL_DIR) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+ifeq ($(REV),metal)
+$(RTL_FILES): $(METAL_DIR)/sources.done ;
 endif
 
 # SYNTHESIS
@@ -190,15 +217,15 @@ UTILIZATION = python3 checks/utilization.py --netlist $(SYNTH_DIR)/netlist.v --c
 UTILIZATION_LAYOUT ?= $(FLOW_DIR)/placed.def
 .PHONY: utilization utilization-bad
 
-utilization: $(FLOW_DIR)/floorplan.def $(UTILIZATION_LAYOUT)
+utilization: $(LAYOUT_DIR)/floorplan.def $(UTILIZATION_LAYOUT)
 	mkdir -p $(CHECKS_DIR)
-	$(UTILIZATION) --floorplan $(FLOW_DIR)/floorplan.def --layout $(UTILIZATION_LAYOUT) > $(CHECKS_DIR)/utilization.log || (cat $(CHECKS_DIR)/utilization.log; exit 1)
+	$(UTILIZATION) --floorplan $(LAYOUT_DIR)/floorplan.def --layout $(UTILIZATION_LAYOUT) > $(CHECKS_DIR)/utilization.log || (cat $(CHECKS_DIR)/utilization.log; exit 1)
 	cat $(CHECKS_DIR)/utilization.log
 
 # The same check with the top rows of the core taken away, which must fail.
-utilization-bad: $(FLOW_DIR)/floorplan.def $(UTILIZATION_LAYOUT) tests/cases/utilization_bad.sed
+utilization-bad: $(LAYOUT_DIR)/floorplan.def $(UTILIZATION_LAYOUT) tests/cases/utilization_bad.sed
 	mkdir -p $(CHECKS_DIR)
-	sed -E -f tests/cases/utilization_bad.sed $(FLOW_DIR)/floorplan.def > $(CHECKS_DIR)/floorplan_bad.def
+	sed -E -f tests/cases/utilization_bad.sed $(LAYOUT_DIR)/floorplan.def > $(CHECKS_DIR)/floorplan_bad.def
 	if $(UTILIZATION) --floorplan $(CHECKS_DIR)/floorplan_bad.def --layout $(UTILIZATION_LAYOUT) > $(CHECKS_DIR)/utilization_bad.log; then \
 		echo "the utilization check passed a bad floorplan"; exit 1; fi
 	grep FAIL $(CHECKS_DIR)/utilization_bad.log
@@ -208,7 +235,7 @@ utilization-bad: $(FLOW_DIR)/floorplan.def $(UTILIZATION_LAYOUT) tests/cases/uti
 # found at its listed place.
 SIM_MODELS := $(KIT_HD)/verilog/primitives.v $(KIT_HD)/verilog/sky130_fd_sc_hd.v $(foreach name,$(SRAM_NAMES),tb/models/$(name).v)
 SCAN_SHIFT = SIM_RUN="$(SIM_RUN)" python3 checks/scan_shift.py $(foreach model,$(SIM_MODELS),--source $(model)) \
-	--chains $(FLOW_DIR)/reports/scan_chains.txt
+	--chains $(LAYOUT_DIR)/reports/scan_chains.txt
 .PHONY: scan-shift scan-shift-bad
 
 scan-shift: $(FLOW_DIR)/final.def
@@ -216,7 +243,7 @@ scan-shift: $(FLOW_DIR)/final.def
 
 # The same check on two bad copies of the netlist, one with two neighbours in chain 1 exchanged and one
 # with a scan input in chain 1 tied low. Each must fail on chain 1.
-SCAN_BAD = python3 checks/scan_bad.py --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/reports/scan_chains.txt --chain 1
+SCAN_BAD = python3 checks/scan_bad.py --netlist $(FLOW_DIR)/final.v --chains $(LAYOUT_DIR)/reports/scan_chains.txt --chain 1
 
 scan-shift-bad: $(FLOW_DIR)/final.def
 	mkdir -p $(CHECKS_DIR)
@@ -232,7 +259,7 @@ scan-shift-bad: $(FLOW_DIR)/final.def
 # From an unknown state, both resets at their minimum length must leave no output of the RTL or of
 # the routed netlist unknown. The same bench with the reset left out must fail on unknown outputs.
 RESET_X_FILES := $(foreach name,$(SRAM_NAMES),tb/models/$(name).v) checks/reset_x_tb.sv
-RESET_X = $(SIM_RUN) $(SIM_TOP) reset_x_tb $(SIM_GATES)
+RESET_X = $(SIM_RUN) $(SIM_TOP) reset_x_tb $(SIM_GATES) $(if $(filter metal,$(REV)),+revision=2)
 RESET_X_UNKNOWN = grep -E "^UNKNOWN (cmd_ready|seg_valid|reg_ack) "
 .PHONY: reset-x reset-x-bad
 
@@ -266,9 +293,10 @@ clock-report: $(FLOW_DIR)/final.def
 # Every spare cluster of the finished layout must be complete, tied off, held at its planned place
 # and in its scan chain, and every cell of the synthesized netlist must lie within reach of one.
 SPARE_CHECK = python3 checks/spares.py --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --settings flow/settings.tcl \
-	--plan $(FLOW_DIR)/reports/spare_plan.txt --chains $(FLOW_DIR)/reports/scan_chains.txt --netlist $(SYNTH_DIR)/netlist.v
+	--plan $(LAYOUT_DIR)/reports/spare_plan.txt --chains $(LAYOUT_DIR)/reports/scan_chains.txt --netlist $(LAYOUT_SYNTH_DIR)/netlist.v \
+	$(if $(filter metal,$(REV)),--used $(FLOW_DIR)/plan.txt)
 SPARE_BAD := $(CHECKS_DIR)/spares_bad
-SPARE_CASES := removed wired moved
+SPARE_CASES := removed wired moved $(if $(filter metal,$(REV)),used_elsewhere)
 .PHONY: spare-check spare-check-bad
 
 spare-check: $(FLOW_DIR)/final.def $(SRAM_LEFS)
@@ -277,7 +305,8 @@ spare-check: $(FLOW_DIR)/final.def $(SRAM_LEFS)
 	cat $(CHECKS_DIR)/spares.log
 
 # Copies of the finished layout with cluster spare_3 taken out, with an output of it wired to the
-# port net srv_valid and with its cells moved away must each fail on that fault.
+# port net srv_valid and with its cells moved away must each fail on that fault. In revision 2 a
+# copy with a used spare input moved to the cluster's next gate must fail on that input as well.
 spare-check-bad: $(FLOW_DIR)/final.def $(SRAM_LEFS) $(foreach case,$(SPARE_CASES),tests/cases/spares_$(case).sed)
 	mkdir -p $(SPARE_BAD)
 	for case in $(SPARE_CASES); do \
@@ -289,6 +318,8 @@ spare-check-bad: $(FLOW_DIR)/final.def $(SRAM_LEFS) $(foreach case,$(SPARE_CASES
 	grep -x "FAIL output: spare_3: spare output spare_3_nand0 Y drives net srv_valid: port srv_valid, .*" $(SPARE_BAD)/wired.log
 	grep -x "FAIL place: spare_3: spare_3_[a-z0-9]* at .* from its planned (.*), over 20" $(SPARE_BAD)/moved.log | wc -l | grep -qx 12
 	grep "^spare check: failed" $(SPARE_BAD)/removed.log $(SPARE_BAD)/wired.log $(SPARE_BAD)/moved.log
+	$(if $(filter metal,$(REV)),grep -x "FAIL used: spare_9: spare_9_nand0 B is on no net, planned metal_offer_aged" $(SPARE_BAD)/used_elsewhere.log)
+	$(if $(filter metal,$(REV)),grep -x "FAIL used: net metal_offer_aged reaches spare_9_nand1 B, which the plan does not put on it" $(SPARE_BAD)/used_elsewhere.log)
 
 # MUTANT SURVIVORS
 # Survivors 0, 7, 26 and 27 of the sign-off mutant check, decided by enumeration or by proofs on the unit
@@ -342,7 +373,7 @@ CHECK_FROZEN = python3 checks/frozen_layout.py --lef $(CELL_LEF) $(foreach lef,$
 .PHONY: check-frozen check-frozen-bad
 
 check-frozen: $(FLOW_DIR)/final.def $(SRAM_LEFS)
-	$(if $(filter drop,$(REV)),,$(error check-frozen holds the drop to the base: run it with REV=drop))
+	$(if $(filter drop metal,$(REV)),,$(error check-frozen holds a later revision to the base: run it with REV=drop or REV=metal))
 	test -f $(FROZEN_DEF) || (echo "FAIL no frozen layout $(FROZEN_DEF)"; exit 1)
 	mkdir -p $(CHECKS_DIR)
 	$(CHECK_FROZEN) --layout $(FLOW_DIR)/final.def > $(CHECKS_DIR)/frozen.log || (cat $(CHECKS_DIR)/frozen.log; exit 1)
@@ -381,13 +412,17 @@ early: $(FLOW_DIR)/placed.def
 	$(SIGNOFF_RUN) --early $< --out $(REV_BUILD)/signoff/early
 
 # CONTINUOUS INTEGRATION
-# For each revision, the bench and its mutants, the flow through placement with its own checks,
-# equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout.
+# For the base and the drop, the bench and its mutants, the flow through placement with its own
+# checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout.
+# Revision 2 is made on a routed database, so it has the bench and its mutants alone.
 .PHONY: ci-rev
 
 ci:
 	$(MAKE) --no-print-directory REV=base ci-rev
 	$(MAKE) --no-print-directory REV=drop ci-rev
+	$(MAKE) --no-print-directory REV=metal bench
+	@echo "revision 2: bench, coverage and mutants only. It is a change of the drop's routed database, so the"
+	@echo "revision 2: flow through global placement, its checks and the early sign-off do not apply to it."
 
 ci-rev: bench place check-place check-place-bad check-floorplan check-floorplan-bad utilization utilization-bad equiv early
 
@@ -469,10 +504,64 @@ $(FLOW_DIR)/final_antenna.txt: $(FLOW_DIR)/final_antenna.inputs
 	$(FLOW_ENV) CELL_LEF=$(ANTENNA_CELL_LEF) DEF=$(FLOW_DIR)/final.def REPORT=$(FLOW_DIR)/reports/final_antenna_open.rpt PINS=$@ $(OPENROAD_RUN) flow/antenna_check.tcl > $(FLOW_DIR)/final_antenna.log 2>&1 || (tail -20 $(FLOW_DIR)/final_antenna.log; exit 1)
 	wc -l $@
 
+ifneq ($(REV),metal)
 $(eval $(call digest,$(FLOW_DIR)/final.inputs,$(FLOW_DIR)/repaired2.def flow/finish.tcl $(ROUTE_SCRIPTS)))
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.inputs
 	$(ROUTE_ENV) $(LAYOUT_RUN) flow/finish.tcl > $(FLOW_DIR)/finish.log 2>&1 || (tail -20 $(FLOW_DIR)/finish.log; exit 1)
 	cat $(FLOW_DIR)/reports/clocks_final.txt $(FLOW_DIR)/reports/stage_final.txt
+else
+# REVISION 2 LAYOUT
+# The drop's finished layout is brought up to date first. Slack of every input pin, taken on the
+# drop's layout with sign-off's slow-corner rules, guides the plan, which finds the tapped nets, the
+# read terms and the clusters by query and checks the rewired netlist against revision 2's by
+# simulation. The change is then made on the drop's database and routed again incrementally.
+$(DROP_FLOW_DIR)/final.def: FORCE
+	$(MAKE) --no-print-directory REV=drop $@ $(DROP_FLOW_DIR)/final.gds
+
+METAL_HOOKS := tools/metal_hooks.tcl
+METAL_ENV = $(ROUTE_ENV) METAL_HOOKS=$(METAL_HOOKS)
+
+
+$(eval $(call digest,$(FLOW_DIR)/slack_drop.inputs,$(DROP_FLOW_DIR)/final.def flow/metal_slack.tcl $(METAL_HOOKS)))
+$(FLOW_DIR)/slack_drop.txt: $(FLOW_DIR)/slack_drop.inputs
+	$(METAL_ENV) ODB=$(DROP_FLOW_DIR)/final.odb CORNER=slow RCX_RULES=$(RCX_RULES_slow) PATTERN='*' OUT=$@ \
+		$(LAYOUT_RUN) flow/metal_slack.tcl > $(FLOW_DIR)/slack_drop.log 2>&1 || (tail -20 $(FLOW_DIR)/slack_drop.log; exit 1)
+	grep "^SLACK" $(FLOW_DIR)/slack_drop.log
+
+$(eval $(call digest,$(FLOW_DIR)/plan.inputs,$(FLOW_DIR)/slack_drop.txt $(SYNTH_DIR)/netlist.v flow/metal_plan.py flow/settings.tcl))
+$(FLOW_DIR)/plan.txt: $(FLOW_DIR)/plan.inputs
+	python3 flow/metal_plan.py --netlist $(DROP_FLOW_DIR)/final.v --def $(DROP_FLOW_DIR)/final.def \
+		--spares $(DROP_FLOW_DIR)/reports/spare_plan.txt --target $(SYNTH_DIR)/netlist.v \
+		--liberty $(LIB_SLOW) $(foreach lib,$(SRAM_LIBS_SLOW),--liberty $(lib)) --lanes $(LANES) \
+		--reach $$(sed -n 's/^set spare_reach \([0-9.]*\).*/\1/p' flow/settings.tcl) --slack $(FLOW_DIR)/slack_drop.txt \
+		--out $@ --report $(FLOW_DIR)/reports/plan.txt > $(FLOW_DIR)/plan.log 2>&1 || (cat $(FLOW_DIR)/plan.log; exit 1)
+	grep -E "^(CLUSTER|TAP|BIT|SPARES|CHECK|PLAN)" $(FLOW_DIR)/plan.log
+
+$(eval $(call digest,$(FLOW_DIR)/final.inputs,$(FLOW_DIR)/plan.txt flow/metal_eco.tcl $(METAL_HOOKS) $(ROUTE_SCRIPTS)))
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/final.inputs
+	$(METAL_ENV) START_ODB=$(DROP_FLOW_DIR)/final.odb PLAN=$(FLOW_DIR)/plan.txt $(LAYOUT_RUN) flow/metal_eco.tcl \
+		> $(FLOW_DIR)/metal_eco.log 2>&1 || (tail -20 $(FLOW_DIR)/metal_eco.log; exit 1)
+	grep -E "^METAL [0-9c]" $(FLOW_DIR)/metal_eco.log
+	cat $(FLOW_DIR)/reports/clocks_final.txt $(FLOW_DIR)/reports/stage_metal.txt
+
+# Setup at the slow corner and hold at the fast one, each with its own rules, on every pin that the
+# change joined, before and after it.
+$(eval $(call digest,$(FLOW_DIR)/slack_change.inputs,$(FLOW_DIR)/final.def flow/metal_slack.tcl $(METAL_HOOKS) flow/metal_legs.py))
+$(FLOW_DIR)/reports/change_slack.txt: $(FLOW_DIR)/slack_change.inputs
+	sed -n 's/^connect \([^ ]*\) \([^ ]*\) .*/\1 \2/p' $(FLOW_DIR)/plan.txt > $(FLOW_DIR)/change_pins.txt
+	for corner in slow fast; do \
+		for layout in drop metal; do \
+			odb=$$( [ $$layout = drop ] && echo $(DROP_FLOW_DIR)/final.odb || echo $(FLOW_DIR)/final.odb ); \
+			$(METAL_ENV) ODB=$$odb CORNER=$$corner RCX_RULES=$$( [ $$corner = slow ] && echo $(RCX_RULES_slow) || echo $(RCX_RULES_fast) ) \
+				PINS=$(FLOW_DIR)/change_pins.txt OUT=$(FLOW_DIR)/slack_$${layout}_$$corner.txt \
+				$(LAYOUT_RUN) flow/metal_slack.tcl > $(FLOW_DIR)/slack_$${layout}_$$corner.log 2>&1 || (tail -20 $(FLOW_DIR)/slack_$${layout}_$$corner.log; exit 1); \
+		done; \
+	done
+	python3 flow/metal_legs.py --plan $(FLOW_DIR)/plan.txt --before $(DROP_FLOW_DIR)/final.def --after $(FLOW_DIR)/final.def \
+		--slack $(FLOW_DIR)/slack_drop_slow.txt $(FLOW_DIR)/slack_metal_slow.txt $(FLOW_DIR)/slack_drop_fast.txt $(FLOW_DIR)/slack_metal_fast.txt \
+		--out $@
+	cat $@
+endif
 
 # The routed picture shows the signal layers, unlike the placed one.
 $(eval $(call digest,$(FLOW_DIR)/final_picture.inputs,$(FLOW_DIR)/final.def flow/picture_route.tcl))
@@ -489,6 +578,25 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.inputs
 	$(GDS_RUN) --def $(FLOW_DIR)/final.def --map $(LAYER_MAP) --top $(TOP) --out $@ \
 		--lef $(TECH_LEF) --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) \
 		--gds $(CELL_GDS) $(foreach gds,$(SRAM_GDS),--gds $(gds))
+
+# MASK LAYERS
+# Revision 2's GDS against the drop's, layer by layer: only the metal and via layers may differ. The
+# same comparison of the drop's GDS with the base's, which differ in every layer, must fail.
+LAYER_NAMES := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
+METAL_LAYERS := mcon met1 via met2 via2 met3 via3 met4 via4 met5
+GDS_LAYERS = $(PYTHON_EXE) flow/gds_layers.py --top $(TOP) --names $(LAYER_NAMES) --metal $(METAL_LAYERS)
+.PHONY: gds-layers gds-layers-bad
+
+gds-layers: $(FLOW_DIR)/final.gds flow/gds_layers.py
+	$(if $(filter metal,$(REV)),,$(error gds-layers compares revision 2 with the drop: run it with REV=metal))
+	mkdir -p $(CHECKS_DIR)
+	$(GDS_LAYERS) --before $(DROP_FLOW_DIR)/final.gds --after $(FLOW_DIR)/final.gds --out $(CHECKS_DIR)/gds_layers.txt
+
+gds-layers-bad: $(FLOW_DIR)/final.gds flow/gds_layers.py
+	mkdir -p $(CHECKS_DIR)
+	if $(GDS_LAYERS) --before $(BASE_FLOW_DIR)/final.gds --after $(DROP_FLOW_DIR)/final.gds --out $(CHECKS_DIR)/gds_layers_bad.txt; then \
+		echo "the mask layer comparison passed the drop against the base"; exit 1; fi
+	grep "^FAIL front-end layers differ: .*poly.drawing" $(CHECKS_DIR)/gds_layers_bad.txt
 
 # Sign-off's feed points at the met5 strap ends, for the [power] table.
 power-sources: $(FLOW_DIR)/final.def
@@ -522,6 +630,7 @@ CHECK_HANDOFF = python3 flow/check_handoff.py --def $(FLOW_DIR)/final.def --netl
 handoff:
 	$(MAKE) --no-print-directory REV=base handoff-rev
 	$(MAKE) --no-print-directory REV=drop handoff-rev
+	$(MAKE) --no-print-directory REV=metal handoff-rev
 
 handoff-rev: $(HANDOFF_VIEWS)
 	$(CHECK_HANDOFF) > $(HANDOFF_WORK)/check.log || (cat $(HANDOFF_WORK)/check.log; exit 1)
@@ -568,23 +677,32 @@ handoff-check-bad: $(HANDOFF_VIEWS) tests/cases/handoff_bad.sed
 # project's own checks. Every step runs even when one before it fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad utilization utilization-bad spare-check spare-check-bad clock-report handoff-rev handoff-check-bad
+OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad utilization utilization-bad spare-check spare-check-bad clock-report handoff-rev handoff-check-bad \
+	$(if $(filter metal,$(REV)),gds-layers gds-layers-bad)
 .PHONY: signoff signoff-rev
 
-# Both revisions. The base's layout is finished first, since the drop starts from its floorplan and
-# is compared with its finished layout; the two sign-off runs then go side by side, each with its log.
+# Every revision. The base's layout is finished first, since the drop starts from its floorplan and
+# is compared with its finished layout. The base's and the drop's sign-off runs then go side by side,
+# and revision 2's starts as soon as the drop's layout is finished, since it is made on that layout.
+# Each run has its log and leaves its exit status in a file.
 signoff:
 	failed=""; \
 	$(MAKE) --no-print-directory REV=base $(BASE_FLOW_DIR)/final.def $(BASE_FLOW_DIR)/final.gds || failed="$$failed base-layout"; \
-	$(MAKE) --no-print-directory REV=base signoff-rev > $(BUILD)/signoff_base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory REV=drop signoff-rev > $(BUILD)/signoff_drop.log 2>&1 & drop=$$!; \
-	wait $$base || failed="$$failed base"; \
-	wait $$drop || failed="$$failed drop"; \
-	tail -n 3 $(BUILD)/signoff_base.log $(BUILD)/signoff_drop.log; \
+	rm -f $(BUILD)/signoff_base.rc $(BUILD)/signoff_drop.rc $(BUILD)/signoff_metal.rc; \
+	( $(MAKE) --no-print-directory REV=base signoff-rev > $(BUILD)/signoff_base.log 2>&1; echo $$? > $(BUILD)/signoff_base.rc ) & \
+	( $(MAKE) --no-print-directory REV=drop $(DROP_FLOW_DIR)/final.def $(DROP_FLOW_DIR)/final.gds > $(BUILD)/signoff_drop.log 2>&1; \
+		( $(MAKE) --no-print-directory REV=metal signoff-rev > $(BUILD)/signoff_metal.log 2>&1; echo $$? > $(BUILD)/signoff_metal.rc ) & \
+		$(MAKE) --no-print-directory REV=drop signoff-rev >> $(BUILD)/signoff_drop.log 2>&1; echo $$? > $(BUILD)/signoff_drop.rc; \
+		wait ) & \
+	wait; \
+	for rev in base drop metal; do [ "$$(cat $(BUILD)/signoff_$$rev.rc 2>/dev/null)" = 0 ] || failed="$$failed $$rev"; done; \
+	tail -n 3 $(BUILD)/signoff_base.log $(BUILD)/signoff_drop.log $(BUILD)/signoff_metal.log; \
 	$(MAKE) --no-print-directory REV=drop check-frozen check-frozen-bad || failed="$$failed frozen"; \
+	$(MAKE) --no-print-directory REV=metal check-frozen || failed="$$failed frozen-metal"; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
 
-signoff-rev: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_antenna.txt $(FLOW_DIR)/final.png
+signoff-rev: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_antenna.txt $(FLOW_DIR)/final.png \
+	$(if $(filter metal,$(REV)),$(FLOW_DIR)/reports/change_slack.txt)
 	failed=""; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check UTILIZATION_LAYOUT=$(FLOW_DIR)/final.def || failed="$$failed $$check"; \
