@@ -61,6 +61,7 @@ module reset_x_tb;
   int  idle_cycles = 200;
   bit  skip_reset = 1'b0;
   bit  toggle_ready = 1'b1;
+  int  revision = -1;         // CAPABILITY.REVISION expected, or 0 or 1 when not given
 
   // CLOCKS
   // reg_clk starts 7.3 ns late so that the two clocks share no edge.
@@ -228,6 +229,7 @@ module reset_x_tb;
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
     skip_reset = $test$plusargs("skip_reset");
     toggle_ready = !$test$plusargs("ready_high");
+    void'($value$plusargs("revision=%d", revision));
 
     // Both resets assert away from any clock edge, once the X state has been clocked a while.
     #100.3;
@@ -255,7 +257,8 @@ module reset_x_tb;
     // REGISTER READS
     expect_read(STATUS, 32'h0000_0003, "STATUS");
     reg_access(1'b0, CAPABILITY, '0, data);
-    if (data[7:0] < 4 || data[7:0] > 12 || data[15:8] != (32 + data[7:0] - 1) / data[7:0] || data[23:16] > 1 || data[31:24] != 0)
+    if (data[7:0] < 4 || data[7:0] > 12 || data[15:8] != (32 + data[7:0] - 1) / data[7:0] || data[31:24] != 0
+        || (revision < 0 ? data[23:16] > 1 : data[23:16] != revision))
       fail($sformatf("CAPABILITY read %h", data));
 
     // One command is refused for RANGE, since CAPACITY is still 0 and no table is read.

@@ -263,6 +263,21 @@ def read_plan(path, prefix):
     return reach, clusters
 
 
+# A metal-only change's plan: each line joins a pin to a net, and each used flop holds a register.
+def read_used(path):
+    used = {}
+    with open(path) as plan:
+        for number, line in enumerate(plan, 1):
+            words = line.split()
+            if len(words) == 4 and words[0] == "connect":
+                used[(words[1], words[2])] = words[3]
+            elif not (len(words) == 3 and words[0] == "register"):
+                raise InputError(f"{path}:{number}: unparsed line {line.strip()!r}")
+    if not used:
+        raise InputError(f"{path}: no connection")
+    return used
+
+
 def read_netlist(path):
     names = []
     instance = re.compile(r"\s*(sky130_\w+)\s+(\\\S+\s|\w+)\s*\(")
@@ -334,6 +349,7 @@ def main():
     parser.add_argument("--plan", required=True, help="planned clusters, reports/spare_plan.txt")
     parser.add_argument("--chains", required=True, help="chain order, reports/scan_chains.txt")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
+    parser.add_argument("--used", help="plan of a metal-only change that uses spares, plan.txt of its stage")
     args = parser.parse_args()
 
     # INPUTS
@@ -349,6 +365,7 @@ def main():
             raise InputError("; ".join(problems[:5]))
         netlist = read_netlist(args.netlist)
         layout = read_layout(args.layout, masters)
+        used = read_used(args.used) if args.used else {}
     except (OSError, InputError, UnicodeDecodeError, ValueError) as error:
         print(f"FAIL cannot read {error}")
         print("spare check: failed, input not read")
@@ -456,6 +473,24 @@ def main():
                     ends.append((load, inverted))
         return ends
 
+    # USED SPARES
+    # Every pin that the change names must be on its planned net, and every net that the change
+    # made must reach exactly the pins that the plan puts on it.
+    planned_loads = defaultdict(set)
+    for (inst, pin), net in used.items():
+        planned_loads[net].add((inst, pin))
+        if net_of.get((inst, pin)) != net:
+            cluster = re.match(re.escape(prefix) + r"\d+", inst)
+            fail("used", f"{cluster.group(0) if cluster else inst}: {inst} {pin} is on "
+                 f"{net_of.get((inst, pin), 'no net')}, planned {net}")
+    for net, pins in planned_loads.items():
+        if not net.startswith("metal_"):
+            continue
+        found = set(nets.get(net, []))
+        for extra in sorted(found - pins):
+            fail("used", f"net {net} reaches {name_of(extra)}, which the plan does not put on it")
+    used_cells = {inst for inst, _ in used if inst.startswith(prefix)}
+
     # CHAINS
     position = {}
     for chain, (clock, order) in chains.items():
@@ -522,7 +557,7 @@ def main():
             for load in loads(net, (tie, pin)):
                 inst, load_pin = load
                 own = inst in cells.values() and inst != tie and pin_info(inst, load_pin)[0] == "INPUT"
-                if not own:
+                if not own and used.get(load) != net:
                     problem("output", f"spare output {tie} {pin} reaches {name_of(load)}")
 
         # INPUTS AND OUTPUTS
@@ -533,6 +568,8 @@ def main():
                 if use not in ("SIGNAL", "CLOCK"):
                     continue
                 net = net_of.get((inst, pin))
+                if (inst, pin) in used:
+                    continue
                 if direction == "INPUT":
                     if pin in ("CLK", "SCE", "SCD"):
                         continue
@@ -573,8 +610,11 @@ def main():
 
         following = (f"scan_out_gate_{chain}", "A") if index == len(order) - 1 else (order[index + 1], "SCD")
         ends = trace_forward((flop, "Q"))
+        q_net = net_of.get((flop, "Q"))
         for (inst, pin), inverted in ends:
             scan_load = (pin == "SCD" and inst in position) or (pin == "A" and re.fullmatch(r"scan_out_gate_\d+", inst))
+            if used.get((inst, pin)) == q_net:
+                continue
             if inst == "PIN" or not scan_load:
                 problem("output", f"spare output {flop} Q reaches {name_of((inst, pin))}")
             elif inverted % 2:
@@ -667,6 +707,9 @@ def main():
         summary = ", ".join(f"{count} {group}" for group, count in sorted(groups.items()))
         print(f"spare check: failed, {total} problems ({summary})")
         return 1
+    if used:
+        clusters = sorted({re.match(re.escape(prefix) + r"\d+", inst).group(0) for inst in used_cells})
+        print(f"used as planned: {len(used_cells)} spare cells in {' '.join(clusters)}, {len(used)} connections")
     print(f"spare check: passed, {len(plan)} clusters, {len(unit_cells)} unit cells within {reach:g} um")
     return 0
 
