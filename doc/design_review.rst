@@ -7,7 +7,9 @@ the testbench found R22, which changed the merge engine's split stream. The fina
 plan got the same review, and its rows are R23 to R31. The plan for spare cells, decap and
 the recovered area of release 1.1 was read by one fresh reader against the requirements and
 against a later change made in metal alone, and its rows are R32 to R41 (R41 came from the
-implant listing of the first layout with decap). Each row gives
+implant listing of the first layout with decap). Revision 2's specification and its plan as a
+metal-only change were read by one fresh reader against the request and the requirements,
+and its rows are R42 to R48. Each row gives
 the failing case, its severity, the fix now in the specification, and the test or run
 that covers it. A cover marked "not yet run" has no result so far.
 
@@ -327,3 +329,62 @@ that covers it. A cover marked "not yet run" has no result so far.
      - serious
      - The free site beside each spaced cell takes a fill cell before decap goes in.
      - make npc-pairs finds no abutting pair; sign-off DRC.
+   * - R42
+     - The request sets AGED when a command that is aged is taken. With AGE_LIMIT 1 and six
+       lanes, C joins at T - 10 and its pass reads it not aged after T - 3; X is taken at T,
+       so C's count reaches 0 at T + 1; the rank publishes C at T + 4 as not aged; a servo
+       word at T + 17 stops the rank that the take started; C is taken at T + 24 while
+       aged, and AGED stays 0.
+     - serious
+     - None in the design. The letter needs the offered tag's count selected out of 32 at
+       the take, which no spare set can build in metal. The specification defines AGED by
+       the offering rank's reading, which tells whether the aging order decided the choice,
+       the request's stated purpose, and lists this case. The definition is open for the
+       customer's confirmation (README).
+     - The interface notes' case row; the reference model allows the rank's either
+       reading; equivalence of the change with revision 2's RTL in sign-off.
+   * - R43
+     - Under the rank's reading, the same traffic with C joining at T - 5 gives AGED 1, and
+       the join edge is not seen at the ports, so a bench cannot predict the take's outcome.
+     - minor
+     - A case row allows either outcome for a command whose count reaches 0 while the
+       offering rank runs, and the notes say that the join's edge matters for AGED.
+     - The reference model's three-valued AGED.
+   * - R44
+     - The first STATUS read after a core reset that cut an access returns 0x13 (ABORT),
+       not the 0x3 that the Revision 2 cases gave.
+     - minor
+     - The row gives AGED at 0, with 0x3 or 0x13.
+     - The bench's reset runs with an access cut by the core reset.
+   * - R45
+     - "Revision 2 with aging off" claimed revision 1's behaviour at every port, but AGED
+       set before AGE_LIMIT was written 0 stays, and in scan capture three spare flops now
+       take functional inputs in place of constants.
+     - minor
+     - The claim holds with AGE_LIMIT at 0 since the last core reset and in functional
+       operation; test patterns must be made again.
+     - Text only.
+   * - R46
+     - The legs table left out four legs (publish_seen to the multiplexer, bit 17's former
+       input to the AND-OR-invert, bit 6's two inputs and its output) and the cost of each
+       tap on the paths it already serves.
+     - minor
+     - Every connection of the plan is listed with its routed net length and the setup and
+       hold of its pins before and after, and every tapped net with the worst slack of its
+       existing loads before and after.
+     - The change's slack report (make REV=metal, reports/change_slack.txt) in run M2.
+   * - R47
+     - Bit 17's term passes through two added cells, which Liberty puts at 0.27 to 0.5 ns,
+       so the 2.482 to 2.304 ns claimed for its input cannot be reached.
+     - minor
+     - None needed: the input's former net ran 225 um from a weak driver, and after the
+       change that driver reaches the cluster over 25 um while an inv_2 drives the 162 um
+       to the gate, so the two cells' delay is mostly paid back. Measured on the routed
+       layout.
+     - reports/change_slack.txt of run M2 (2.304 ns at ss).
+   * - R48
+     - Runs M1 and M2, which the plan cites, had no record.
+     - minor
+     - runs/revision-2.rst records them.
+     - runs/revision-2.rst.
+

@@ -1000,7 +1000,14 @@ edge R + 7 + p (Rank timing in revision 1), and the choice carries that reading 
 end of the rank to the take. An aged command stays aged until its take, so the take of a
 command that was aged when its pass read it always sets AGED. A command whose count
 reaches 0 after its pass read it is offered as not aged, and its take on that offer does
-not set AGED. With AGE_LIMIT at 0 no command is aged and no take sets AGED.
+not set AGED. AGED so tells whether the aging order decided a choice that was taken. With
+AGE_LIMIT at 0 no command is aged and no take sets AGED.
+
+Whether a pass reads a count before or after it reaches 0 depends on the edge at which the
+rank started, which a join or a take sets and the ports do not show (Rank timing in
+revision 1). For a command whose count reaches 0 while the rank that offers it is running,
+either outcome of its take is therefore allowed. In revision 2 the edge of a join so matters
+for AGED as well as in the case that Aging names.
 
 AGED is 1 from edge T on, until a clearing write or a core reset. A STATUS read returns
 AGED as it stands before the core edge that performs the read, and that edge lies after
@@ -1045,7 +1052,8 @@ Cases in revision 2
      - take and set AGED as at any other time; writing HALT leaves AGED as it is
    * - core reset, alone or with a register-port reset
      - AGED is 0 from the reset on, together with the rest of the core; the first STATUS
-       read after the core leaves reset returns 0x3 with AGED at 0
+       read after the core leaves reset returns AGED at 0 (STATUS 0x3, or 0x13 where the
+       reset cut an access and ABORT is set)
    * - take at the edge at which core_rst_n falls
      - the reset wins, AGED is 0
    * - register-port reset alone
@@ -1057,13 +1065,19 @@ Cases in revision 2
      - no take sets AGED; a value set while AGE_LIMIT was above 0 stays until cleared
    * - take of a command that became aged after its pass read it
      - AGED is not set by that take
+   * - take of a command whose count reached 0 while the rank that offered it ran
+     - AGED may be set or not (When AGED is set)
    * - STATUS read with ABORT set
      - ABORT is returned and cleared as in revision 0; AGED is returned and not cleared
 
 Revision 2 with aging off
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With AGE_LIMIT at 0, its reset value, revision 2 behaves at every port as revision 1,
-except that CAPABILITY.REVISION reads 2 and that a STATUS write with bit 6 at 1 clears a
-bit that is already 0. The ranks, takes, segments and their cycle timing are those of
-revision 1, and so are the scan chains' lengths.
+With AGE_LIMIT at 0 since the last core reset, revision 2 behaves in functional operation
+at every port as revision 1, except that CAPABILITY.REVISION reads 2 and that a STATUS
+write with bit 6 at 1 clears a bit that is already 0. The ranks, takes, segments and their
+cycle timing are those of revision 1, and so are the scan chains' order and length. A
+value of AGED set while AGE_LIMIT was above 0 stays until it is cleared, as the cases
+above give. In scan capture (test_mode at 1, scan_en at 0) three flops that held constants
+in revision 1 take their functional inputs, so test patterns made for revision 1 must be
+made again.
