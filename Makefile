@@ -544,16 +544,15 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.inputs
 	grep -E "^METAL [0-9c]" $(FLOW_DIR)/metal_eco.log
 	cat $(FLOW_DIR)/reports/clocks_final.txt $(FLOW_DIR)/reports/stage_metal.txt
 
-# Setup at the slow corner and hold at the fast one, each with its own rules, on every pin that the
-# change joined, before and after it.
+# Setup at the slow corner and hold at the fast one, each with its own rules, before and after the
+# change: on every pin that the change joined, and over the other loads of every net that it taps.
 $(eval $(call digest,$(FLOW_DIR)/slack_change.inputs,$(FLOW_DIR)/final.def flow/metal_slack.tcl $(METAL_HOOKS) flow/metal_legs.py))
 $(FLOW_DIR)/reports/change_slack.txt: $(FLOW_DIR)/slack_change.inputs
-	sed -n 's/^connect \([^ ]*\) \([^ ]*\) .*/\1 \2/p' $(FLOW_DIR)/plan.txt > $(FLOW_DIR)/change_pins.txt
 	for corner in slow fast; do \
 		for layout in drop metal; do \
 			odb=$$( [ $$layout = drop ] && echo $(DROP_FLOW_DIR)/final.odb || echo $(FLOW_DIR)/final.odb ); \
 			$(METAL_ENV) ODB=$$odb CORNER=$$corner RCX_RULES=$$( [ $$corner = slow ] && echo $(RCX_RULES_slow) || echo $(RCX_RULES_fast) ) \
-				PINS=$(FLOW_DIR)/change_pins.txt OUT=$(FLOW_DIR)/slack_$${layout}_$$corner.txt \
+				PATTERN='*' OUT=$(FLOW_DIR)/slack_$${layout}_$$corner.txt \
 				$(LAYOUT_RUN) flow/metal_slack.tcl > $(FLOW_DIR)/slack_$${layout}_$$corner.log 2>&1 || (tail -20 $(FLOW_DIR)/slack_$${layout}_$$corner.log; exit 1); \
 		done; \
 	done

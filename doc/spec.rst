@@ -952,59 +952,195 @@ which the simulation shows leaves every other address's value as it was.
 Legs and timing
 ~~~~~~~~~~~~~~~
 
-Each leg's length below is the routed length of its net after the change (run M2). Setup
-is at ss with the maximum extraction rules, hold at ff with the minimum ones, both from
-the flow's own extraction, before and after the change. Sign-off's figures for the whole
-design are in runs/revision-2.rst.
+Every figure below is from run M2 (runs/revision-2.rst) and is rebuilt by make REV=metal
+into reports/change_slack.txt. Lengths are routed, and a load is the wire at 0.191 fF per
+micron (Spare cells) with the pins at its end, against the driver's maximum capacitance
+at ss. Setup is at ss with the maximum extraction rules, hold at ff with the minimum
+ones, both from the flow's own extraction of the layout before and after the change.
+Sign-off's figures for the whole design are in runs/revision-2.rst.
 
-.. list-table::
+.. list-table:: Nets that the change makes or extends
    :header-rows: 1
 
    * - Net
-     - From, to
-     - Routed
-     - Setup before, after
-     - Hold after
-   * - metal_aged_set_n
-     - spare_9 nand0 to spare_10 nand0
-     - 421 um
-     - new, 1.932 ns at the flag
-     - 0.698 ns
+     - Driver, loads
+     - Routed before, after
+     - Load against the driver's limit
+   * - u_order._02458_ (publish)
+     - and4b_2; seven loads and spare_26 flop D
+     - 610, 820 um
+     - 176 of 188 fF (94%)
+   * - scan_link_76873 (publish_seen)
+     - spare_26 flop Q; its scan successor and spare_18 mux S
+     - 3, 423 um
+     - 86 of 115 fF (74%)
+   * - u_order.best_all_key[15]
+     - sdfxtp_1 Q; two compare gates and spare_18 mux A1
+     - 17, 260 um
+     - 55 of 103 fF (54%)
+   * - scan_link_76777 (offer_fresh)
+     - spare_18 flop Q; its scan successor and the mux's A0
+     - 18, 27 um
+     - 9 of 115 fF
    * - metal_offer_fresh
-     - spare_18 mux to its flop and to spare_9
-     - 410 um
-     - new, 7.948 ns
-     - 0.493 ns
-   * - metal_status_aged_n, metal_status_aged
-     - spare_10 nand1 to spare_11 to spare_12
-     - 456 and 459 um
-     - bit 6's NAND2 input 2.495 to 0.886 ns
-     - 0.975 ns
+     - spare_18 mux; its flop D and spare_9 inv0
+     - new, 410 um
+     - 84 of 187 fF (45%)
+   * - metal_offer_aged
+     - spare_9 inv0; spare_9 nand0 B
+     - new, 3 um
+     - 5 of 210 fF
+   * - net6802 (take)
+     - inv_2; nine merge engine loads and spare_9 nand0 A
+     - 313, 536 um
+     - 128 of 210 fF (61%)
+   * - metal_aged_set_n
+     - spare_9 nand0; spare_10 nand0 B
+     - new, 421 um
+     - 85 of 184 fF (46%)
+   * - u_regs._0628_ (clear, inverted)
+     - nand2_1; three flag gates, one more load and spare_10 oai A1
+     - 124, 320 um
+     - 71 of 93 fF (76%)
+   * - net705 (wdata[6], inverted)
+     - inv_2; three loads and spare_10 oai A2
+     - 388, 382 um
+     - 84 of 210 fF (40%)
+   * - scan_link_76681 (aged_flag)
+     - spare_10 flop Q; its scan successor, spare_10 oai B1 and nand1 B
+     - 12, 24 um
+     - 15 of 115 fF
+   * - metal_aged_keep_n, metal_aged_next
+     - spare_10 oai and nand0, within the cluster
+     - new, 8 and 18 um
+     - 6 of 82 fF, 5 of 184 fF
+   * - u_regs._0153_ (STATUS read)
+     - and3b_2; ten loads and spare_10 nand1 A
+     - 228, 272 um
+     - 80 of 194 fF (41%)
+   * - metal_status_aged_n
+     - spare_10 nand1; spare_11 inv0
+     - new, 456 um
+     - 92 of 184 fF (50%)
+   * - metal_status_aged
+     - spare_11 inv0; spare_12 aoi B1
+     - new, 459 um
+     - 92 of 210 fF (44%)
+   * - u_regs._0133_, net4780 (bit 6's NAND2 inputs)
+     - inv_6 and buf_4; 21 and 2 former loads and spare_12 aoi A1, A2
+     - 832, 869 um and 884, 991 um
+     - 220 of 502 fF, 199 of 353 fF
+   * - metal_status_term
+     - spare_12 aoi; u_regs._0862_ C, which u_regs._0232_ fed before
+     - new, 78 um
+     - 20 of 78 fF (25%)
+   * - u_regs._0165_ (CAPABILITY, inverted)
+     - nand2_2; four former loads and spare_10 inv0, no longer u_regs._0933_ B1
+     - 396, 389 um
+     - 87 of 184 fF (47%)
+   * - u_regs._0085_ (write_q, inverted)
+     - inv_1; five loads and spare_10 aoi A2
+     - 265, 367 um
+     - 85 of 115 fF (73%)
+   * - u_regs._0322_ (bit 17's former input)
+     - a22o_1; spare_10 aoi B1 alone
+     - 225, 25 um
+     - 9 of 100 fF
+   * - metal_revision_n, metal_capability
+     - spare_10 aoi and inv0, within the cluster
+     - new, 5 and 2 um
+     - under 5 fF
    * - metal_revision
-     - spare_10 inv1 to u_regs._0942_ C1
-     - 162 um
-     - 2.482 to 2.304 ns
-     - 0.738 ns
+     - spare_10 inv1; u_regs._0942_ C1
+     - new, 162 um
+     - 33 of 210 fF (16%)
    * - spare_9_hi
-     - tie to u_regs._0933_ B1
-     - 220 um
-     - 0.926 ns before, a constant after
+     - tie HI; spare_9 inputs and u_regs._0933_ B1
+     - 26, 220 um
      - a constant
-   * - taps
-     - take 231 um, publish 214 um, key bit 233 um, read 49 um, clear 174 um, wdata[6]
-       84 um, capability 108 um, write_q 99 um
-     -
-     - every tap keeps its slack within the figures above
-     -
+
+The tightest is the publish net, whose and4b_2 now drives 820 um, 94% of its limit by
+this estimate. Sign-off's electrical check, which reads the extracted load, passed it in
+the sign-off run of M2.
+The nets over 400 um each carry a bridge where the router needed one against the antenna
+rule.
+
+.. list-table:: Existing paths through each tapped net, worst over the net's former loads
+   :header-rows: 1
+
+   * - Tapped net
+     - Setup at ss, before and after
+     - Hold at ff, before and after
+   * - net6802 (take)
+     - 2.964, 1.932 ns
+     - 0.712, 0.768 ns
+   * - u_order._02458_ (publish)
+     - 6.154, 5.842 ns
+     - 0.695, 0.696 ns
+   * - u_order.best_all_key[15]
+     - 7.051, 6.146 ns
+     - 0.217, 0.403 ns
+   * - u_regs._0153_ (STATUS read)
+     - 2.175, 0.886 ns
+     - 1.276, 1.296 ns
+   * - u_regs._0628_ (clear, inverted)
+     - 1.866, 0.905 ns
+     - 0.914, 1.108 ns
+   * - net705 (wdata[6], inverted)
+     - 6.242, 6.167 ns
+     - 1.282, 1.274 ns
+   * - u_regs._0165_ (CAPABILITY, inverted)
+     - 0.926, 1.125 ns
+     - 1.524, 1.530 ns
+   * - u_regs._0085_ (write_q, inverted)
+     - 2.368, 2.002 ns
+     - 1.224, 1.304 ns
+   * - u_regs._0133_, net4780 (bit 6's NAND2 inputs)
+     - 1.074, 1.010 ns and 8.104, 7.650 ns
+     - 1.021, 1.023 ns and 0.745, 0.777 ns
+   * - u_regs._0322_ (bit 17's former input)
+     - 2.482, 2.304 ns
+     - 0.757, 0.738 ns
+   * - spare flops' Q (publish_seen, offer_fresh, aged_flag)
+     - 10.887, 7.948; 11.267, 9.034; 11.372, 7.386 ns
+     - 0.338, 0.577; 0.159, 0.176; 0.255, 0.310 ns
+
+.. list-table:: The new paths' ends
+   :header-rows: 1
+
+   * - End
+     - Setup at ss
+     - Hold at ff
+   * - publish_seen (spare_26 flop D)
+     - 7.880 ns
+     - 0.696 ns
+   * - offer_fresh (spare_18 flop D)
+     - 9.014 ns
+     - 0.493 ns
+   * - aged_flag (spare_10 flop D), from the take
+     - 1.932 ns
+     - 0.310 ns
+   * - bit 6 (u_regs._0862_ C), from the STATUS decode
+     - 0.886 ns (2.495 before)
+     - 0.975 ns
+   * - bit 17 (u_regs._0942_ C1)
+     - 2.304 ns (2.482 before)
+     - 0.738 ns
 
 The STATUS term joins the register file's read path, the drop's worst path family. The
 decode arrives at 11.65 ns and crosses 900 um to bit 6 through one repeater, so that input
-falls from 2.495 to 0.886 ns. The worst input of bit 6's last gate keeps its 0.575 ns.
-The set term arrives at the flag with 1.93 ns to spare, after the late take. Hold at ff
-stays above 0.3 ns on every new path. The first trial of the plan (run M1) joined bit 17's
-term to an input three levels from the flop, with 0.988 ns, and missed setup by 0.361 ns,
-since the o21ai_1 that drove that input then drove a 160 um leg. The plan has searched
-six levels since, and takes the input with the most slack.
+falls from 2.495 to 0.886 ns. The worst input of bit 6's last gate, which the change does
+not touch, stays at 0.58 ns. The take's copy loses 1.03 ns to its new leg and keeps 1.93 ns,
+and the flags' clear loses 0.96 ns and keeps 0.91 ns. Bit 17's input keeps most of its slack
+because its former net ran 225 um from its gate, and after the change that gate drives 25
+um to the cluster while an inv_2 drives the 162 um to C1. The design's worst setup in this
+extraction is 0.337 ns after the change, 0.339 ns before. Hold at ff stays above 0.15 ns
+everywhere the change reaches.
+
+The first trial of the plan (run M1) joined bit 17's term to an input three levels from the
+flop, with 0.988 ns, and missed setup by 0.361 ns, since the o21ai_1 that drove that input
+then drove a 160 um leg. The plan has searched six levels since, and takes the input with
+the most slack.
 
 Ties and spare flops
 ~~~~~~~~~~~~~~~~~~~~

@@ -120,6 +120,25 @@ def main():
         layers = " ".join(f"{layer} {value:.0f}" for layer, value in sorted(length_after.items()))
         lines.append(f"{net:28s} {sum(length_before.values()):17.1f} {sum(length_after.values()):16.1f}  {layers}")
 
+    # TAPS
+    # The worst slack over the loads that each tapped net had before the change, which the new leg
+    # may slow.
+    def worst(slack, pins, column):
+        values = [slack[pin][column] for pin in pins if pin in slack and slack[pin][column] not in ("inf", "Inf")]
+        return min(values, key=float) if values else "-"
+
+    lines.append("")
+    lines.append(f"{'tapped net':28s} {'loads':>5s} {'setup ss before':>15s} {'after':>7s} {'hold ff before':>15s} {'after':>7s}")
+    for net in sorted(planned):
+        if net.startswith("metal_") or net not in before_nets:
+            continue
+        old_loads = [f"{inst}/{pin}" for inst, pin in connections(before_nets[net])
+                     if inst != "PIN" and (inst, pin, net) not in [tuple(edit) for edit in edits]]
+        if not old_loads:
+            continue
+        lines.append(f"{net:28s} {len(old_loads):5d} {worst(slow_before, old_loads, 0):>15s} {worst(slow_after, old_loads, 0):>7s} "
+                     f"{worst(fast_before, old_loads, 1):>15s} {worst(fast_after, old_loads, 1):>7s}")
+
     # SLACK
     lines.append("")
     lines.append(f"{'pin':34s} {'net':26s} {'setup ss before':>15s} {'after':>7s} {'hold ff before':>15s} {'after':>7s}")

@@ -15,7 +15,7 @@ define_process_corner -ext_model_index 0 $corner
 extract_for_timing_with $::env(RCX_RULES)
 
 # PINS
-# The input pins of the cells named by the pattern, or those listed in a file.
+# The signal pins of the cells named by the pattern, or those listed in a file.
 set pins {}
 if {[info exists ::env(PINS)]} {
     set file [open $::env(PINS)]
@@ -27,7 +27,7 @@ if {[info exists ::env(PINS)]} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match $::env(PATTERN) [$inst getName]]} continue
         foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] ne "SIGNAL" || [$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+            if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
             lappend pins [$inst getName]/[[$iterm getMTerm] getName]
         }
     }
