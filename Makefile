@@ -213,7 +213,7 @@ CHECK_FLOORPLAN = python3 flow/check_floorplan.py --settings flow/settings.tcl -
 # The synthesized netlist and the macros against the core (44%), the layout's cells, taps and macros
 # against the same core (48% at most), and the cell count against the planned 36,000.
 UTILIZATION = python3 checks/utilization.py --netlist $(SYNTH_DIR)/netlist.v --counts $(SYNTH_DIR)/counts.tsv \
-	--lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) $(if $(filter drop,$(REV)),--frozen-outline)
+	--lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) $(if $(filter drop metal,$(REV)),--frozen-outline)
 UTILIZATION_LAYOUT ?= $(FLOW_DIR)/placed.def
 .PHONY: utilization utilization-bad
 
@@ -681,16 +681,18 @@ OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad utilization utilizat
 .PHONY: signoff signoff-rev
 
 # Every revision. The base's layout is finished first, since the drop starts from its floorplan and
-# is compared with its finished layout. The base's and the drop's sign-off runs then go side by side,
-# and revision 2's starts as soon as the drop's layout is finished, since it is made on that layout.
-# Each run has its log and leaves its exit status in a file.
+# is compared with its finished layout. The base's and the drop's sign-off runs then go side by side.
+# Revision 2 is made on the drop's finished layout, and its run starts once that layout and the
+# base's run are done, so that no more than two sign-off runs share the memory. Each run has its
+# log and leaves its exit status in a file.
 signoff:
 	failed=""; \
 	$(MAKE) --no-print-directory REV=base $(BASE_FLOW_DIR)/final.def $(BASE_FLOW_DIR)/final.gds || failed="$$failed base-layout"; \
 	rm -f $(BUILD)/signoff_base.rc $(BUILD)/signoff_drop.rc $(BUILD)/signoff_metal.rc; \
 	( $(MAKE) --no-print-directory REV=base signoff-rev > $(BUILD)/signoff_base.log 2>&1; echo $$? > $(BUILD)/signoff_base.rc ) & \
 	( $(MAKE) --no-print-directory REV=drop $(DROP_FLOW_DIR)/final.def $(DROP_FLOW_DIR)/final.gds > $(BUILD)/signoff_drop.log 2>&1; \
-		( $(MAKE) --no-print-directory REV=metal signoff-rev > $(BUILD)/signoff_metal.log 2>&1; echo $$? > $(BUILD)/signoff_metal.rc ) & \
+		( while [ ! -f $(BUILD)/signoff_base.rc ]; do sleep 20; done; \
+		  $(MAKE) --no-print-directory REV=metal signoff-rev > $(BUILD)/signoff_metal.log 2>&1; echo $$? > $(BUILD)/signoff_metal.rc ) & \
 		$(MAKE) --no-print-directory REV=drop signoff-rev >> $(BUILD)/signoff_drop.log 2>&1; echo $$? > $(BUILD)/signoff_drop.rc; \
 		wait ) & \
 	wait; \
