@@ -318,8 +318,9 @@ spare-check-bad: $(FLOW_DIR)/final.def $(SRAM_LEFS) $(foreach case,$(SPARE_CASES
 	grep -x "FAIL output: spare_3: spare output spare_3_nand0 Y drives net srv_valid: port srv_valid, .*" $(SPARE_BAD)/wired.log
 	grep -x "FAIL place: spare_3: spare_3_[a-z0-9]* at .* from its planned (.*), over 20" $(SPARE_BAD)/moved.log | wc -l | grep -qx 12
 	grep "^spare check: failed" $(SPARE_BAD)/removed.log $(SPARE_BAD)/wired.log $(SPARE_BAD)/moved.log
-	$(if $(filter metal,$(REV)),grep -x "FAIL used: spare_9: spare_9_nand0 B is on no net, planned metal_offer_aged" $(SPARE_BAD)/used_elsewhere.log)
-	$(if $(filter metal,$(REV)),grep -x "FAIL used: net metal_offer_aged reaches spare_9_nand1 B, which the plan does not put on it" $(SPARE_BAD)/used_elsewhere.log)
+	if [ $(REV) = metal ]; then \
+		grep -x "FAIL used: spare_9: spare_9_nand0 B is on no net, planned metal_offer_aged" $(SPARE_BAD)/used_elsewhere.log && \
+		grep -x "FAIL used: net metal_offer_aged reaches spare_9_nand1 B, which the plan does not put on it" $(SPARE_BAD)/used_elsewhere.log; fi
 
 # MUTANT SURVIVORS
 # Survivors 0, 7, 26 and 27 of the sign-off mutant check, decided by enumeration or by proofs on the unit
