@@ -545,6 +545,13 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.inputs
 	grep -E "^METAL [0-9c]" $(FLOW_DIR)/metal_eco.log
 	cat $(FLOW_DIR)/reports/clocks_final.txt $(FLOW_DIR)/reports/stage_metal.txt
 
+# The change's picture: its new nets and used spares over the drop's cells.
+$(eval $(call digest,$(FLOW_DIR)/change_picture.inputs,$(FLOW_DIR)/final.def flow/picture_change.tcl))
+$(FLOW_DIR)/change.png: $(FLOW_DIR)/change_picture.inputs
+	$(FLOW_ENV) DEF=$(FLOW_DIR)/final.def IMAGE=$@ RESOLUTION=2.0 \
+		USED="$$(sed -n 's/^connect \(spare_[^ ]*\) .*/\1/p' $(FLOW_DIR)/plan.txt | sort -u | tr '\n' ' ')" \
+		$(PICTURE_RUN) flow/picture_change.tcl > $(FLOW_DIR)/picture_change.log 2>&1 || (tail -20 $(FLOW_DIR)/picture_change.log; exit 1)
+
 # Setup at the slow corner and hold at the fast one, each with its own rules, before and after the
 # change: on every pin that the change joined, and over the other loads of every net that it taps.
 $(eval $(call digest,$(FLOW_DIR)/slack_change.inputs,$(FLOW_DIR)/final.def flow/metal_slack.tcl $(METAL_HOOKS) flow/metal_legs.py))
@@ -704,7 +711,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
 
 signoff-rev: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_antenna.txt $(FLOW_DIR)/final.png \
-	$(if $(filter metal,$(REV)),$(FLOW_DIR)/reports/change_slack.txt)
+	$(if $(filter metal,$(REV)),$(FLOW_DIR)/reports/change_slack.txt $(FLOW_DIR)/change.png)
 	failed=""; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check UTILIZATION_LAYOUT=$(FLOW_DIR)/final.def || failed="$$failed $$check"; \

@@ -459,8 +459,9 @@ Hand-off views
 --------------
 
 make handoff writes the views of each revision from its finished layout, the base's to
-build/handoff and the final drop's to build/drop/handoff. It then checks them against the
-layout and reads each mode's constraints alone on the hand-off netlist.
+build/handoff, the final drop's to build/drop/handoff and revision 2's to
+build/metal/handoff. It then checks them against the layout and reads each mode's
+constraints alone on the hand-off netlist.
 
 .. list-table::
    :header-rows: 1
@@ -503,8 +504,8 @@ Note the following when using them:
 - The hand-off constraints count the budgets from the clock ports. For that they add the
   mean insertion delay of the hand-off session's own extraction, which each file states
   in a comment.
-- Both revisions are the cell tsg_top with the same abstract, so a chip holds one of
-  them, never both.
+- Every revision is the cell tsg_top with the same abstract, so a chip holds one of
+  them, never two.
 
 Revisions
 ---------
@@ -523,3 +524,34 @@ passed over a firmware-set number of times. It has three new registers for them.
 The drop's timing model has arcs for srv_pos[11:9], which the base's lacks. Its sign-off
 figures in R3 were setup +0.396 ns and hold +0.090 ns against the base's +0.422 ns and
 +0.118 ns, at 47.90% utilization against 47.42%.
+
+Revision 2
+~~~~~~~~~~
+
+Revision 2 is a metal-only change of the final drop. It adds STATUS.AGED (bit 6), which a
+take of a command that its rank found aged sets and a write of 1 clears, and
+CAPABILITY.REVISION reads 2 (the interface notes, Revision 2). Nothing else changes at
+the ports, and with AGE_LIMIT at 0 it behaves as revision 1 in functional operation.
+
+It is made on the drop's finished database by make REV=metal, which rewires 14 spare cells
+of six clusters (spare_9, 10, 11, 12, 18 and 26) and routes the changed nets again. No cell
+is added, removed, moved or resized, fill and decap included, so the cells, their places,
+the outline, the pins and the grid are the drop's, and utilization is the drop's 47.90%.
+The three used spare flops keep their places in the scan chains, so the chain order file is
+the drop's. In scan capture they now take functional inputs, so test patterns made for the
+drop must be made again for revision 2.
+
+make REV=metal gds-layers compares revision 2's GDS with the drop's, layer by layer. In run
+M2 these differ: mcon, met1, via, met2, via2, met3, via3 and met4. These are the same: nwell,
+dnwell, pwell, diff, tap, poly, licon1, li1, nsdm, psdm, npc, hvtp, the area and boundary
+layers, via4 and met5. A respin from revision 1's masks therefore needs new masks for mcon
+and met1 to met4 with their vias. mcon changes because the router reaches li1 pins through
+it.
+
+The views of revision 2 are the drop's with these differences: the netlists carry the
+rewired spares, the SPEF and timing models come from the changed routing, and the GDS
+differs in the layers above. The abstract LEF is the drop's. After the change 40 of the 46
+clusters are untouched and fully tied off; spare_10 keeps its two NOR gates, its XOR and
+its multiplexer, and the five other used clusters keep the cells that the specification's
+Revision 2 section does not name.
+

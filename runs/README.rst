@@ -189,6 +189,24 @@ their record.
      - not read
      - 0 and 0
      - 47.42% and 47.90% (47.904) utilization
+   * - revision 2 M1
+     - 9aa5387's stage with a three-level search, on R4's drop database
+     - metal-only change routed, flow slack
+     - -0.361 at bit 17 of the register file's read data (flow, sign-off's slow rules)
+     - not read
+     - not read
+     - 0 (incremental route)
+     - 0 router, 0 antenna
+     - 47.90%, no cell added, moved or removed
+   * - revision 2 M2
+     - 9aa5387 (six-level search), on R4's drop database; sign-off of revision 2 before its bench patch
+     - metal-only change routed, whole sign-off of revision 2
+     - +0.395 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     - 0 (incremental route)
+     - 0 router, 0 DRC, LVS clean
+     - 47.904% utilization, no cell added, moved, removed or resized; 224 nets rerouted
 
 Records
 -------
@@ -205,3 +223,4 @@ Records
    drop-layout
    release
    release-1.1
+   revision-2
