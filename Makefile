@@ -531,6 +531,7 @@ $(FLOW_DIR)/slack_drop.txt: $(FLOW_DIR)/slack_drop.inputs
 
 $(eval $(call digest,$(FLOW_DIR)/plan.inputs,$(FLOW_DIR)/slack_drop.txt $(SYNTH_DIR)/netlist.v flow/metal_plan.py flow/settings.tcl))
 $(FLOW_DIR)/plan.txt: $(FLOW_DIR)/plan.inputs
+	mkdir -p $(FLOW_DIR)/reports
 	python3 flow/metal_plan.py --netlist $(DROP_FLOW_DIR)/final.v --def $(DROP_FLOW_DIR)/final.def \
 		--spares $(DROP_FLOW_DIR)/reports/spare_plan.txt --target $(SYNTH_DIR)/netlist.v \
 		--liberty $(LIB_SLOW) $(foreach lib,$(SRAM_LIBS_SLOW),--liberty $(lib)) --lanes $(LANES) \
