@@ -69,7 +69,8 @@
       "+test=tables_errors",
       "+test=corners",
       "+test=penalties",
-      "+test=aging"
+      "+test=aging",
+      "+test=aged"
     ]
   },
   "spec": "doc/interface.rst",

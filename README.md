@@ -85,8 +85,9 @@ the content of its inputs changes.
 | flow/ | floorplan, grid, scan, placement, clock tree, routing, finishing and hand-off stages, with their checks |
 | checks/ | the project's own checks of the finished block |
 | tools/ | the synthesis script and the tool commands |
-| signoff/ | sign-off configuration of both revisions and the specification's locked limits |
+| signoff/ | sign-off configuration of the three revisions and the specification's locked limits |
 | eco/drop/ | the final drop's patches to the RTL, model and bench, and its design file |
+| eco/metal/ | revision 2's patches on top of the drop's, and its design file |
 | doc/ | specification, interface, plan review and integration notes |
 | runs/ | run table and run records |
 
