@@ -9,7 +9,8 @@ the recovered area of release 1.1 was read by one fresh reader against the requi
 against a later change made in metal alone, and its rows are R32 to R41 (R41 came from the
 implant listing of the first layout with decap). Revision 2's specification and its plan as a
 metal-only change were read by one fresh reader against the request and the requirements,
-and its rows are R42 to R48. Each row gives
+and its rows are R42 to R48. The testbench written from that specification found R49 to R51.
+Each row gives
 the failing case, its severity, the fix now in the specification, and the test or run
 that covers it. A cover marked "not yet run" has no result so far.
 
@@ -387,4 +388,27 @@ that covers it. A cover marked "not yet run" has no result so far.
      - minor
      - runs/revision-2.rst records them.
      - runs/revision-2.rst.
+   * - R49
+     - A take and a clearing write at one core edge leave AGED at 1, and a take and a read at
+       one edge return the earlier value, but a STATUS access is performed at any of about
+       18 core edges between reg_req and reg_ack, so no port sequence tells the same-edge
+       outcome from the write or read falling one edge later.
+     - minor
+     - None in the specification, which fixes the outcome for the design. The bench allows
+       either outcome inside an access's window and is exact outside it, so an RTL mutant
+       that swapped the set's and the clear's priority could survive the bench.
+     - Equivalence of the routed change with revision 2's RTL in sign-off; the bench's
+       sweeps of takes from 2 edges before to 20 after the request.
+   * - R50
+     - A clearing write cut by a register-port reset is performed once or not at all, with
+       no bound on the edge at which it may still be performed.
+     - minor
+     - None in the notes. The bench takes the write as done within 40 core cycles of the
+       cut, which the register file's single-edge write and the handshake give.
+     - The bench's 17 cut timings.
+   * - R51
+     - "The edge at which core_rst_n falls" is not defined for a fall between two core edges.
+     - minor
+     - The reset is asynchronous, so the fall wins over a take at the next edge.
+     - The bench's falls 0.3 ns before, at and after the take's edge, and a cycle later.
 
