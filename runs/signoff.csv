@@ -41,3 +41,24 @@ tsg-drop,setup_slack_ns,0.395501
 tsg-drop,synth_cells,35984
 tsg-drop,timed_endpoints,31962
 tsg-drop,wire_length_um,4.30477e+06
+tsg-metal,bench_lanes,6
+tsg-metal,bench_rerank_cycles,15
+tsg-metal,bench_rerank_passes,6
+tsg-metal,bench_track_segment_rate,1
+tsg-metal,bench_track_segments,2827
+tsg-metal,cell_area_um2,473005
+tsg-metal,core_area_um2,4.4593e+06
+tsg-metal,die_area_um2,4.50291e+06
+tsg-metal,excepted_endpoints,3076
+tsg-metal,exceptions,10
+tsg-metal,hold_slack_ns,0.090132
+tsg-metal,max_delays_ns,53.333
+tsg-metal,period_ns,13.333
+tsg-metal,power_mw,76.2091
+tsg-metal,rerank_margin_cycles,0
+tsg-metal,rerank_passes_cover_queue,36
+tsg-metal,rerank_passes_minimal,30
+tsg-metal,setup_slack_ns,0.394635
+tsg-metal,synth_cells,36020
+tsg-metal,timed_endpoints,31968
+tsg-metal,wire_length_um,4.30838e+06
