@@ -541,8 +541,8 @@ The three used spare flops keep their places in the scan chains, so the chain or
 the drop's. In scan capture they now take functional inputs, so test patterns made for the
 drop must be made again for revision 2.
 
-make REV=metal gds-layers compares revision 2's GDS with the drop's, layer by layer. In run
-M2 these differ: mcon, met1, via, met2, via2, met3, via3 and met4. These are the same: nwell,
+make REV=metal gds-layers compares revision 2's GDS with the drop's, layer by layer. In runs
+M2, R5 and R6 these differ: mcon, met1, via, met2, via2, met3, via3 and met4. These are the same: nwell,
 dnwell, pwell, diff, tap, poly, licon1, li1, nsdm, psdm, npc, hvtp, the area and boundary
 layers, via4 and met5. A respin from revision 1's masks therefore needs new masks for mcon
 and met1 to met4 with their vias. mcon changes because the router reaches li1 pins through

@@ -3,10 +3,11 @@ Runs
 
 Each row is one run of the flow. Its record, where it decided something, follows the
 table. Timing is setup at ss_100C_1v60 with 5% derates and 0.4 ns uncertainty, and clocks
-are ideal before the clock tree. runs/signoff.csv holds the figures of both variants
-from the release run R3 (release 1.1), written by the sign-off command's record option
-(``SIGNOFF_FLAGS=--record``). Later whole runs are held within 2% of them, and R4 gave
-the same figures to the digits kept. The routing runs' earlier rows (R0 to R8, R10) are in
+are ideal before the clock tree. runs/signoff.csv holds the figures of the base and the
+drop from the release run R3 (release 1.1) and those of revision 2 from R5 (release 1.2),
+written by the sign-off command's record option (``SIGNOFF_FLAGS=--record``). Later whole
+runs are held within 2% of them. R4 gave the same figures as R3 to the digits kept, and
+R5 and R6 gave the same figures for all three revisions. The routing runs' earlier rows (R0 to R8, R10) are in
 their record.
 
 .. list-table::
@@ -207,6 +208,24 @@ their record.
      - 0 (incremental route)
      - 0 router, 0 DRC, LVS clean
      - 47.904% utilization, no cell added, moved, removed or resized; 224 nets rerouted
+   * - release 1.2 R5
+     - 4397052, clean clone, make signoff with --record
+     - GDS, SIGNOFF PASS of base, drop and revision 2, own checks, both frozen checks
+     - base +0.422, drop +0.396, revision 2 +0.395
+     - 0
+     - base +0.118, drop +0.090, revision 2 +0.090
+     - not read
+     - 0, 0 and 0
+     - 47.42%, 47.90% and 47.90% (47.904) utilization
+   * - release 1.2 R6
+     - 3bf6264 (4397052's design and scripts), clean clone, make signoff with --record, then the release run of revision 2
+     - GDS, SIGNOFF PASS of the three revisions, own checks, both frozen checks, release run
+     - base +0.422, drop +0.396, revision 2 +0.395
+     - 0
+     - base +0.118, drop +0.090, revision 2 +0.090
+     - not read
+     - 0, 0 and 0
+     - 47.42%, 47.90% and 47.90% (47.904) utilization
 
 Records
 -------
