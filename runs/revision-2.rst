@@ -280,6 +280,14 @@ the change in green over the drop's cells, with every spare cluster in magenta
 
 .. image:: change-metal.png
 
+The release run followed on R6's build, with the release bars and the record compared
+with runs/signoff.csv (28 minutes)::
+
+    signoff run signoff/tsg.toml -D rev=metal --release -j 6 --out build/metal/signoff/release-metal
+    PASS  frozen       5 of 5 items passed
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS tsg-metal: 31 passed; not applicable: rebuilt, levels, faults
+
 Not checked: the survivors of the mutant check (0, 7, 26 and 27, and control mutant 94)
 were not decided on revision 2's RTL in these runs, and the AGED flag's definition in the
 one corner of review row R42 awaits the customer's confirmation.
