@@ -323,21 +323,26 @@ spare-check-bad: $(FLOW_DIR)/final.def $(SRAM_LEFS) $(foreach case,$(SPARE_CASES
 		grep -x "FAIL used: net metal_offer_aged reaches spare_9_nand1 B, which the plan does not put on it" $(SPARE_BAD)/used_elsewhere.log; fi
 
 # MUTANT SURVIVORS
-# Survivors 0, 7, 26 and 27 of the sign-off mutant check, decided by enumeration or by proofs on the unit
-# and a copy with the mutant. The same checks on mutants that the bench catches must fail.
-SURVIVORS = taskset -c $(PIN_CPUS) python3 checks/survivors/survivors.py --build $(CHECKS_DIR)/survivors
+# Survivors of the sign-off mutant check, decided by enumeration or by proofs on the unit and a copy
+# with the mutant: 0, 7, 26 and 27 in the base and in revision 2 (REV=metal), each on its revision's
+# RTL. The same checks on mutants that the revision's bench catches must all fail.
+SURVIVOR_CHECKS_base := 4
+SURVIVOR_CHECKS_metal := 4
+SURVIVORS = taskset -c $(PIN_CPUS) python3 checks/survivors/survivors.py --rev $(REV) --build $(CHECKS_DIR)/survivors
 .PHONY: survivors survivors-bad
 
 survivors: $(RTL_FILES)
+	$(if $(SURVIVOR_CHECKS_$(REV)),,$(error the survivor checks have no table for REV=$(REV)))
 	mkdir -p $(CHECKS_DIR)
 	$(SURVIVORS) > $(CHECKS_DIR)/survivors.log 2>&1 || (cat $(CHECKS_DIR)/survivors.log; exit 1)
-	tail -1 $(CHECKS_DIR)/survivors.log
+	grep -E "^$(SURVIVOR_CHECKS_$(REV)) passed, 0 failed$$" $(CHECKS_DIR)/survivors.log
 
 survivors-bad: $(RTL_FILES)
+	$(if $(SURVIVOR_CHECKS_$(REV)),,$(error the survivor checks have no table for REV=$(REV)))
 	mkdir -p $(CHECKS_DIR)
 	if $(SURVIVORS) --bad > $(CHECKS_DIR)/survivors_bad.log 2>&1; then \
 		echo "the survivor checks passed mutants that the bench catches"; exit 1; fi
-	grep -E "^0 passed, 4 failed$$" $(CHECKS_DIR)/survivors_bad.log
+	grep -E "^0 passed, $(SURVIVOR_CHECKS_$(REV)) failed$$" $(CHECKS_DIR)/survivors_bad.log
 
 # AREA GROWTH
 # The layout's growth over the synthesized netlist, item by item, from the database of every stage.

@@ -18,20 +18,30 @@ INDUCTION_SECONDS = 300
 WITNESS_SECONDS = 240
 
 
+# REVISIONS
+# The base's RTL is committed. The later revisions' RTL is the patched copy that make
+# writes (make REV=drop drop-sources, make REV=metal metal-sources).
+REVISIONS = {"base": "rtl", "drop": "build/drop/rtl", "metal": "build/metal/rtl"}
+
+
+# A mutation names its file inside the revision's RTL folder. Further edits at other
+# lines of the same file make up a change that one line cannot hold.
 class Mutation:
-    def __init__(self, number, path, line, old, new):
+    def __init__(self, number, path, line, old, new, more=()):
         self.number = number
         self.path = path
         self.line = line
         self.old = old
         self.new = new
+        self.edits = [(line, old, new)] + list(more)
 
-    def apply(self, text):
+    def apply(self, text, where):
         lines = text.split("\n")
-        found = lines[self.line - 1]
-        if found.count(self.old) != 1:
-            raise SystemExit(f"{self.path}:{self.line} no longer holds '{self.old}' exactly once: {found.strip()}")
-        lines[self.line - 1] = found.replace(self.old, self.new)
+        for line, old, new in self.edits:
+            found = lines[line - 1] if line <= len(lines) else ""
+            if found.count(old) != 1:
+                raise SystemExit(f"{where}:{line} no longer holds '{old}' exactly once: {found.strip()}")
+            lines[line - 1] = found.replace(old, new)
         return "\n".join(lines)
 
 
@@ -43,37 +53,64 @@ class Mutation:
 # input (prefix free_) and the unmutated copy's outputs (prefix gold_). Probes name
 # nets inside either copy (prefix g_ or m_) for assumptions, lemmas and the witness.
 # The witness is a divergence inside the pair that must be reachable, so that a proof
-# is not vacuous.
+# is not vacuous. Each revision that a survivor is checked in gives its mutation and a
+# mutant that its own bench catches (bad), from its own mutants.csv, and may override
+# other keys where its RTL differs.
+SLIP_END = Mutation(7, "tsg_merge.v", 392, "(slip_at <= end_position[11:0])", "1'b1")
+SLIP_END_BAD = Mutation(93, "tsg_merge.v", 397, "slip_valid & slip_le_end &", "1'b1 &")
+
+SECOND_BEST_PROBES = [
+    "offer_valid", "offer_tag", "offer_taken", "minimum_valid", "minimum_pass",
+    "minimum_other_found", "minimum_other_lane", "best_other_found", "best_other_tag",
+    "best_all_found", "best_all_tag",
+]
+
 SURVIVORS = {
     "wedge-multiple": {
         "method": "enumeration",
-        "mutation": Mutation(0, "rtl/tsg_order.v", 185, "product[12:0];",
-                             "product[12:0] | ((k == 17) ? 13'h0800 : 13'h0000);"),
-        "bad": Mutation(29, "rtl/tsg_order.v", 181, "k * wedges;",
-                        "(k * wedges) ^ ((k == 28) ? 14'h0020 : 14'h0000);"),
         "module": "tsg_order",
         "parameters": {"LANES": 6},
         "lanes": True,
+        # the generate block whose registers the enumeration compares
+        "block": "multiple",
+        "base": {
+            "mutation": Mutation(0, "tsg_order.v", 185, "product[12:0];",
+                                 "product[12:0] | ((k == 17) ? 13'h0800 : 13'h0000);"),
+            "bad": Mutation(29, "tsg_order.v", 181, "k * wedges;",
+                            "(k * wedges) ^ ((k == 28) ? 14'h0020 : 14'h0000);"),
+        },
+        "metal": {
+            "mutation": Mutation(0, "tsg_order.v", 195, "product[12:0];",
+                                 "product[12:0] | ((k == 17) ? 13'h0800 : 13'h0000);"),
+            # No caught mutant of this draw lies in the multiples, so this one fails
+            # the check's own condition that the mutant is inside the block.
+            "bad": Mutation(29, "tsg_order.v", 126, "curve_write & (curve_index == 2 * k + 1)",
+                            "(curve_write ^ (k == 4)) & (curve_index == 2 * k + 1)"),
+        },
     },
     "target-wedge": {
         "method": "proof",
-        "mutation": Mutation(26, "rtl/tsg_xlate.v", 403, "& ~divide_start &", "& 1'b1 &"),
-        "bad": Mutation(21, "rtl/tsg_xlate.v", 404, "divide_quotient[8:0];",
-                        "divide_quotient[8:0] | 9'h020;"),
         "module": "tsg_xlate",
-        "parts": ["rtl/tsg_divider.v"],
+        "parts": ["tsg_divider.v"],
         "qualified": {
             # the target table loads the insert fields only with insert_valid
             "insert_wedge": "insert_valid",
         },
         "probes": {"target_wedge": "target_wedge"},
         "witness": "g_target_wedge != m_target_wedge",
+        "base": {
+            "mutation": Mutation(26, "tsg_xlate.v", 403, "& ~divide_start &", "& 1'b1 &"),
+            "bad": Mutation(21, "tsg_xlate.v", 404, "divide_quotient[8:0];",
+                            "divide_quotient[8:0] | 9'h020;"),
+        },
+        "metal": {
+            "mutation": Mutation(26, "tsg_xlate.v", 404, "& ~divide_start &", "& 1'b1 &"),
+            "bad": Mutation(23, "tsg_xlate.v", 405, "divide_quotient[8:0];",
+                            "divide_quotient[8:0] | 9'h020;"),
+        },
     },
     "second-best": {
         "method": "proof",
-        "mutation": Mutation(27, "rtl/tsg_order.v", 489, "if (best_live) begin",
-                             "if (!best_live) best_other_tag[0] <= 1'b1; if (best_live) begin"),
-        "bad": Mutation(16, "rtl/tsg_order.v", 397, "(&beats_all);", "(&beats_all) & (i != 5);"),
         "module": "tsg_order",
         "parameters": {"LANES": 6},
         "lanes": True,
@@ -87,27 +124,49 @@ SURVIVORS = {
             # the WEDGES register holds 128 to 512
             "wedges": "(free_wedges >= 10'd128 && free_wedges <= 10'd512) ? free_wedges : 10'd400",
         },
-        "probes": {name: name for name in [
-            "offer_valid", "offer_tag", "offer_taken", "minimum_valid", "minimum_pass",
-            "minimum_other_found", "minimum_other_cost", "minimum_other_lane",
-            "best_other_found", "best_other_cost", "best_other_tag",
-            "best_all_found", "best_all_cost", "best_all_tag",
-        ]},
-        "lemmas": "second_best.svh",
-        "depth": 8,
-        # registers that may differ between the copies; the lemmas bound them
-        "dirty": [
-            "offer_tag", "best_all_cost", "best_all_tag", "best_other_found", "best_other_cost",
-            "best_other_tag", "minimum_other_found", "minimum_other_cost", "minimum_other_lane",
-        ],
         "witness": "g_offer_tag != m_offer_tag",
+        "base": {
+            "mutation": Mutation(27, "tsg_order.v", 489, "if (best_live) begin",
+                                 "if (!best_live) best_other_tag[0] <= 1'b1; if (best_live) begin"),
+            "bad": Mutation(16, "tsg_order.v", 397, "(&beats_all);", "(&beats_all) & (i != 5);"),
+            "probes": {name: name for name in SECOND_BEST_PROBES + [
+                "minimum_other_cost", "best_other_cost", "best_all_cost",
+            ]},
+            "lemmas": "second_best.svh",
+            "depth": 8,
+            # registers that may differ between the copies; the lemmas bound them
+            "dirty": [
+                "offer_tag", "best_all_cost", "best_all_tag", "best_other_found", "best_other_cost",
+                "best_other_tag", "minimum_other_found", "minimum_other_cost", "minimum_other_lane",
+            ],
+        },
+        # Revision 2 ranks by a key with the aged bit above the cost, counts pass-overs
+        # from the taken tag, and reports a take of an aged command.
+        "metal": {
+            "mutation": Mutation(27, "tsg_order.v", 570, "if (best_live) begin",
+                                 "if (!best_live) best_other_tag[0] <= 1'b1; if (best_live) begin"),
+            "bad": Mutation(16, "tsg_order.v", 478, "(&beats_all);", "(&beats_all) & (i != 5);"),
+            "probes": {name: name for name in SECOND_BEST_PROBES + [
+                "minimum_other_key", "best_other_key", "best_all_key",
+                "taken_tag", "publish_seen", "offer_fresh", "offer_fresh_now",
+            ]},
+            "lemmas": "second_best_metal.svh",
+            # one step more than the base for the penalty stage; 8 leaves the pipeline's
+            # pass order open at the start of the induction
+            "depth": 9,
+            # the witness lies a rank deeper than the base's, at step 29
+            "witness_seconds": 900,
+            "dirty": [
+                "offer_tag", "best_all_key", "best_all_tag", "best_other_found", "best_other_key",
+                "best_other_tag", "minimum_other_found", "minimum_other_key", "minimum_other_lane",
+                "taken_tag", "offer_fresh",
+            ],
+        },
     },
     "slip-end": {
         "method": "proof",
-        "mutation": Mutation(7, "rtl/tsg_merge.v", 392, "(slip_at <= end_position[11:0])", "1'b1"),
-        "bad": Mutation(93, "rtl/tsg_merge.v", 397, "slip_valid & slip_le_end &", "1'b1 &"),
         "module": "tsg_merge",
-        "parts": ["rtl/tsg_prefetch.v"],
+        "parts": ["tsg_prefetch.v"],
         "qualified": {
             # the output FIFO stores the word only with push_valid
             "push_word": "push_valid",
@@ -176,8 +235,22 @@ SURVIVORS = {
             "u_slip_fetch.address", "u_slip_fetch.next_index", "u_slip_fetch.gen_slot*.value",
         ],
         "witness": "m_slip_pop & ~g_slip_pop",
+        # tsg_merge and tsg_prefetch are the same in every revision
+        "base": {"mutation": SLIP_END, "bad": SLIP_END_BAD},
+        "metal": {"mutation": SLIP_END, "bad": SLIP_END_BAD},
     },
 }
+
+
+# The keys of one survivor in one revision, or None where it is not checked there.
+def resolve(name, revision):
+    survivor = SURVIVORS[name]
+    if revision not in survivor:
+        return None
+    merged = {key: value for key, value in survivor.items() if key not in REVISIONS}
+    merged.update(survivor[revision])
+    merged["source"] = REVISIONS[revision]
+    return merged
 
 
 # TOOLS
@@ -204,16 +277,19 @@ def yosys(script, work, name):
 
 # SOURCES
 def write_copies(survivor, mutation, work):
-    path = ROOT / mutation.path
-    if mutation.path != f"rtl/{survivor['module']}.v":
+    where = f"{survivor['source']}/{mutation.path}"
+    path = ROOT / where
+    if mutation.path != f"{survivor['module']}.v":
         raise SystemExit(f"mutant {mutation.number} is not in {survivor['module']}")
+    if not path.exists():
+        raise SystemExit(f"{where} does not exist; make writes a later revision's RTL")
     original = path.read_text()
     pattern = re.compile(rf"^module\s+{survivor['module']}\b", re.M)
     if len(pattern.findall(original)) != 1:
-        raise SystemExit(f"{mutation.path} does not declare {survivor['module']} once")
-    copies = {"gold": original, "mutant": mutation.apply(original)}
+        raise SystemExit(f"{where} does not declare {survivor['module']} once")
+    copies = {"gold": original, "mutant": mutation.apply(original, where)}
     for role, text in copies.items():
-        header = f"// Generated by {GENERATOR} from {mutation.path}"
+        header = f"// Generated by {GENERATOR} from {where}"
         if role == "mutant":
             header += f", with mutant {mutation.number} at line {mutation.line}"
         renamed = pattern.sub(f"module {survivor['module']}_{role}", text)
@@ -227,10 +303,11 @@ def write_copies(survivor, mutation, work):
 
 def read_commands(survivor, work):
     lines = [f"read_verilog -sv {work / 'clock_gate_box.v'}"]
+    source = ROOT / survivor["source"]
     if survivor.get("lanes"):
-        lines.append(f"read_verilog -sv -lib {ROOT / 'rtl/tsg_lane.v'}")
+        lines.append(f"read_verilog -sv -lib {source / 'tsg_lane.v'}")
     for part in survivor.get("parts", []):
-        lines.append(f"read_verilog -sv {ROOT / part}")
+        lines.append(f"read_verilog -sv {source / part}")
     lines.append(f"read_verilog -sv {work / 'gold.v'} {work / 'mutant.v'}")
     return lines
 
@@ -587,7 +664,28 @@ def ranges(numbers):
     return ", ".join(f"{low}" if low == high else f"{low} to {high}" for low, high in spans) or "none"
 
 
-def check_enumeration(survivor, work, low, high):
+# The enumeration compares only the registers of one generate block, so it can judge
+# only a mutation whose every edit lies inside that block.
+def block_lines(survivor, path):
+    lines = (ROOT / survivor["source"] / path).read_text().split("\n")
+    opening = [index for index, text in enumerate(lines, 1) if re.search(rf"\bbegin\s*:\s*{survivor['block']}\b", text)]
+    if len(opening) != 1:
+        raise SystemExit(f"{path} does not open block {survivor['block']} once")
+    depth = 0
+    for index in range(opening[0], len(lines) + 1):
+        depth += len(re.findall(r"\bbegin\b", lines[index - 1])) - len(re.findall(r"\bend\b", lines[index - 1]))
+        if depth == 0:
+            return opening[0], index
+    raise SystemExit(f"{path} does not close block {survivor['block']}")
+
+
+def check_enumeration(survivor, mutation, work, low, high):
+    first, last = block_lines(survivor, mutation.path)
+    outside = [line for line, _, _ in mutation.edits if not first <= line <= last]
+    if outside:
+        print(f"  mutant {mutation.number} changes line {', '.join(map(str, outside))}, outside block "
+              f"{survivor['block']} (lines {first} to {last}), which is all that the enumeration compares")
+        return False
     tables = held_tables(survivor, work)
     gold, mutant = tables["gold"], tables["mutant"]
     differing = [wedges for wedges in range(1024) if gold[wedges] != mutant[wedges]]
@@ -641,7 +739,7 @@ def check_proof(survivor, work, show_trace):
         print(f"  witness '{survivor['witness']}': never reached, so the proof says nothing ({seconds:.1f} s)")
         return False
     if status != "FAIL":
-        status, frame, more = unroll(folder, WITNESS_SECONDS)
+        status, frame, more = unroll(folder, survivor.get("witness_seconds", WITNESS_SECONDS))
         seconds += more
     reached = status == "FAIL"
     where = f" at step {frame}" if reached else ""
@@ -652,18 +750,17 @@ def check_proof(survivor, work, show_trace):
     return reached
 
 
-def check(name, bad, build, low, high, show_trace):
-    survivor = SURVIVORS[name]
+def check(survivor, name, bad, build, low, high, show_trace):
     mutation = survivor["bad"] if bad else survivor["mutation"]
     work = build / (f"{name}-bad" if bad else name)
     if work.exists():
         shutil.rmtree(work)
     work.mkdir(parents=True)
     write_copies(survivor, mutation, work)
-    print(f"{name}: mutant {mutation.number} ({mutation.path}:{mutation.line}), {survivor['method']}")
+    print(f"{name}: mutant {mutation.number} ({survivor['source']}/{mutation.path}:{mutation.line}), {survivor['method']}")
     started = time.time()
     if survivor["method"] == "enumeration":
-        passed = check_enumeration(survivor, work, low, high)
+        passed = check_enumeration(survivor, mutation, work, low, high)
     else:
         passed = check_proof(survivor, work, show_trace)
     print(f"  {'PASS' if passed else 'FAIL'} in {time.time() - started:.1f} s")
@@ -677,18 +774,27 @@ def main():
                         help="run each check on a mutant that the bench catches; it must fail")
     parser.add_argument("--trace", action="store_true",
                         help="print the inputs of a counterexample, found again by bounded model checking")
-    parser.add_argument("--build", default=str(ROOT / "build" / "survivors"))
+    parser.add_argument("--rev", choices=list(REVISIONS), default="base",
+                        help="revision whose RTL, mutants and bad mutants are checked")
+    parser.add_argument("--build", help="work folder (default build/survivors, or build/REV/survivors)")
     parser.add_argument("--low", type=int, default=128, help="lowest legal WEDGES")
     parser.add_argument("--high", type=int, default=512, help="highest legal WEDGES")
     arguments = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
-    names = arguments.names or list(SURVIVORS)
-    unknown = [name for name in names if name not in SURVIVORS]
+    unknown = [name for name in arguments.names if name not in SURVIVORS]
     if unknown:
         parser.error(f"unknown survivor {', '.join(unknown)}")
-    build = Path(arguments.build).resolve()
-    results = {name: check(name, arguments.bad, build, arguments.low, arguments.high, arguments.trace)
-               for name in names}
+    survivors = {name: resolve(name, arguments.rev) for name in arguments.names or list(SURVIVORS)}
+    missing = [name for name, survivor in survivors.items() if survivor is None and arguments.names]
+    if missing:
+        parser.error(f"{', '.join(missing)} is not checked in revision {arguments.rev}")
+    survivors = {name: survivor for name, survivor in survivors.items() if survivor is not None}
+    if not survivors:
+        parser.error(f"no survivor is checked in revision {arguments.rev}")
+    default = ROOT / "build" / ("survivors" if arguments.rev == "base" else f"{arguments.rev}/survivors")
+    build = Path(arguments.build).resolve() if arguments.build else default
+    results = {name: check(survivor, name, arguments.bad, build, arguments.low, arguments.high, arguments.trace)
+               for name, survivor in survivors.items()}
     failed = [name for name, passed in results.items() if not passed]
     print(f"{len(results) - len(failed)} passed, {len(failed)} failed")
     return 1 if failed else 0
