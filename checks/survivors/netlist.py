@@ -71,17 +71,24 @@ def gate_clocks(module, kept_types=()):
         if clock in enables:
             raise SystemExit("a clock gate is fed by another gated clock")
 
+    flops = enable_flops(module, netlist, enables, kept_types, "gated clock")
+    return {"gates": sorted(gates), "flops": flops, "enables": enables}
+
+
+# Each register clocked by a key of enables moves to the clock of its value and loads
+# only with the enable of its value.
+def enable_flops(module, netlist, enables, kept_types, what):
     flops = 0
-    for name, cell in list(cells.items()):
+    for name, cell in list(module["cells"].items()):
         for pin, bits in list(cell["connections"].items()):
             if not any(bit in enables for bit in bits):
                 continue
             if cell["type"] in kept_types:
                 continue
             if cell["type"] not in FLOPS or pin != "CLK":
-                raise SystemExit(f"gated clock reaches {name} ({cell['type']}) at pin {pin}")
+                raise SystemExit(f"{what} reaches {name} ({cell['type']}) at pin {pin}")
             if not is_one(cell["parameters"]["CLK_POLARITY"]):
-                raise SystemExit(f"{name} is clocked on the falling edge of a gated clock")
+                raise SystemExit(f"{name} is clocked on the falling edge of a {what}")
             clock, enable = enables[bits[0]]
             if "EN" in cell["connections"]:
                 if not is_one(cell["parameters"]["EN_POLARITY"]):
@@ -96,9 +103,28 @@ def gate_clocks(module, kept_types=()):
             cell["connections"]["CLK"] = [clock]
             flops += 1
     for name, port in module["ports"].items():
-        if any(bit in enables for bit in port["bits"]):
-            raise SystemExit(f"gated clock leaves at port {name}")
-    return {"gates": sorted(gates), "flops": flops, "enables": enables}
+        if any(bit in enables for bit in port["bits"]) and port["direction"] == "output":
+            raise SystemExit(f"{what} leaves at port {name}")
+    return flops
+
+
+# CLOCK TICKS
+# A unit with clocks of unrelated frequency is stepped on one new clock (clk). Each of
+# its clock inputs then says whether that clock has a rising edge in the step, so any
+# order of the two clocks' edges, both in one step included, is a run of the pair.
+def tick_clocks(module, names):
+    netlist = Module(module)
+    if "clk" in module["ports"]:
+        raise SystemExit("a unit with clock ticks has an input clk already")
+    step = netlist.new_bits(1)
+    module["ports"]["clk"] = {"direction": "input", "bits": step}
+    enables = {}
+    for name in names:
+        port = module["ports"].get(name)
+        if port is None or port["direction"] != "input" or len(port["bits"]) != 1:
+            raise SystemExit(f"the pair has no one-bit input {name}")
+        enables[port["bits"][0]] = (step[0], port["bits"][0])
+    return enable_flops(module, netlist, enables, (), "clock tick")
 
 
 # CUT INSTANCES
@@ -174,18 +200,26 @@ def twin_bits(module, kinds):
 
 # EQUAL START
 # Registers without reset power up with unknown contents, the same in both copies. At
-# the first step every such register bit and its twin read one shared free input.
+# the first step every such register bit and its twin read one shared free input. A
+# register bit that has lost the reset of its twin reads a free input of its own.
 def equal_start(module, port_name):
     netlist = Module(module)
     cells = module["cells"]
-    pairs = twin_bits(module, ("$dff", "$dffe"))
-    plain = {bit for gold, mutant, _ in pairs for bit in (gold, mutant)}
+    plain_kinds = ("$dff", "$dffe")
+    kinds = {bit: cell["type"] for cell in cells.values() if cell["type"] in FLOPS
+             for bit in cell["connections"]["Q"] if isinstance(bit, int)}
+    pairs = twin_bits(module, tuple(FLOPS))
+    shared_pairs = [(gold, mutant) for gold, mutant, _ in pairs
+                    if kinds[gold] in plain_kinds and kinds[mutant] in plain_kinds]
+    lone = [bit for gold, mutant, _ in pairs for bit, twin in ((gold, mutant), (mutant, gold))
+            if kinds[bit] in plain_kinds and kinds[twin] not in plain_kinds]
+    plain = {bit for gold, mutant in shared_pairs for bit in (gold, mutant)} | set(lone)
 
-    shared = netlist.new_bits(len(pairs))
+    shared = netlist.new_bits(len(shared_pairs) + len(lone))
     module["ports"][port_name] = {"direction": "input", "bits": shared}
     raw = {bit: netlist.new_bits(1)[0] for bit in plain}
     for name, cell in list(cells.items()):
-        if cell["type"] not in ("$dff", "$dffe"):
+        if cell["type"] not in plain_kinds:
             continue
         pins = cell["connections"]
         seen = list(pins["Q"])
@@ -205,12 +239,12 @@ def equal_start(module, port_name):
             pins["D"] = loaded
     first = netlist.new_bits(1)
     netlist.add("start.first", "$initstate", {}, {"Y": first}, {"Y": "output"})
-    seen = [bit for gold, mutant, _ in pairs for bit in (gold, mutant)]
-    start = [value for value in shared for _ in range(2)]
+    seen = [bit for gold, mutant in shared_pairs for bit in (gold, mutant)] + lone
+    start = [value for value in shared[:len(shared_pairs)] for _ in range(2)] + shared[len(shared_pairs):]
     netlist.add("start.select", "$mux", {"WIDTH": word(len(seen))},
                 {"A": [raw[bit] for bit in seen], "B": start, "S": first, "Y": seen},
                 {"A": "input", "B": "input", "S": "input", "Y": "output"})
-    return len(pairs)
+    return len(shared_pairs), len(lone)
 
 
 # PROBES

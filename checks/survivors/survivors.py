@@ -8,7 +8,7 @@ import sys
 import time
 from pathlib import Path
 
-from netlist import clean_twins, connect_probes, cut_instances, equal_start, gate_clocks
+from netlist import clean_twins, connect_probes, cut_instances, equal_start, gate_clocks, tick_clocks
 
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
@@ -59,6 +59,15 @@ class Mutation:
 SLIP_END = Mutation(7, "tsg_merge.v", 392, "(slip_at <= end_position[11:0])", "1'b1")
 SLIP_END_BAD = Mutation(93, "tsg_merge.v", 397, "slip_valid & slip_le_end &", "1'b1 &")
 
+# The flop loads reg_req at every edge of reg_clk, also in reset, as a flop without its
+# reset pin does. Its process is split from the others, which keep their reset.
+LOST_REQUEST_RESET = Mutation(94, "tsg_regport.v", 80,
+                              "always @(posedge reg_clk or negedge reg_rst_n) begin",
+                              "always @(posedge reg_clk) request_pin <= reg_req;\n"
+                              "  always @(posedge reg_clk or negedge reg_rst_n) begin",
+                              more=[(82, "request_pin <= 1'b0;", ""), (88, "request_pin <= reg_req;", "")])
+REQUEST_BAD = Mutation(91, "tsg_regport.v", 157, "~busy & ~answer", "1'b1 & ~answer")
+
 SECOND_BEST_PROBES = [
     "offer_valid", "offer_tag", "offer_taken", "minimum_valid", "minimum_pass",
     "minimum_other_found", "minimum_other_lane", "best_other_found", "best_other_tag",
@@ -79,10 +88,16 @@ SURVIVORS = {
             "bad": Mutation(29, "tsg_order.v", 181, "k * wedges;",
                             "(k * wedges) ^ ((k == 28) ? 14'h0020 : 14'h0000);"),
         },
+        "drop": {
+            "mutation": Mutation(0, "tsg_order.v", 194, "product[12:0];",
+                                 "product[12:0] | ((k == 17) ? 13'h0800 : 13'h0000);"),
+            "bad": Mutation(29, "tsg_order.v", 125, "curve_write & (curve_index == 2 * k + 1)",
+                            "(curve_write ^ (k == 4)) & (curve_index == 2 * k + 1)"),
+        },
         "metal": {
             "mutation": Mutation(0, "tsg_order.v", 195, "product[12:0];",
                                  "product[12:0] | ((k == 17) ? 13'h0800 : 13'h0000);"),
-            # No caught mutant of this draw lies in the multiples, so this one fails
+            # No caught mutant of the later draws lies in the multiples, so this one fails
             # the check's own condition that the mutant is inside the block.
             "bad": Mutation(29, "tsg_order.v", 126, "curve_write & (curve_index == 2 * k + 1)",
                             "(curve_write ^ (k == 4)) & (curve_index == 2 * k + 1)"),
@@ -101,6 +116,11 @@ SURVIVORS = {
         "base": {
             "mutation": Mutation(26, "tsg_xlate.v", 403, "& ~divide_start &", "& 1'b1 &"),
             "bad": Mutation(21, "tsg_xlate.v", 404, "divide_quotient[8:0];",
+                            "divide_quotient[8:0] | 9'h020;"),
+        },
+        "drop": {
+            "mutation": Mutation(26, "tsg_xlate.v", 404, "& ~divide_start &", "& 1'b1 &"),
+            "bad": Mutation(23, "tsg_xlate.v", 405, "divide_quotient[8:0];",
                             "divide_quotient[8:0] | 9'h020;"),
         },
         "metal": {
@@ -140,19 +160,36 @@ SURVIVORS = {
                 "best_other_tag", "minimum_other_found", "minimum_other_cost", "minimum_other_lane",
             ],
         },
-        # Revision 2 ranks by a key with the aged bit above the cost, counts pass-overs
-        # from the taken tag, and reports a take of an aged command.
+        # The drop ranks by a key with the aged bit above the cost and counts pass-overs
+        # from the taken tag. Revision 2 also reports a take of an aged command.
+        "drop": {
+            "mutation": Mutation(27, "tsg_order.v", 569, "if (best_live) begin",
+                                 "if (!best_live) best_other_tag[0] <= 1'b1; if (best_live) begin"),
+            "bad": Mutation(16, "tsg_order.v", 477, "(&beats_all);", "(&beats_all) & (i != 5);"),
+            "probes": {name: name for name in SECOND_BEST_PROBES + [
+                "minimum_other_key", "best_other_key", "best_all_key", "taken_tag",
+            ]},
+            "lemmas": ["second_best_key.svh"],
+            # one step more than the base for the penalty stage; 8 leaves the pipeline's
+            # pass order open at the start of the induction
+            "depth": 9,
+            # the witness lies a rank deeper than the base's, at step 29
+            "witness_seconds": 900,
+            "dirty": [
+                "offer_tag", "best_all_key", "best_all_tag", "best_other_found", "best_other_key",
+                "best_other_tag", "minimum_other_found", "minimum_other_key", "minimum_other_lane",
+                "taken_tag",
+            ],
+        },
         "metal": {
             "mutation": Mutation(27, "tsg_order.v", 570, "if (best_live) begin",
                                  "if (!best_live) best_other_tag[0] <= 1'b1; if (best_live) begin"),
             "bad": Mutation(16, "tsg_order.v", 478, "(&beats_all);", "(&beats_all) & (i != 5);"),
             "probes": {name: name for name in SECOND_BEST_PROBES + [
-                "minimum_other_key", "best_other_key", "best_all_key",
-                "taken_tag", "publish_seen", "offer_fresh", "offer_fresh_now",
+                "minimum_other_key", "best_other_key", "best_all_key", "taken_tag",
+                "publish_seen", "offer_fresh", "offer_fresh_now",
             ]},
-            "lemmas": "second_best_metal.svh",
-            # one step more than the base for the penalty stage; 8 leaves the pipeline's
-            # pass order open at the start of the induction
+            "lemmas": ["second_best_key.svh", "aged_take.svh"],
             "depth": 9,
             # the witness lies a rank deeper than the base's, at step 29
             "witness_seconds": 900,
@@ -237,7 +274,25 @@ SURVIVORS = {
         "witness": "m_slip_pop & ~g_slip_pop",
         # tsg_merge and tsg_prefetch are the same in every revision
         "base": {"mutation": SLIP_END, "bad": SLIP_END_BAD},
+        "drop": {"mutation": SLIP_END, "bad": SLIP_END_BAD},
         "metal": {"mutation": SLIP_END, "bad": SLIP_END_BAD},
+    },
+    # A control mutant: the register-port flop that samples reg_req loses its reset.
+    "port-request": {
+        "method": "proof",
+        "module": "tsg_regport",
+        "parts": ["tsg_sync.v"],
+        # both clocks are free, and each reset is asserted at the first step
+        "clocks": ["reg_clk", "core_clk"],
+        "resets": ["reg_rst_n", "core_rst_n"],
+        # functional mode; with test_mode at 1 the port sees the core reset pin directly
+        "fixed": {"test_mode": "1'b0"},
+        "probes": {"request_pin": "request_pin", "reg_rst_n": "reg_rst_n"},
+        # a stale sample of reg_req carried out of a port reset
+        "witness": "(g_request_pin != m_request_pin) & g_reg_rst_n",
+        # tsg_regport is the same in every revision, and the base keeps its four checks
+        "drop": {"mutation": LOST_REQUEST_RESET, "bad": REQUEST_BAD},
+        "metal": {"mutation": LOST_REQUEST_RESET, "bad": REQUEST_BAD},
     },
 }
 
@@ -340,9 +395,12 @@ def vector(width):
 # register pairs that they leave alone, "witness" asserts only that the witness
 # never happens, so that a counterexample shows it happening.
 def write_pair(survivor, ports, widths, kind, folder):
-    fixed = {"scan_en": "1'b0"}
-    driven = {"rst_n": "free_rst_n & !$initstate"}
+    fixed = survivor.get("fixed", {"scan_en": "1'b0"})
+    driven = {name: f"free_{name} & !$initstate" for name in survivor.get("resets", ["rst_n"])}
     driven.update(survivor.get("driven", {}))
+    for name in fixed:
+        if name not in {port for port, direction, _ in ports if direction == "input"}:
+            raise SystemExit(f"{survivor['module']} has no input {name}")
     inputs = [(name, width) for name, direction, width in ports if direction == "input" and name not in fixed]
     outputs = [(name, width) for name, direction, width in ports if direction == "output"]
     for name in list(survivor.get("qualified", {})) + list(survivor.get("qualified", {}).values()):
@@ -399,7 +457,9 @@ def write_pair(survivor, ports, widths, kind, folder):
         text.append("  always @* assert (!mismatch);")
     if kind == "lemmas":
         text.append("")
-        text.append((HERE / survivor["lemmas"]).read_text().rstrip())
+        lemmas = survivor["lemmas"]
+        for name in [lemmas] if isinstance(lemmas, str) else lemmas:
+            text.append((HERE / name).read_text().rstrip())
     text.append("endmodule")
     (folder / "pair.sv").write_text("\n".join(text) + "\n")
 
@@ -417,6 +477,9 @@ def build_pair(survivor, work, ports, widths, kind):
     kept = ("tsg_lane",) if survivor.get("lanes") else ()
     gated = gate_clocks(module, kept)
     notes = [f"{len(gated['gates'])} clock gates turned into enables on {gated['flops']} registers"]
+    if survivor.get("clocks"):
+        ticked = tick_clocks(module, survivor["clocks"])
+        notes.append(f"{' and '.join(survivor['clocks'])} turned into ticks of one step clock on {ticked} registers")
     if survivor.get("lanes"):
         count = cut_instances(module, "tsg_lane", gated["enables"], "lane_inputs_equal")
         notes.append(f"{count} lane pairs cut; their outputs are shared free inputs")
@@ -426,8 +489,10 @@ def build_pair(survivor, work, ports, widths, kind):
     if kind == "lemmas":
         clean, dirty = clean_twins(module, survivor["dirty"])
         notes.append(f"{clean} register bit pairs asserted equal, {dirty} left to the lemmas")
-    paired = equal_start(module, "start_value")
+    paired, lone = equal_start(module, "start_value")
     notes.append(f"{paired} register bits without reset start equal to their twins")
+    if lone:
+        notes.append(f"{lone} register bits without the reset of their twins start free")
     design["modules"] = {"pair": module}
     (folder / "pair.json").write_text(json.dumps(design))
     return folder, notes
@@ -776,6 +841,8 @@ def main():
                         help="print the inputs of a counterexample, found again by bounded model checking")
     parser.add_argument("--rev", choices=list(REVISIONS), default="base",
                         help="revision whose RTL, mutants and bad mutants are checked")
+    parser.add_argument("--free", action="append", default=[], metavar="INPUT",
+                        help="leave an input that a check fixes free in both copies")
     parser.add_argument("--build", help="work folder (default build/survivors, or build/REV/survivors)")
     parser.add_argument("--low", type=int, default=128, help="lowest legal WEDGES")
     parser.add_argument("--high", type=int, default=512, help="highest legal WEDGES")
@@ -791,6 +858,12 @@ def main():
     survivors = {name: survivor for name, survivor in survivors.items() if survivor is not None}
     if not survivors:
         parser.error(f"no survivor is checked in revision {arguments.rev}")
+    for name in arguments.free:
+        if not any(name in survivor.get("fixed", {"scan_en": "1'b0"}) for survivor in survivors.values()):
+            parser.error(f"no check fixes {name}")
+        for survivor in survivors.values():
+            survivor["fixed"] = {key: value for key, value in survivor.get("fixed", {"scan_en": "1'b0"}).items()
+                                 if key != name}
     default = ROOT / "build" / ("survivors" if arguments.rev == "base" else f"{arguments.rev}/survivors")
     build = Path(arguments.build).resolve() if arguments.build else default
     results = {name: check(survivor, name, arguments.bad, build, arguments.low, arguments.high, arguments.trace)

@@ -20,13 +20,8 @@
     end
   end
 
-  // PASS-OVER COUNTS AND AGED TAKE
-  // The taken tag counts only after a take, which needs an offer. The aged bit of an
-  // offer is read from the best that the publishing edge loaded, which found it.
+  // PASS-OVER COUNTS
+  // The taken tag moves the counts only after a take, which needs an offer.
   always @* begin
     if (g_offer_taken) assert (g_taken_tag == m_taken_tag);
-
-    if (g_publish_seen) assert (g_offer_valid == g_best_all_found);
-    if (g_offer_valid & ~g_publish_seen) assert (g_offer_fresh == m_offer_fresh);
-    if (g_offer_valid) assert (g_offer_fresh_now == m_offer_fresh_now);
   end
