@@ -71,5 +71,167 @@ What stays unchecked:
   without the assumption) the mutant changes a pushed segment.
 - Survivor 27 assumes that a take comes only with choice_valid and that WEDGES stays legal; its
   witness was found with free lane outputs, and the pattern with real lanes was argued, not run.
-- The results are on single units, not at the ports of the block, and the lemma files follow
-  the base's RTL. The sign-off check still counts these mutants as survivors.
+- The results are on single units, not at the ports of the block. The sign-off check still
+  counts these mutants as survivors.
+
+Revision 2 and the drop
+-----------------------
+
+Revision 2's mutant check drew the same places as the base's. We ran it alone, for its mutant
+list (``signoff run signoff/tsg.toml -D rev=metal --only lock,design,bench,coverage,mutants -j 3``,
+10 min 08 s, ``SIGNOFF PARTIAL``, mutants 2 of 2 items passed). Its notes, shortened::
+
+  survivor 0 (all): rtl/tsg_order.v:195: u_order.multiple[17].product[11] stuck at 1 ...
+  survivor 7 (all): rtl/tsg_merge.v:392: 'slip_at <= end_position[11:0]' stuck at 1 ...
+  survivor 26 (all): rtl/tsg_xlate.v:404: '~divide_start' stuck at 1 ...
+  survivor 27 (all): rtl/tsg_order.v:570: u_order.best_other_tag[0] stuck at 1 in 'if (best_live) begin' ...
+  survivor 94 (control): rtl/tsg_regport.v:80: u_regport.request_pin is never reset
+
+The same command with ``-D rev=drop`` (``-j 2``, 14 min 29 s) gave the drop's list, with the same
+places. Its tsg_order lines are one lower (194 and 569), since revision 2 adds the aged_take port.
+
+survivors.py now takes ``--rev base``, ``drop`` or ``metal`` and reads the revision's RTL from
+rtl/ or the patched copy under build/REV/rtl. Each revision has its own mutations and bad
+mutants in the table, taken from its own mutants.csv and found at their lines exactly.
+``make survivors REV=metal`` and ``REV=drop`` run it. The checks keep the base's method, and the
+base's results are unchanged.
+
+The drop's tsg_order needed three changes to the second-best check:
+
+- The bests hold a 16-bit key with the aged bit above the cost. second_best_key.svh states the
+  base's lemmas on the key, and one more on the taken tag, which moves the pass-over counts only
+  after a take. Revision 2 adds aged_take.svh, because the aged bit of an offer is read from the
+  best that the publishing edge loaded.
+- The pass pipeline is one stage longer, so the induction depth is 9. At 8 the pass-minimum lemma
+  failed from a start with the last pass three times in a row at the minimum, which no rank issues.
+- The witness lies at step 29 (27 in the base). Bounded model checking reached it in 421 s alone
+  on one core, so this check allows 900 s for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Revision 2
+     - Result, revision 2
+     - Time, revision 2
+     - Time, drop
+   * - 0
+     - tsg_order.v:195
+     - equal for every WEDGES from 128 to 512 (enumeration)
+     - 1.8 s
+     - 2.0 s
+   * - 26
+     - tsg_xlate.v:404
+     - proved equivalent, witness at step 71
+     - 160 s
+     - 164 s
+   * - 27
+     - tsg_order.v:570
+     - proved equivalent (9-induction with lemmas), witness at step 29
+     - 760 s
+     - 778 s
+   * - 7
+     - tsg_merge.v:392
+     - proved equivalent (2-induction with lemmas), witness at step 25
+     - 161 s
+     - 169 s
+   * - 94 (control)
+     - tsg_regport.v:80
+     - proved equivalent with test_mode at 0, witness at step 1
+     - 0.6 s
+     - 0.8 s
+
+``make survivors REV=metal`` ran for 18 min 04 s and ``REV=drop`` for 18 min 34 s, both beside the
+base's run on three cores. Each ended ``5 passed, 0 failed``. The base printed ``4 passed, 0
+failed`` in 11 min 35 s, with the same witness steps as before.
+
+Control mutant 94
+~~~~~~~~~~~~~~~~~
+
+request_pin samples reg_req at every edge of reg_clk. Without its reset it keeps sampling during
+a port reset and leaves the reset with that sample instead of 0. The port reads request_pin only
+in begin_request and in answered_next, behind answered. begin_request needs core_ready, which in
+functional mode is the output of the core-alive synchronizer, and reg_rst_n clears that
+synchronizer too. core_ready is therefore low at the first two edges after the port leaves reset,
+answered is 0, and by the second edge request_pin has loaded reg_req in both copies.
+
+The check port-request proves this on tsg_regport with its tsg_sync instances:
+
+- Both clocks are free ticks of one step clock, so any order of their edges is a run, and two
+  edges in one step are allowed.
+- Both resets are asserted at the first step, and test_mode is 0.
+- Every output is compared in every step.
+- The flops without reset start equal in both copies. The mutant's request_pin starts from a free
+  value of its own, as a flop without reset powers up unknown.
+
+A start of zeros gives the mutant's request_pin its reset value, so the case that matters (a
+stale sample carried out of reset) is reached only through a reset with reg_clk running. The
+witness is exactly that difference after the port has left reset, reached at step 1.
+
+The sign-off did not run out of time on this mutant. Its proof log ends ``Output 0 of miter
+"proof_proof_miter" was asserted in frame 4. Networks are not equivalent.``, so its model shows a
+difference, and we did not find out which inputs that difference uses. Ours shows one as soon as
+test_mode is free::
+
+  survivors.py --rev metal --free test_mode --trace port-request
+  outputs, abstraction and reachability: FAIL at step 2 in 0.2 s
+    step 0: ... reg_clk=1 reg_req=1 reg_rst_n=0 ... test_mode=0
+    step 1: core_rst_n=1 ... reg_req=0 reg_wdata=0x80000000 test_mode=1
+
+With test_mode at 1 core_ready follows the core reset pin, so the stale sample starts a request
+at the next edge of reg_clk and the held access words load. A bounded run with a scratch copy of
+the table (test_mode held at 1, core reset released, held words compared only with access_valid
+and reg_rdata with reg_ack) also found an output difference, at step 5, after the port had left
+reset with reg_req low. Only a test can show this case. We expect a bench run in scan capture
+(test_mode 1, scan_en 0) to catch it: raise reg_req with reg_clk running while reg_rst_n is low,
+lower it before reg_rst_n rises, and check that no access is performed and reg_ack stays low, as
+the specification allows no access that firmware did not request. The bench has no such run.
+
+Bad mutants
+~~~~~~~~~~~
+
+Every check must fail on a mutant that the revision's bench catches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Revision 2
+     - Drop
+     - Result
+   * - wedge-multiple
+     - 29, tsg_order.v:126
+     - 29, tsg_order.v:125
+     - fails, because the mutant lies outside the multiples
+   * - target-wedge
+     - 23, tsg_xlate.v:405
+     - 23, tsg_xlate.v:405
+     - output counterexample at step 90
+   * - second-best
+     - 16, tsg_order.v:478
+     - 16, tsg_order.v:477
+     - lemmas undecided, output counterexample at step 15
+   * - slip-end
+     - 93, tsg_merge.v:397
+     - 93, tsg_merge.v:397
+     - lemmas undecided, output counterexample at step 25
+   * - port-request
+     - 91, tsg_regport.v:157
+     - 91, tsg_regport.v:157
+     - output counterexample at step 8
+
+``make survivors-bad REV=metal`` ended ``0 passed, 5 failed`` in 2 min 01 s, and ``REV=drop`` the
+same in 2 min 34 s, with the same steps in both. Neither later draw has a caught mutant among the
+multiples. The enumeration compares only the
+registers of that block, so it now fails any mutant with an edit outside it, and on these two
+lists it fails by that rule alone. The base's bad run is unchanged: ``0 passed, 4 failed`` in 2
+min 21 s, with counterexamples at steps 90, 14 and 25.
+
+What stays unchecked in the later revisions:
+
+- Mutant 94 with test_mode at 1. The proof holds in functional mode only.
+- The synchronizers are ideal two-flop stages, and a reset changes only between steps.
+- The enumeration's failure on the later revisions' bad mutants does not exercise its tables.
+- The base has the same tsg_regport, but its table keeps its four checks and its mutant 94 was
+  not checked here.
+- The sign-off check still counts all five as survivors.

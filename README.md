@@ -153,19 +153,21 @@ Open and known weaknesses:
 - The DRC deck does not check metal density, the four-state reset check runs at one reset
   phase, and the scan check is a logical shift simulation. Memory timing, power and IR drop
   rest on the typical-only SRAM view and are estimates, and so is the decap's 7.8 nF.
-- Surviving mutants: 0, 7, 26 and 27 of the 30 drawn survive in the three revisions. They are
-  decided by enumeration and unit proofs on the base (runs/survivors.rst, make survivors).
-  The copies in the drop and revision 2 are read as the same cases, but were not proved
-  again on their RTL. Of the 20 control mutants, 94 (a request flop of the register port
-  without reset) and 108 survive in the base and 94 in the drop and revision 2. These two
-  were not decided.
+- Surviving mutants: 0, 7, 26 and 27 of the 30 drawn survive in every revision. They are
+  decided by enumeration and unit proofs on each revision's RTL (runs/survivors.rst, `make
+  survivors REV=base`, `drop` or `metal`). Of the 20 control mutants, 94 (a request flop without
+  reset) and 108 survive in the base and 94 in the drop and revision 2. Mutant 94 is proved
+  equivalent in functional mode in the drop and revision 2, but it shows in scan capture, where
+  the bench has no test for it. The base's 94 and 108 were not decided,
+  and the sign-off command still counts all of them as survivors.
 - Known weaknesses of the own checks and the benches are listed in runs/first-pass.rst,
   runs/closure.rst, runs/release.rst, runs/release-1.1.rst and runs/revision-2.rst.
 
 ## Release 1.2
 
 Release 1.2 is the design and scripts of commit 4397052, the three revisions. The commits
-after it change only documents, run records and runs/signoff.csv. It was signed off by
+after it change only documents, run records, runs/signoff.csv and the survivor checks
+(checks/survivors/ and their Makefile targets), which sign-off does not run. It was signed off by
 these runs, each on a clean clone beside the lock folder with an empty build folder:
 
 | Run | Command | Verdict |
