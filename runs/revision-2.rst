@@ -288,6 +288,8 @@ with runs/signoff.csv (28 minutes)::
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS tsg-metal: 31 passed; not applicable: rebuilt, levels, faults
 
-Not checked: the survivors of the mutant check (0, 7, 26 and 27, and control mutant 94)
-were not decided on revision 2's RTL in these runs, and the AGED flag's definition in the
-one corner of review row R42 awaits the customer's confirmation.
+The survivors of the mutant check (0, 7, 26 and 27, and control mutant 94) were decided
+afterwards on revision 2's RTL by ``make survivors REV=metal`` ("5 passed, 0 failed", and
+"0 passed, 5 failed" for its bad mutants, runs/survivors.rst). Mutant 94 is proved only with
+test_mode at 0: in scan capture it shows, and the bench has no test for it. The AGED flag's
+definition in the one corner of review row R42 awaits the customer's confirmation.
