@@ -13,7 +13,8 @@ SIGNOFF_DIR := /opt/signoff
 # REVISIONS
 # The base is built from the committed sources into build. The final drop (REV=drop) is built into
 # build/drop from a copy of the sources with the patches of eco/drop applied, inside the base's frozen
-# floorplan.
+# floorplan. The 80 MHz speed grade (REV=fast) is built the same way into build/fast, from revision 2's
+# sources with the patches of eco/fast on top, its own clock constraints and its own flow settings.
 REV ?= base
 BUILD := build
 ifeq ($(REV),drop)
@@ -22,18 +23,21 @@ REV_BUILD := $(BUILD)/drop
 else ifeq ($(REV),metal)
 DESIGN_JSON := eco/metal/design.json
 REV_BUILD := $(BUILD)/metal
+else ifeq ($(REV),fast)
+DESIGN_JSON := eco/fast/design.json
+REV_BUILD := $(BUILD)/fast
 else ifeq ($(REV),base)
 DESIGN_JSON := design.json
 REV_BUILD := $(BUILD)
 else
-$(error REV is base, drop or metal)
+$(error REV is base, drop, metal or fast)
 endif
 
 # DESIGN
 TOP := tsg_top
 LANES ?= $(or $(shell sed -n 's/.*parameter LANES *= *\([0-9]*\).*/\1/p' rtl/tsg_top.v),8)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-SDC_FUNC := constraints/func.sdc
+SDC_FUNC := $(if $(filter fast,$(REV)),constraints/func_fast.sdc,constraints/func.sdc)
 SDC_SHIFT := constraints/shift.sdc
 SYNTH_DIR := $(REV_BUILD)/synth
 FLOW_DIR := $(REV_BUILD)/flow
@@ -43,6 +47,9 @@ DROP_FLOW_DIR := $(BUILD)/drop/flow
 # Revision 2 keeps the drop's floorplan, scan chains and spare clusters.
 LAYOUT_DIR := $(if $(filter metal,$(REV)),$(DROP_FLOW_DIR),$(FLOW_DIR))
 LAYOUT_SYNTH_DIR := $(if $(filter metal,$(REV)),$(BUILD)/drop/synth,$(SYNTH_DIR))
+# The speed grade's settings are read after the common ones and override some of them.
+FLOW_SETTINGS := $(if $(filter fast,$(REV)),flow/settings_fast.tcl)
+SETTINGS := flow/settings.tcl $(FLOW_SETTINGS)
 KIT_COPY := $(BUILD)/kit
 SRAM_LIBS_SLOW := $(foreach name,$(SRAM_NAMES),$(KIT_COPY)/$(name).lib)
 SRAM_LEFS := $(foreach name,$(SRAM_NAMES),$(KIT_COPY)/$(name).lef)
@@ -130,6 +137,26 @@ ifeq ($(REV),metal)
 $(RTL_FILES): $(METAL_DIR)/sources.done ;
 endif
 
+# SPEED GRADE SOURCES
+# The speed grade has revision 2's function. Its sources are revision 2's with the patches of eco/fast
+# applied on top, in a copy under build/fast.
+FAST_DIR := $(BUILD)/fast
+FAST_PATCHES := $(sort $(wildcard eco/fast/*.patch))
+.PHONY: fast-sources
+
+fast-sources: $(FAST_DIR)/sources.done
+
+$(eval $(call digest,$(FAST_DIR)/sources.inputs,$(DROP_SOURCES) $(METAL_PATCHES) $(FAST_PATCHES)))
+$(FAST_DIR)/sources.done: $(FAST_DIR)/sources.inputs
+	rm -rf $(FAST_DIR)/rtl $(FAST_DIR)/model $(FAST_DIR)/tb
+	cp -r rtl model tb $(FAST_DIR)/
+	for patch in $(DROP_PATCHES) $(METAL_PATCHES) $(FAST_PATCHES); do patch -d $(FAST_DIR) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+ifeq ($(REV),fast)
+$(RTL_FILES): $(FAST_DIR)/sources.done ;
+endif
+
 # SYNTHESIS
 # The lane count is kept in a file that changes only with LANES, so a new count rebuilds the netlist.
 $(SYNTH_DIR)/lanes.txt: FORCE
@@ -144,7 +171,7 @@ $(SYNTH_DIR)/netlist.v: $(SYNTH_DIR)/netlist.inputs
 # LAYOUT
 FLOW_ENV = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(SRAM_LEFS)" \
 	LIBS="$(LIB_SLOW) $(SRAM_LIBS_SLOW)" SDC=$(SDC_FUNC) FLOW_DIR=$(FLOW_DIR) \
-	TRACKS=$(PDK_ROOT)/sky130A/libs.tech/openlane/sky130_fd_sc_hd/tracks.info
+	TRACKS=$(PDK_ROOT)/sky130A/libs.tech/openlane/sky130_fd_sc_hd/tracks.info $(if $(FLOW_SETTINGS),FLOW_SETTINGS=$(FLOW_SETTINGS))
 
 ifeq ($(REV),base)
 $(eval $(call digest,$(FLOW_DIR)/floorplan.inputs,$(SYNTH_DIR)/netlist.v flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/settings.tcl flow/libs.tcl))
@@ -157,7 +184,7 @@ else
 $(BASE_FLOW_DIR)/floorplan.def: FORCE
 	$(MAKE) --no-print-directory REV=base $@
 
-$(eval $(call digest,$(FLOW_DIR)/floorplan.inputs,$(SYNTH_DIR)/netlist.v $(BASE_FLOW_DIR)/floorplan.def flow/floorplan_frozen.tcl flow/pdn.tcl flow/settings.tcl flow/libs.tcl))
+$(eval $(call digest,$(FLOW_DIR)/floorplan.inputs,$(SYNTH_DIR)/netlist.v $(BASE_FLOW_DIR)/floorplan.def flow/floorplan_frozen.tcl flow/pdn.tcl $(SETTINGS) flow/libs.tcl))
 # The base's DEF also lists its own cells and nets, whose names the drop's netlist does not share, so
 # the drop reads a copy that keeps only the memories among the components and no signal nets.
 $(FLOW_DIR)/floorplan.def: $(FLOW_DIR)/floorplan.inputs
@@ -173,7 +200,7 @@ $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.inputs
 	$(FLOW_ENV) $(LAYOUT_RUN) flow/scan_replace.tcl > $(FLOW_DIR)/scan_replace.log 2>&1 || (tail -20 $(FLOW_DIR)/scan_replace.log; exit 1)
 	grep "^SCAN" $(FLOW_DIR)/scan_replace.log
 
-$(eval $(call digest,$(FLOW_DIR)/placed.inputs,$(FLOW_DIR)/scan.odb flow/place.tcl flow/regions.tcl flow/spares.tcl flow/scan_stitch.tcl flow/settings.tcl))
+$(eval $(call digest,$(FLOW_DIR)/placed.inputs,$(FLOW_DIR)/scan.odb flow/place.tcl flow/regions.tcl flow/spares.tcl flow/scan_stitch.tcl $(SETTINGS)))
 $(FLOW_DIR)/placed.def: $(FLOW_DIR)/placed.inputs
 	$(FLOW_ENV) $(LAYOUT_RUN) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || (tail -20 $(FLOW_DIR)/place.log; exit 1)
 	grep -E "^(REGION|SPARES|SCAN)" $(FLOW_DIR)/place.log
@@ -213,7 +240,7 @@ CHECK_FLOORPLAN = python3 flow/check_floorplan.py --settings flow/settings.tcl -
 # The synthesized netlist and the macros against the core (44%), the layout's cells, taps and macros
 # against the same core (48% at most), and the cell count against the planned 36,000.
 UTILIZATION = python3 checks/utilization.py --netlist $(SYNTH_DIR)/netlist.v --counts $(SYNTH_DIR)/counts.tsv \
-	--lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) $(if $(filter drop metal,$(REV)),--frozen-outline)
+	--lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) $(if $(filter drop metal fast,$(REV)),--frozen-outline)
 UTILIZATION_LAYOUT ?= $(FLOW_DIR)/placed.def
 .PHONY: utilization utilization-bad
 
@@ -259,7 +286,7 @@ scan-shift-bad: $(FLOW_DIR)/final.def
 # From an unknown state, both resets at their minimum length must leave no output of the RTL or of
 # the routed netlist unknown. The same bench with the reset left out must fail on unknown outputs.
 RESET_X_FILES := $(foreach name,$(SRAM_NAMES),tb/models/$(name).v) checks/reset_x_tb.sv
-RESET_X = $(SIM_RUN) $(SIM_TOP) reset_x_tb $(SIM_GATES) $(if $(filter metal,$(REV)),+revision=2)
+RESET_X = $(SIM_RUN) $(SIM_TOP) reset_x_tb $(SIM_GATES) $(if $(filter metal fast,$(REV)),+revision=2)
 RESET_X_UNKNOWN = grep -E "^UNKNOWN (cmd_ready|seg_valid|reg_ack) "
 .PHONY: reset-x reset-x-bad
 
@@ -379,7 +406,7 @@ CHECK_FROZEN = python3 checks/frozen_layout.py --lef $(CELL_LEF) $(foreach lef,$
 .PHONY: check-frozen check-frozen-bad
 
 check-frozen: $(FLOW_DIR)/final.def $(SRAM_LEFS)
-	$(if $(filter drop metal,$(REV)),,$(error check-frozen holds a later revision to the base: run it with REV=drop or REV=metal))
+	$(if $(filter drop metal fast,$(REV)),,$(error check-frozen holds a later revision to the base: run it with REV=drop, metal or fast))
 	test -f $(FROZEN_DEF) || (echo "FAIL no frozen layout $(FROZEN_DEF)"; exit 1)
 	mkdir -p $(CHECKS_DIR)
 	$(CHECK_FROZEN) --layout $(FLOW_DIR)/final.def > $(CHECKS_DIR)/frozen.log || (cat $(CHECKS_DIR)/frozen.log; exit 1)
@@ -406,7 +433,7 @@ check-frozen-bad: $(SRAM_LEFS) $(foreach case,$(FROZEN_CASES),tests/cases/frozen
 
 # SIGN-OFF
 SIGNOFF := signoff
-SIGNOFF_CONFIG := signoff/tsg.toml
+SIGNOFF_CONFIG := $(if $(filter fast,$(REV)),signoff/tsg-fast.toml,signoff/tsg.toml)
 SIGNOFF_RUN = $(SIGNOFF) run $(SIGNOFF_CONFIG) -D rev=$(REV)
 CI_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: bench early ci
@@ -441,7 +468,7 @@ LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 CELL_GDS := $(KIT_HD)/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(foreach name,$(SRAM_NAMES),$(KIT_SRAM)/gds/$(name).gds)
 ROUTE_ENV = $(FLOW_ENV) LIBS_FAST="$(LIB_FAST) $(SRAM_LIBS_SLOW)" RCX_RULES=$(RCX_RULES) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
-ROUTE_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/stage_report.tcl flow/clock_report.tcl flow/read_buffers.tcl flow/size_back.tcl $(LAYOUT_HOOKS)
+ROUTE_SCRIPTS := $(SETTINGS) flow/corners.tcl flow/stage_report.tcl flow/clock_report.tcl flow/read_buffers.tcl flow/size_back.tcl $(LAYOUT_HOOKS)
 .PHONY: cts groute route finish gds power-sources signoff-timing signoff-full
 
 cts: $(FLOW_DIR)/cts.def
@@ -461,7 +488,7 @@ $(FLOW_DIR)/groute.def: $(FLOW_DIR)/groute.inputs
 	$(GROUTE_SUMMARY) $(FLOW_DIR)/groute.log | tail -2
 	cat $(FLOW_DIR)/reports/stage_groute.txt
 
-$(eval $(call digest,$(FLOW_DIR)/route.inputs,$(FLOW_DIR)/groute.def flow/route.tcl flow/settings.tcl flow/corners.tcl $(LAYOUT_HOOKS)))
+$(eval $(call digest,$(FLOW_DIR)/route.inputs,$(FLOW_DIR)/groute.def flow/route.tcl $(SETTINGS) flow/corners.tcl $(LAYOUT_HOOKS)))
 $(FLOW_DIR)/routed.def: $(FLOW_DIR)/route.inputs
 	$(ROUTE_ENV) $(LAYOUT_RUN) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || (tail -20 $(FLOW_DIR)/route.log; exit 1)
 	grep "Number of violations" $(FLOW_DIR)/route.log | tail -1
@@ -660,7 +687,7 @@ $(HANDOFF_WORK)/func.sdc: $(SDC_FUNC) constraints/common.sdc
 	sed -e 's/^\(set_driving_cell .*\)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' constraints/common.sdc > $(@D)/common.sdc
 	grep -q -- "-no_clocks" $(@D)/common.sdc
 
-$(eval $(call digest,$(HANDOFF_WORK)/views.inputs,$(FLOW_DIR)/final.def $(HANDOFF_WORK)/func.sdc flow/handoff.tcl flow/settings.tcl))
+$(eval $(call digest,$(HANDOFF_WORK)/views.inputs,$(FLOW_DIR)/final.def $(HANDOFF_WORK)/func.sdc flow/handoff.tcl $(SETTINGS)))
 $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_WORK)/views.inputs
 	mkdir -p $(HANDOFF_DIR)
 	$(ROUTE_ENV) SDC=$(HANDOFF_WORK)/func.sdc RCX_RULES=$(RCX_RULES_$*) CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \

@@ -124,3 +124,7 @@ set route_top_layer met4
 # FINISH
 set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
 set fill_cells {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# SPEED GRADE
+# The 80 MHz speed grade overrides some of the settings above in a file of its own.
+if {[info exists ::env(FLOW_SETTINGS)]} { source $::env(FLOW_SETTINGS) }

@@ -1,0 +1,2 @@
+# PLACEMENT
+set place_density 0.40
