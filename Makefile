@@ -505,9 +505,9 @@ $(ANTENNA_CELL_LEF): $(CELL_LEF)
 
 # SETUP ECO
 # A scripted round on the routed database: setup on wires extracted with sign-off's slow-corner rules.
-$(eval $(call digest,$(FLOW_DIR)/eco.inputs,$(FLOW_DIR)/routed.def flow/eco.tcl $(ROUTE_SCRIPTS)))
+$(eval $(call digest,$(FLOW_DIR)/eco.inputs,$(FLOW_DIR)/routed.def flow/eco.tcl $(ROUTE_SCRIPTS) $(if $(FLOW_SETTINGS),$(FLOW_DIR)/scan.def)))
 $(FLOW_DIR)/eco.def: $(FLOW_DIR)/eco.inputs
-	$(ROUTE_ENV) RCX_RULES_SLOW=$(RCX_RULES_slow) $(LAYOUT_RUN) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (tail -20 $(FLOW_DIR)/eco.log; exit 1)
+	$(ROUTE_ENV) RCX_RULES_SLOW=$(RCX_RULES_slow) SCAN_DEF=$(FLOW_DIR)/scan.def $(LAYOUT_RUN) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (tail -20 $(FLOW_DIR)/eco.log; exit 1)
 	cat $(FLOW_DIR)/reports/stage_eco.txt
 
 $(eval $(call digest,$(FLOW_DIR)/routed_antenna.inputs,$(FLOW_DIR)/eco.def flow/antenna_check.tcl $(ANTENNA_CELL_LEF)))

@@ -111,6 +111,7 @@ set max_slew 1.5                        ;# ns, the SDC's limit
 set eco_setup_margin 0.30               ;# on wires extracted with the slow corner's rules, after routing
 set detour_buffer sky130_fd_sc_hd__buf_4
 set detour_slew_margin 10               ;# percent of the slew limit at far loads on the slow corner's wires
+set detour_rounds 1
 
 # ROUTING
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
