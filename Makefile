@@ -353,23 +353,59 @@ spare-check-bad: $(FLOW_DIR)/final.def $(SRAM_LEFS) $(foreach case,$(SPARE_CASES
 # Survivors of the sign-off mutant check, decided by enumeration or by proofs on the unit and a copy
 # with the mutant, on the RTL of the revision: 0, 7, 26 and 27 in every revision, and control mutant
 # 94 in the drop (REV=drop) and revision 2 (REV=metal). The same checks on mutants that the
-# revision's bench catches must all fail.
+# revision's bench catches must all fail. The directed tests below run first.
 SURVIVOR_CHECKS_base := 4
 SURVIVOR_CHECKS_drop := 5
 SURVIVOR_CHECKS_metal := 5
 SURVIVORS = taskset -c $(PIN_CPUS) python3 checks/survivors/survivors.py --rev $(REV) --build $(CHECKS_DIR)/survivors
 .PHONY: survivors survivors-bad
 
-survivors: $(RTL_FILES)
+survivors: $(RTL_FILES) survivor-tests
 	mkdir -p $(CHECKS_DIR)
 	$(SURVIVORS) > $(CHECKS_DIR)/survivors.log 2>&1 || (cat $(CHECKS_DIR)/survivors.log; exit 1)
 	grep -E "^$(SURVIVOR_CHECKS_$(REV)) passed, 0 failed$$" $(CHECKS_DIR)/survivors.log
 
-survivors-bad: $(RTL_FILES)
+survivors-bad: $(RTL_FILES) survivor-tests-bad
 	mkdir -p $(CHECKS_DIR)
 	if $(SURVIVORS) --bad > $(CHECKS_DIR)/survivors_bad.log 2>&1; then \
 		echo "the survivor checks passed mutants that the bench catches"; exit 1; fi
 	grep -E "^0 passed, $(SURVIVOR_CHECKS_$(REV)) failed$$" $(CHECKS_DIR)/survivors_bad.log
+
+# Control mutant 94 (the request flop of the register port without its reset) and the base's
+# control mutant 108 (band_cylinder loaded outside S_DATA) are decided by a bench at the ports,
+# on the RTL of every revision (REV=base, drop, metal and fast). The port test raises and withdraws
+# a request while reg_rst_n is low, in scan capture and in functional mode, and no access may
+# follow. The band test sweeps a zone-table read of the merge engine over a band search, and the
+# ranking must not change. A copy of the RTL with each mutant applied at its source line must fail
+# on the expected line.
+DIRECTED_DIR := $(CHECKS_DIR)/directed
+DIRECTED_FILES := $(foreach name,$(SRAM_NAMES),tb/models/$(name).v) checks/directed_tb.sv
+DIRECTED = $(SIM_RUN) $(SIM_TOP) directed_tb $(SIM_GATES) $(if $(filter fast,$(REV)),+core_ns=12.5)
+MUTANT_COPY = python3 checks/survivors/mutant_copy.py --rev $(REV)
+PORT_MUTANT_FILES = $(addprefix $(DIRECTED_DIR)/mutant_94/,$(notdir $(RTL_FILES)))
+BAND_MUTANT_FILES = $(addprefix $(DIRECTED_DIR)/mutant_108/,$(notdir $(RTL_FILES)))
+.PHONY: survivor-tests survivor-tests-bad
+
+survivor-tests: $(RTL_FILES) $(DIRECTED_FILES)
+	mkdir -p $(DIRECTED_DIR)
+	$(DIRECTED) $(RTL_FILES) $(DIRECTED_FILES) +test=port_request > $(DIRECTED_DIR)/port_request.log 2>&1 || (tail -30 $(DIRECTED_DIR)/port_request.log; exit 1)
+	grep "^PORT-REQUEST PASS" $(DIRECTED_DIR)/port_request.log
+	$(DIRECTED) $(RTL_FILES) $(DIRECTED_FILES) +test=port_request +functional > $(DIRECTED_DIR)/port_request_functional.log 2>&1 || (tail -30 $(DIRECTED_DIR)/port_request_functional.log; exit 1)
+	grep "^PORT-REQUEST PASS" $(DIRECTED_DIR)/port_request_functional.log
+	$(DIRECTED) $(RTL_FILES) $(DIRECTED_FILES) +test=band_cylinder > $(DIRECTED_DIR)/band_cylinder.log 2>&1 || (tail -30 $(DIRECTED_DIR)/band_cylinder.log; exit 1)
+	grep -E "^BAND-CYLINDER (PASS|[0-9]+ pulses)" $(DIRECTED_DIR)/band_cylinder.log
+
+survivor-tests-bad: $(RTL_FILES) $(DIRECTED_FILES) checks/survivors/mutant_copy.py
+	mkdir -p $(DIRECTED_DIR)
+	$(MUTANT_COPY) --mutant port-request --out $(DIRECTED_DIR)/mutant_94 $(RTL_FILES)
+	if $(DIRECTED) $(PORT_MUTANT_FILES) $(DIRECTED_FILES) +test=port_request > $(DIRECTED_DIR)/port_request_bad.log 2>&1; then \
+		echo "the port test passed mutant 94"; exit 1; fi
+	grep -E "^FAIL .* ns: reg_ack is 1 with no request \(request withdrawn in the last reset cycle, bus held\)$$" $(DIRECTED_DIR)/port_request_bad.log
+	$(MUTANT_COPY) --mutant band-cylinder --out $(DIRECTED_DIR)/mutant_108 $(RTL_FILES)
+	if $(DIRECTED) $(BAND_MUTANT_FILES) $(DIRECTED_FILES) +test=band_cylinder > $(DIRECTED_DIR)/band_cylinder_bad.log 2>&1; then \
+		echo "the band test passed mutant 108"; exit 1; fi
+	grep -E "^FAIL .* ns: segment 8 is tag 3 .*, expected tag 2 " $(DIRECTED_DIR)/band_cylinder_bad.log | head -3
+	grep -E "^BAND-CYLINDER [0-9]+ pulses" $(DIRECTED_DIR)/band_cylinder_bad.log
 
 # AREA GROWTH
 # The layout's growth over the synthesized netlist, item by item, from the database of every stage.
