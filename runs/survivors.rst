@@ -235,3 +235,150 @@ What stays unchecked in the later revisions:
 - The base has the same tsg_regport, but its table keeps its four checks and its mutant 94 was
   not checked here.
 - The sign-off check still counts all five as survivors.
+
+Directed tests for control mutants 94 and 108
+---------------------------------------------
+
+The base's latest sign-off run left two control survivors beside 0, 7, 26 and 27. Its notes,
+shortened::
+
+  survivor 94 (control): rtl/tsg_regport.v:80: u_regport.request_pin is never reset
+  survivor 108 (control): rtl/tsg_xlate.v:363: the case match for 'S_DATA: begin' inverted, in the logic of u_xlate.band_cylinder
+
+Its proof of 108 ended ``No output failed in 7 frames`` and ``Reached limit on the number of
+timeframes (8)``, so it was undecided. We decided both by a bench at the ports of tsg_top,
+checks/directed_tb.sv, written from the interface note (Resets, Test mode, Registers, Access
+time and ranking). ``make survivor-tests`` runs it on the revision's RTL and must pass, and
+``make survivor-tests-bad`` runs it on a copy of that RTL with each mutant applied at its source
+line and must fail on the expected line. checks/survivors/mutant_copy.py writes the copies, with
+the Mutation class of survivors.py, so a moved line stops the target. ``make survivors`` and
+``survivors-bad`` now run these targets first. The counts of the unit checks are unchanged.
+
+Port test
+~~~~~~~~~
+
+The port test runs in scan capture (test_mode 1, scan_en 0) with the core out of reset and both
+clocks running. In each case reg_rst_n is held low for at least 200 ns, and reg_req rises with a
+CAPACITY write on the bus. Every reset pin changes at least 2 ns away from a rising edge of either
+clock, as Test mode asks. After each case the bench watches reg_ack for 64 reg_clk cycles and reads
+CAPACITY and STATUS. The Resets section allows no access that firmware did not request, and serves
+a request that is high when the reset ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Expected
+     - Mutant 94
+   * - reg_req falls in the last reset cycle, bus held
+     - no reg_ack, CAPACITY 0, STATUS 0x3
+     - reg_ack rises, CAPACITY written
+   * - reg_req falls two cycles before the reset ends, bus held
+     - the same
+     - passes
+   * - reg_req falls in the last reset cycle, bus idle
+     - the same
+     - reg_ack rises
+   * - reg_req held high through the reset end
+     - one access, CAPACITY written
+     - passes
+
+The same run with test_mode at 0 (``+functional``) is part of the target. It passes on mutant 94
+as well, which agrees with the proof in functional mode.
+
+Band test
+~~~~~~~~~
+
+The mutant loads band_cylinder in every state of the band search but S_DATA. Within the search it
+then loads, one cycle late, the same zone entry that S_DATA would load, unless another read of the
+zone table has landed in between. While the translator runs only the merge engine reads that
+table (read-back needs WRITABLE), once at every extent start. A read that lands after the search's
+last fitting probe, of a band that starts at or below the sector, gives the command that band's
+cylinder as its target cylinder. The target cylinder feeds only the ranking, so the fault shows as
+a wrong order of takes, and the segments themselves stay correct.
+
+The band test loads these tables:
+
+- Bands 0 to 7 (zone 0, heads 0 to 7) hold one track of 400 sectors each at cylinder 0.
+- Band 8 (zone 1, head 0) holds four tracks from cylinder 1000. Every other band is unused.
+- A seek of 100 cylinders or more costs 1000 wedges, a shorter one none. WEDGES is 400.
+
+Command 1 covers bands 0 to 7 in eight one-segment extents. seg_ready is held low, so the merge
+engine stops inside command 1. Command 2 (band 0, sector 200) is queued, then command 3 (band 8,
+sector 10). One cycle of seg_ready lets the merge engine start its next extent, which reads the
+zone table. This pulse is swept from 0 to 120 cycles after command 3's transfer, one trial for each
+cycle. After command 1, the ranking must take command 2 (access time 200 wedges) before command 3
+(1000 + ((10 - 1000) mod 400) = 1210). This holds also if command 3 has not yet joined, since the
+translator takes the commands in order. Every segment word is compared with the one that the
+tables give.
+
+Runs
+~~~~
+
+Each target took 2 to 4 s on one core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``survivor-tests``
+     - ``survivor-tests-bad``, mutant 94
+     - ``survivor-tests-bad``, mutant 108
+   * - base
+     - 3 runs pass, 121 pulses, 0 failed
+     - 3 failures, tsg_regport.v:80
+     - 13 of 121 pulses fail (32 to 44), tsg_xlate.v:363
+   * - drop
+     - the same
+     - the same, tsg_regport.v:80
+     - the same, tsg_xlate.v:364
+   * - revision 2
+     - the same
+     - the same, tsg_regport.v:80
+     - the same, tsg_xlate.v:364
+   * - fast
+     - the same, core_clk at 12.5 ns
+     - the same, tsg_regport.v:80
+     - the same, tsg_xlate.v:364
+
+Lines from the base's runs::
+
+  PORT-REQUEST test_mode 1, scan_en 0, core_clk 13.333 ns
+  PORT-REQUEST PASS
+  BAND-CYLINDER 121 pulses from 0 to 120 cycles, 0 failed
+  BAND-CYLINDER PASS
+
+  FAIL 2427.300 ns: reg_ack is 1 with no request (request withdrawn in the last reset cycle, bus held)
+  FAIL 5267.300 ns: CAPACITY read 00012345, expected 00000000 (request withdrawn in the last reset cycle, bus held)
+  FAIL 10987.300 ns: reg_ack is 1 with no request (request withdrawn in the last reset cycle, bus idle)
+  FAIL 996783.170 ns: segment 8 is tag 3 cylinder 1000 head 0 sector 10 length 1 first 1 last 1 stamp 0,
+    expected tag 2 cylinder 0 head 0 sector 200 length 1 first 1 last 1 stamp 0 (pulse 32 cycles after command 3)
+  BAND-CYLINDER 121 pulses from 0 to 120 cycles, 13 failed
+
+We also ran the bench by hand on the sign-off's own mutated netlist of the base
+(mutants/mutated.v of the sign-off run). With ``+signoff_mutant=94`` the port test failed with the
+same three lines, and with ``+signoff_mutant=108`` the band test failed at the same 13 pulses.
+Without a mutant, and with the other one, both tests passed. Our source edits therefore act as the
+sign-off's mutants do.
+
+Outcome
+~~~~~~~
+
+- Mutant 94 with test_mode at 1 is now covered by the port test in every revision. With test_mode
+  at 0 the proof still covers it.
+- The base's mutant 108 is covered by the band test. It is a real fault at the ports (a wrong take
+  order), not redundant logic, so a proof could not have set it aside. The later revisions' draws
+  gave the number 108 to other mutants, which their benches catch. The same fault at their line
+  364 is caught in the same way.
+
+What stays unchecked:
+
+- The port test catches the mutant only if reg_req falls in the last reg_clk cycle of the reset.
+  With a rising edge of reg_clk in between, the flop samples 0 again and the mutant passes.
+- The band test's window is 13 cycles wide and rests on the translator's cycle count. The sweep
+  covers 121 cycles. A scratch copy of the bench that printed the translator's state put the end
+  of command 3's band search 54 or 55 cycles after its transfer and its insert at 93 or 94, so the
+  sweep covers the whole translation as long as it stays under 120 cycles.
+- The bench runs in the simulator on RTL only, not in Verilator and not on the netlists.
+- The sign-off mutant check runs only the design's bench, so it still counts 94 and 108 as
+  survivors.
