@@ -318,12 +318,14 @@ clock-report: $(FLOW_DIR)/final.def
 
 # SPARE CELLS
 # Every spare cluster of the finished layout must be complete, tied off, held at its planned place
-# and in its scan chain, and every cell of the synthesized netlist must lie within reach of one.
+# and in its scan chain, and every cell of the synthesized netlist must lie within reach of one. The
+# speed grade's spare flop on reg_clk must also lie within reach of the register port's flops.
+SPARE_PORT_FLOP := $(if $(filter fast,$(REV)),$(shell sed -n 's/^set spare_port_flop \([^ ]*\).*/\1/p' flow/settings_fast.tcl))
 SPARE_CHECK = python3 checks/spares.py --lef $(CELL_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef)) --settings flow/settings.tcl \
 	--plan $(LAYOUT_DIR)/reports/spare_plan.txt --chains $(LAYOUT_DIR)/reports/scan_chains.txt --netlist $(LAYOUT_SYNTH_DIR)/netlist.v \
-	$(if $(filter metal,$(REV)),--used $(FLOW_DIR)/plan.txt)
+	$(if $(filter metal,$(REV)),--used $(FLOW_DIR)/plan.txt) $(if $(SPARE_PORT_FLOP),--port-flop $(SPARE_PORT_FLOP))
 SPARE_BAD := $(CHECKS_DIR)/spares_bad
-SPARE_CASES := removed wired moved $(if $(filter metal,$(REV)),used_elsewhere)
+SPARE_CASES := removed wired moved $(if $(filter metal,$(REV)),used_elsewhere) $(if $(filter fast,$(REV)),port_clock)
 .PHONY: spare-check spare-check-bad
 
 spare-check: $(FLOW_DIR)/final.def $(SRAM_LEFS)
@@ -333,7 +335,8 @@ spare-check: $(FLOW_DIR)/final.def $(SRAM_LEFS)
 
 # Copies of the finished layout with cluster spare_3 taken out, with an output of it wired to the
 # port net srv_valid and with its cells moved away must each fail on that fault. In revision 2 a
-# copy with a used spare input moved to the cluster's next gate must fail on that input as well.
+# copy with a used spare input moved to the cluster's next gate must fail on that input as well, and
+# in the speed grade a copy with the port flop's clock moved onto the core_clk leaf of its cluster.
 spare-check-bad: $(FLOW_DIR)/final.def $(SRAM_LEFS) $(foreach case,$(SPARE_CASES),tests/cases/spares_$(case).sed)
 	mkdir -p $(SPARE_BAD)
 	for case in $(SPARE_CASES); do \
@@ -348,6 +351,9 @@ spare-check-bad: $(FLOW_DIR)/final.def $(SRAM_LEFS) $(foreach case,$(SPARE_CASES
 	if [ $(REV) = metal ]; then \
 		grep -x "FAIL used: spare_9: spare_9_nand0 B is on no net, planned metal_offer_aged" $(SPARE_BAD)/used_elsewhere.log && \
 		grep -x "FAIL used: net metal_offer_aged reaches spare_9_nand1 B, which the plan does not put on it" $(SPARE_BAD)/used_elsewhere.log; fi
+	if [ $(REV) = fast ]; then \
+		grep -x "FAIL clock: spare_13: spare_13_portflop CLK traces back to port core_clk, not port reg_clk" $(SPARE_BAD)/port_clock.log && \
+		grep -x "spare check: failed, 1 problems (1 clock)" $(SPARE_BAD)/port_clock.log; fi
 
 # MUTANT SURVIVORS
 # Survivors of the sign-off mutant check, decided by enumeration or by proofs on the unit and a copy
@@ -541,9 +547,9 @@ $(ANTENNA_CELL_LEF): $(CELL_LEF)
 
 # SETUP ECO
 # A scripted round on the routed database: setup on wires extracted with sign-off's slow-corner rules.
-$(eval $(call digest,$(FLOW_DIR)/eco.inputs,$(FLOW_DIR)/routed.def flow/eco.tcl $(ROUTE_SCRIPTS) $(if $(FLOW_SETTINGS),$(FLOW_DIR)/scan.def)))
+$(eval $(call digest,$(FLOW_DIR)/eco.inputs,$(FLOW_DIR)/routed.def flow/eco.tcl $(ROUTE_SCRIPTS)))
 $(FLOW_DIR)/eco.def: $(FLOW_DIR)/eco.inputs
-	$(ROUTE_ENV) RCX_RULES_SLOW=$(RCX_RULES_slow) SCAN_DEF=$(FLOW_DIR)/scan.def $(LAYOUT_RUN) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (tail -20 $(FLOW_DIR)/eco.log; exit 1)
+	$(ROUTE_ENV) RCX_RULES_SLOW=$(RCX_RULES_slow) $(LAYOUT_RUN) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (tail -20 $(FLOW_DIR)/eco.log; exit 1)
 	cat $(FLOW_DIR)/reports/stage_eco.txt
 
 $(eval $(call digest,$(FLOW_DIR)/routed_antenna.inputs,$(FLOW_DIR)/eco.def flow/antenna_check.tcl $(ANTENNA_CELL_LEF)))

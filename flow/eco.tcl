@@ -10,32 +10,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 wire_estimates
 set_placement_padding -masters $spaced_cells -left $tie_padding -right $tie_padding
 
-# SETUP ON THE SLOW CORNER'S WIRES
-# Sign-off extracts the slow corner with the maximum rules, where the flow's nominal estimates left
-# long wires short (0.84 ns on the drop's register file read path) and some slews over the limit.
-# Setup, slew and load are repaired here on wires extracted with those rules, and the router mends
-# what changed. The margin covers what sign-off's own extraction still read worse (65 ps on that
-# path). A layout that meets all three is left as it is.
-repair_setup_on_slow_wires $::env(RCX_RULES_SLOW) $eco_setup_margin $limit_margin
-global_connect
-
-# SIZE BACK ON THE SLOW CORNER'S WIRES
-# The speed grade sets size_back_routed_margin. Repair upsized cells whose paths end with slack to
-# spare once routed, so each cell that is larger than in the scan netlist takes back that size
-# where every pin keeps the margin on these wires. The cells keep their places, since a smaller
-# master is never wider, and the nets on their pins are routed again.
+# SIZE DOWN ON THE SLOW CORNER'S WIRES
+# The speed grade sets size_down_margin. Placement, repair and the tree's estimates leave cells and
+# buffers larger than the routed wires need, so before the setup round every cell whose pins all
+# keep that margin on these wires steps down its family. A smaller master is never wider, so the
+# cells keep their places, and the nets on their pins are routed again. Slew and load are then
+# repaired with setup below.
 source flow/size_back.tcl
 set block [ord::get_db_block]
-if {[info exists size_back_routed_margin]} {
+if {[info exists size_down_margin]} {
     extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES_SLOW)
-    set sizes [dict create]
-    set file [open $::env(SCAN_DEF)]
-    foreach line [split [read $file] \n] {
-        if {[regexp {^\s*- (\S+) (sky130_fd_sc_hd__\S+)} $line -> name master]} { dict set sizes $name $master }
-    }
-    close $file
     set routed [record_sizes]
-    size_back $sizes $size_back_routed_margin [expr {$max_slew * (1 - $limit_margin / 100.0)}]
+    size_down $size_down_margin $hold_margin [expr {$max_slew * (1 - $limit_margin / 100.0)}]
     set touched {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq [dict get $routed [$inst getName]]} continue
@@ -44,7 +30,7 @@ if {[info exists size_back_routed_margin]} {
         }
     }
     set touched [lsort -unique $touched]
-    puts "SIZE BACK [llength $touched] nets to route again"
+    puts "SIZE DOWN [llength $touched] nets to route again"
     if {[llength $touched]} {
         global_route -start_incremental
         foreach net $touched {
@@ -53,9 +39,18 @@ if {[info exists size_back_routed_margin]} {
         global_route -end_incremental
         global_connect
         detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-            -output_drc $::env(FLOW_DIR)/reports/size_back_drc.rpt -verbose 1
+            -output_drc $::env(FLOW_DIR)/reports/size_down_drc.rpt -verbose 1
     }
 }
+
+# SETUP ON THE SLOW CORNER'S WIRES
+# Sign-off extracts the slow corner with the maximum rules, where the flow's nominal estimates left
+# long wires short (0.84 ns on the drop's register file read path) and some slews over the limit.
+# Setup, slew and load are repaired here on wires extracted with those rules, and the router mends
+# what changed. The margin covers what sign-off's own extraction still read worse (65 ps on that
+# path). A layout that meets all three is left as it is.
+repair_setup_on_slow_wires $::env(RCX_RULES_SLOW) $eco_setup_margin $limit_margin
+global_connect
 
 # LONG DETOURS
 # A net that detailed routing leads far round keeps a high slew at its far loads however its driver
@@ -114,6 +109,18 @@ for {set round 1} {$round <= $detour_rounds} {incr round} {
             -output_drc $::env(FLOW_DIR)/reports/detour_drc.rpt -verbose 1
         global_connect
     }
+}
+
+# The repeaters change the timing of their nets, and the speed grade keeps less slack on them, so
+# there a setup round on the new wires follows. Its legalization moved taps that the earlier
+# rounds had left unfixed, so the taps are held first.
+if {[info exists size_down_margin]} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} { $inst setPlacementStatus FIXED }
+    }
+    repair_setup_on_slow_wires $::env(RCX_RULES_SLOW) $eco_setup_margin $limit_margin
+    global_connect
+    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES_SLOW)
 }
 
 set stage eco

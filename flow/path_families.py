@@ -40,8 +40,7 @@ parser.add_argument("--signoff", help="a sign-off timing table (sta.tsv) of one 
 parser.add_argument("--flow", help="a slack file of the flow: pin, setup and hold slack on each line")
 parser.add_argument("--flow-netlist", help="the layout's DEF, to tell the flow file's endpoint pins")
 parser.add_argument("--period", type=float, required=True)
-parser.add_argument("--shift", type=float, default=0.0,
-                    help="ns added to every slack, to read a layout timed at another period")
+parser.add_argument("--below", type=float, default=0.0, help="count endpoints with less slack than this, in ns")
 args = parser.parse_args()
 if bool(args.signoff) == bool(args.flow):
     sys.exit("give --signoff or --flow")
@@ -59,7 +58,7 @@ if args.signoff:
             kind, slack, endpoint, startpoint = fields[2], float(fields[4]), fields[5], fields[6]
             if kind not in ("setup", "recovery", "output_setup"):
                 continue
-            rows.append((endpoint, startpoint, slack + args.shift))
+            rows.append((endpoint, startpoint, slack))
 else:
     # Endpoint pins are the data, scan and reset inputs of flops and the memories' inputs.
     flops = set()
@@ -86,20 +85,20 @@ else:
             endpoint = (instance in flops and port in ("D", "SCD", "DE", "RESET_B", "SET_B")) or \
                 (instance in macros and re.match(r"(addr|din|csb|web|wmask)", port))
             if endpoint:
-                rows.append((pin, None, float(setup) + args.shift))
+                rows.append((pin, None, float(setup)))
     if not rows:
         sys.exit(f"no endpoint found in {args.flow}")
 
 # TABLE
-print(f"endpoints {len(rows)}, period {args.period} ns")
-print(f"{'family':22s} {'missing':>8s} {'worst_ns':>9s} {'tns_ns':>9s}  worst endpoint")
+print(f"endpoints {len(rows)}, period {args.period} ns, counted below {args.below:.3f} ns")
+print(f"{'family':22s} {'count':>8s} {'worst_ns':>9s} {'tns_ns':>9s}  worst endpoint")
 totals = [0, 0.0]
 for name in list(FAMILIES) + ["other"]:
-    members = [row for row in rows if family(row[0], row[1]) == name and row[2] < 0]
+    members = [row for row in rows if family(row[0], row[1]) == name and row[2] < args.below]
     if not members:
         continue
     worst = min(members, key=lambda row: row[2])
-    tns = sum(row[2] for row in members)
+    tns = sum(min(row[2], 0.0) for row in members)
     totals[0] += len(members)
     totals[1] += tns
     print(f"{name:22s} {len(members):8d} {worst[2]:9.3f} {tns:9.2f}  {worst[0]}")

@@ -57,3 +57,25 @@ foreach {wrappers patterns} $read_channels {
     puts [format "REGION %-28s %4d cells in %.1f %.1f %.1f %.1f" $name $members \
         [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
 }
+
+# CURVE REGISTERS
+# Where the settings give a box, the seek-curve registers are held in it, in the middle of the
+# lanes that compare against them, so that the broadcast into each lane's second stage is short.
+if {[info exists curve_region]} {
+    lassign [lmap value $curve_region { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    set region [odb::dbRegion_create $block curve_registers]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region curve_registers]
+    set members 0
+    foreach inst [$block getInsts] {
+        foreach pattern $curve_registers {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    puts [format "REGION %-28s %4d cells in %s" curve_registers $members $curve_region]
+}
