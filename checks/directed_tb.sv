@@ -460,6 +460,7 @@ module directed_tb;
     string name = test == "band_cylinder" ? "BAND-CYLINDER" : "PORT-REQUEST";
     if (failures == 0) begin
       $display("%s PASS", name);
+      $display("BENCH PASS");
     end else begin
       $error("%s FAIL with %0d failures", name, failures);
     end

@@ -25,6 +25,23 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"   # run-time copy with gate areas on the inputs
 
+# DIRECTED TESTS
+# The directed bench takes its core period from +core_ns and does not read the +period_ns that the
+# sign-off adds.
+[[extra_bench]]
+top = "directed_tb"
+files = [
+    "build/fast/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+    "build/fast/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+    "checks/directed_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = [
+    "+test=port_request +core_ns=12.5",
+    "+test=port_request +functional +core_ns=12.5",
+    "+test=band_cylinder +core_ns=12.5",
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func_fast.sdc"]
