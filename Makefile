@@ -358,11 +358,12 @@ spare-check-bad: $(FLOW_DIR)/final.def $(SRAM_LEFS) $(foreach case,$(SPARE_CASES
 # MUTANT SURVIVORS
 # Survivors of the sign-off mutant check, decided by enumeration or by proofs on the unit and a copy
 # with the mutant, on the RTL of the revision: 0, 7, 26 and 27 in every revision, and control mutant
-# 94 in the drop (REV=drop) and revision 2 (REV=metal). The same checks on mutants that the
-# revision's bench catches must all fail. The directed tests below run first.
+# 94 in the drop (REV=drop), revision 2 (REV=metal) and the speed grade (REV=fast). The same checks
+# on mutants that the revision's bench catches must all fail. The directed tests below run first.
 SURVIVOR_CHECKS_base := 4
 SURVIVOR_CHECKS_drop := 5
 SURVIVOR_CHECKS_metal := 5
+SURVIVOR_CHECKS_fast := 5
 SURVIVORS = taskset -c $(PIN_CPUS) python3 checks/survivors/survivors.py --rev $(REV) --build $(CHECKS_DIR)/survivors
 .PHONY: survivors survivors-bad
 

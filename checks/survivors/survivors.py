@@ -20,8 +20,9 @@ WITNESS_SECONDS = 240
 
 # REVISIONS
 # The base's RTL is committed. The later revisions' RTL is the patched copy that make
-# writes (make REV=drop drop-sources, make REV=metal metal-sources).
-REVISIONS = {"base": "rtl", "drop": "build/drop/rtl", "metal": "build/metal/rtl"}
+# writes (make REV=drop drop-sources, make REV=metal metal-sources, make REV=fast
+# fast-sources).
+REVISIONS = {"base": "rtl", "drop": "build/drop/rtl", "metal": "build/metal/rtl", "fast": "build/fast/rtl"}
 
 
 # A mutation names its file inside the revision's RTL folder. Further edits at other
@@ -295,6 +296,31 @@ SURVIVORS = {
         "metal": {"mutation": LOST_REQUEST_RESET, "bad": REQUEST_BAD},
     },
 }
+
+# SPEED GRADE
+# The speed grade's sources are revision 2's, and its own draw puts every mutant below at
+# revision 2's lines. It keeps revision 2's keys with these mutations.
+FAST = {
+    "wedge-multiple": (
+        Mutation(0, "tsg_order.v", 195, "product[12:0];",
+                 "product[12:0] | ((k == 17) ? 13'h0800 : 13'h0000);"),
+        Mutation(29, "tsg_order.v", 126, "curve_write & (curve_index == 2 * k + 1)",
+                 "(curve_write ^ (k == 4)) & (curve_index == 2 * k + 1)"),
+    ),
+    "target-wedge": (
+        Mutation(26, "tsg_xlate.v", 404, "& ~divide_start &", "& 1'b1 &"),
+        Mutation(23, "tsg_xlate.v", 405, "divide_quotient[8:0];", "divide_quotient[8:0] | 9'h020;"),
+    ),
+    "second-best": (
+        Mutation(27, "tsg_order.v", 570, "if (best_live) begin",
+                 "if (!best_live) best_other_tag[0] <= 1'b1; if (best_live) begin"),
+        Mutation(16, "tsg_order.v", 478, "(&beats_all);", "(&beats_all) & (i != 5);"),
+    ),
+    "slip-end": (SLIP_END, SLIP_END_BAD),
+    "port-request": (LOST_REQUEST_RESET, REQUEST_BAD),
+}
+for name, (mutation, bad) in FAST.items():
+    SURVIVORS[name]["fast"] = dict(SURVIVORS[name]["metal"], mutation=mutation, bad=bad)
 
 
 # The keys of one survivor in one revision, or None where it is not checked there.
