@@ -382,3 +382,121 @@ What stays unchecked:
 - The bench runs in the simulator on RTL only, not in Verilator and not on the netlists.
 - The sign-off mutant check runs only the design's bench, so it still counts 94 and 108 as
   survivors.
+
+Speed grade
+-----------
+
+The speed grade (REV=fast) has revision 2's RTL in build/fast/rtl. Its mutant check drew the
+same mutated netlist as revision 2's release run, byte for byte, so every mutant stands at
+revision 2's line. signoff/tsg-fast.toml now runs checks/directed_tb.sv as an extra bench, with
+its three runs at 12.5 ns (``+core_ns=12.5``). The bench prints ``BENCH PASS`` after a passing
+test, because the sign-off reads that line. The released revisions' configuration is unchanged.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+We ran ``signoff run signoff/tsg-fast.toml -D rev=fast --only lock,design,bench,coverage,mutants
+-j 3`` without the extra bench (``--out build/fast/signoff/bench``, 4 min 51 s) and with it
+(``bench_directed``, 5 min 38 s). Both ended ``SIGNOFF FAIL`` on the same lines::
+
+  FAIL  bench        14 of 16 items passed, 283 s
+          fail run/test=resets: BENCH FAIL: 2 mismatches, after: MISMATCH at 443566300 ns,
+          cycle 35484: core reset 3 cycles into a  read: ABORT 1, performed 0, expected a normal access
+  ERROR mutants      0 of 1 items passed, 290 s
+          error run: with no mutant on, run test=resets of tsg_tb does not pass on the RTL as Yosys reads it
+
+The run from the seed-3 start failed in the same way. Coverage stopped on the same run, and the
+mutant check stopped before it ran a mutant, so neither gave a figure. The directed runs
+compiled under the sign-off's simulator and passed there, in the coverage build on the RTL and
+twice on the unmutated netlist of the mutant check.
+
+The bench's reset sweep asserts core_rst_n a whole number of core cycles plus 2.5 ns after a
+rising edge of reg_clk, and raises reg_req 41 ns after that edge. At 12.5 ns the third offset
+asserts the reset at 40.0 ns, 1 ns before the request, and the block ends the access with
+ABORT. The interface note (Resets) allows this, since a request raised in the three reg_clk
+cycles after core_rst_n falls may end with ABORT. The bench expects a normal access for every
+request raised after the reset. At 13.333 ns the offsets fall at 29.2 and 42.5 ns, so no
+earlier revision reached this window. The bench is locked, and the fault stays until its check
+allows ABORT for a request raised within three reg_clk cycles of the reset.
+
+To see the mutant figures beyond this fault, we ran the same command on a scratch copy of the
+configuration whose design file leaves out the two reset runs (10 of 12 runs), once without the
+extra bench and once with it. The copies are not committed, and these runs are not a sign-off of
+the speed grade. Both ended ``SIGNOFF PARTIAL`` with bench, coverage (963 of 963 lines, 514 of
+514 branches) and mutants passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All mutants
+     - Control mutants
+     - Survivors
+     - Time
+   * - without the extra bench
+     - 26 of 30
+     - 19 of 20
+     - 0, 7, 26, 27, 94
+     - 9 min 48 s
+   * - with the extra bench
+     - 26 of 30
+     - 20 of 20
+     - 0, 7, 26, 27
+     - 9 min 29 s
+
+The two lists differ only at mutant 94, which the second run's mutants.csv gives as
+``94,control,caught,"directed_tb.test=port_request,core_ns=12.5"``. The reset runs can only add
+catches, so the full check will leave these survivors or fewer. We also ran the directed bench
+by hand on the speed grade's mutated netlist under the sign-off's simulator. With
+``+signoff_mutant=94`` the port test failed with the three lines of the base's record, and with
+``+signoff_mutant=108`` (an extent counter bit in this draw) the band test failed.
+
+Survivor checks
+~~~~~~~~~~~~~~~
+
+survivors.py now takes ``--rev fast``. The mutations and bad mutants are taken from the speed
+grade's own mutants.csv and stand at the same lines as revision 2's, and the checks keep revision
+2's keys. Control mutant 94 keeps its proof for functional mode beside the port test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Line
+     - Result
+     - Time
+   * - 0
+     - tsg_order.v:195
+     - equal for every WEDGES from 128 to 512 (enumeration)
+     - 2.1 s
+   * - 26
+     - tsg_xlate.v:404
+     - proved equivalent, witness at step 71
+     - 110 s
+   * - 27
+     - tsg_order.v:570
+     - proved equivalent (9-induction with lemmas), witness at step 29
+     - 761 s
+   * - 7
+     - tsg_merge.v:392
+     - proved equivalent (2-induction with lemmas), witness at step 25
+     - 92 s
+   * - 94 (control)
+     - tsg_regport.v:80
+     - caught by the port test, and proved equivalent with test_mode at 0, witness at step 1
+     - 0.7 s
+
+``make REV=fast PIN_CPUS=12-14 survivors`` ran the directed tests and then the checks, and ended
+``5 passed, 0 failed`` in 16 min 09 s. ``survivors-bad`` ended ``0 passed, 5 failed`` in 2 min
+20 s, on mutants 29 (outside the multiples), 23 (counterexample at step 90), 16 (step 15), 93
+(step 25) and 91 (step 8). After the bench's change, ``survivor-tests`` and
+``survivor-tests-bad`` under the project's own simulator gave the results of the directed tests'
+Runs table in all four revisions.
+
+What stays unchecked in the speed grade:
+
+- The full mutant check. It does not run until the bench's reset sweep is corrected, and the
+  figures above come from a bench without its two reset runs.
+- As in the earlier revisions, survivors 7 and 27 rest on legal tables and a legal WEDGES, and
+  the port test catches mutant 94 only when reg_req falls in the last reg_clk cycle of the reset.
+- The directed bench on the speed grade's netlists. The sign-off's gate simulation was not run.
