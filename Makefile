@@ -488,14 +488,16 @@ early: $(FLOW_DIR)/placed.def
 	$(SIGNOFF_RUN) --early $< --out $(REV_BUILD)/signoff/early
 
 # CONTINUOUS INTEGRATION
-# For the base and the drop, the bench and its mutants, the flow through placement with its own
-# checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placed layout.
+# For the base, the drop and the speed grade, the bench and its mutants, the flow through placement
+# with its own checks, equivalence of the placed netlist with the RTL, and the early sign-off of the
+# placed layout.
 # Revision 2 is made on a routed database, so it has the bench and its mutants alone.
 .PHONY: ci-rev
 
 ci:
 	$(MAKE) --no-print-directory REV=base ci-rev
 	$(MAKE) --no-print-directory REV=drop ci-rev
+	$(MAKE) --no-print-directory REV=fast ci-rev
 	$(MAKE) --no-print-directory REV=metal bench
 	@echo "revision 2: bench, coverage and mutants only. It is a change of the drop's routed database, so the"
 	@echo "revision 2: flow through global placement, its checks and the early sign-off do not apply to it."
@@ -707,13 +709,14 @@ HANDOFF_VIEWS := $(foreach kind,lef v pg.v gds,$(HANDOFF_DIR)/$(TOP).$(kind)) \
 	$(foreach mode,func shift,$(HANDOFF_DIR)/$(mode).sdc)
 CHECK_HANDOFF = python3 flow/check_handoff.py --def $(FLOW_DIR)/final.def --netlist $(FLOW_DIR)/final.v \
 	--gds $(FLOW_DIR)/final.gds --settings flow/settings.tcl --constraints constraints --handoff $(HANDOFF_DIR) \
-	--corners $(HANDOFF_CORNERS)
+	--corners $(HANDOFF_CORNERS) --func $(SDC_FUNC)
 .PHONY: handoff handoff-rev handoff-check-bad
 
 handoff:
 	$(MAKE) --no-print-directory REV=base handoff-rev
 	$(MAKE) --no-print-directory REV=drop handoff-rev
 	$(MAKE) --no-print-directory REV=metal handoff-rev
+	$(MAKE) --no-print-directory REV=fast handoff-rev
 
 handoff-rev: $(HANDOFF_VIEWS)
 	$(CHECK_HANDOFF) > $(HANDOFF_WORK)/check.log || (cat $(HANDOFF_WORK)/check.log; exit 1)
@@ -745,16 +748,27 @@ $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 	cp $< $@
 
 # Each mode's constraints for the chip stand alone, with the port budgets against the clock ports.
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc constraints/common.sdc flow/handoff_sdc.py $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib
-	python3 flow/handoff_sdc.py --mode $< --common constraints/common.sdc \
-		--latency $(HANDOFF_WORK)/latency_slow.txt $(HANDOFF_WORK)/latency_fast.txt --out $@
+# The speed grade's functional constraints are its own file.
+HANDOFF_SDC_func := $(SDC_FUNC)
+HANDOFF_SDC_shift := $(SDC_SHIFT)
+define handoff_sdc
+$(HANDOFF_DIR)/$(1).sdc: $(HANDOFF_SDC_$(1)) constraints/common.sdc flow/handoff_sdc.py $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib
+	python3 flow/handoff_sdc.py --mode $$< --common constraints/common.sdc \
+		--latency $(HANDOFF_WORK)/latency_slow.txt $(HANDOFF_WORK)/latency_fast.txt --out $$@
+endef
+$(foreach mode,func shift,$(eval $(call handoff_sdc,$(mode))))
 
-# The same check with one pin taken out of the abstract, which must fail on that pin.
+# The same check with one pin taken out of the abstract, which must fail on that pin, and with the
+# functional constraints of the other core clock (75 or 80 MHz), which must fail on the period.
+HANDOFF_OTHER_FUNC := $(if $(filter fast,$(REV)),constraints/func.sdc,constraints/func_fast.sdc)
 handoff-check-bad: $(HANDOFF_VIEWS) tests/cases/handoff_bad.sed
 	sed -f tests/cases/handoff_bad.sed $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_WORK)/$(TOP)_bad.lef
 	if $(CHECK_HANDOFF) --lef $(HANDOFF_WORK)/$(TOP)_bad.lef > $(HANDOFF_WORK)/check_bad.log; then \
 		echo "the hand-off check passed a bad abstract"; exit 1; fi
 	grep -E "^FAIL lef: port seg_valid " $(HANDOFF_WORK)/check_bad.log
+	if $(CHECK_HANDOFF) --func $(HANDOFF_OTHER_FUNC) > $(HANDOFF_WORK)/check_bad_period.log; then \
+		echo "the hand-off check passed constraints of the other clock"; exit 1; fi
+	grep -E "^FAIL sdc: func.sdc does not keep set core_period" $(HANDOFF_WORK)/check_bad_period.log
 
 # The block from a clean checkout to GDS, the whole sign-off in every mode and corner, and the
 # project's own checks. Every step runs even when one before it fails, and the target fails if any did.
@@ -764,26 +778,31 @@ OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad utilization utilizat
 	$(if $(filter metal,$(REV)),gds-layers gds-layers-bad)
 .PHONY: signoff signoff-rev
 
-# Every revision. The base's layout is finished first, since the drop starts from its floorplan and
-# is compared with its finished layout. The base's and the drop's sign-off runs then go side by side.
-# Revision 2 is made on the drop's finished layout, and its run starts once that layout and the
-# base's run are done, so that no more than two sign-off runs share the memory. Each run has its
-# log and leaves its exit status in a file.
+# Every revision. The base's layout is finished first, since the drop and the speed grade start from
+# its floorplan and are compared with its finished layout. The base's and the drop's sign-off runs
+# then go side by side, while the speed grade is laid out. Revision 2 is made on the drop's finished
+# layout, and its run starts once that layout and the base's run are done. The speed grade's run
+# starts once the drop's is done, so that no more than two sign-off runs share the memory. Each run
+# has its log and leaves its exit status in a file.
 signoff:
 	failed=""; \
 	$(MAKE) --no-print-directory REV=base $(BASE_FLOW_DIR)/final.def $(BASE_FLOW_DIR)/final.gds || failed="$$failed base-layout"; \
-	rm -f $(BUILD)/signoff_base.rc $(BUILD)/signoff_drop.rc $(BUILD)/signoff_metal.rc; \
+	rm -f $(foreach rev,base drop metal fast,$(BUILD)/signoff_$(rev).rc); \
 	( $(MAKE) --no-print-directory REV=base signoff-rev > $(BUILD)/signoff_base.log 2>&1; echo $$? > $(BUILD)/signoff_base.rc ) & \
 	( $(MAKE) --no-print-directory REV=drop $(DROP_FLOW_DIR)/final.def $(DROP_FLOW_DIR)/final.gds > $(BUILD)/signoff_drop.log 2>&1; \
 		( while [ ! -f $(BUILD)/signoff_base.rc ]; do sleep 20; done; \
 		  $(MAKE) --no-print-directory REV=metal signoff-rev > $(BUILD)/signoff_metal.log 2>&1; echo $$? > $(BUILD)/signoff_metal.rc ) & \
 		$(MAKE) --no-print-directory REV=drop signoff-rev >> $(BUILD)/signoff_drop.log 2>&1; echo $$? > $(BUILD)/signoff_drop.rc; \
 		wait ) & \
+	( $(MAKE) --no-print-directory REV=fast $(BUILD)/fast/flow/final.def $(BUILD)/fast/flow/final.gds > $(BUILD)/signoff_fast.log 2>&1; \
+		while [ ! -f $(BUILD)/signoff_drop.rc ]; do sleep 20; done; \
+		$(MAKE) --no-print-directory REV=fast signoff-rev >> $(BUILD)/signoff_fast.log 2>&1; echo $$? > $(BUILD)/signoff_fast.rc ) & \
 	wait; \
-	for rev in base drop metal; do [ "$$(cat $(BUILD)/signoff_$$rev.rc 2>/dev/null)" = 0 ] || failed="$$failed $$rev"; done; \
-	tail -n 3 $(BUILD)/signoff_base.log $(BUILD)/signoff_drop.log $(BUILD)/signoff_metal.log; \
+	for rev in base drop metal fast; do [ "$$(cat $(BUILD)/signoff_$$rev.rc 2>/dev/null)" = 0 ] || failed="$$failed $$rev"; done; \
+	tail -n 3 $(foreach rev,base drop metal fast,$(BUILD)/signoff_$(rev).log); \
 	$(MAKE) --no-print-directory REV=drop check-frozen check-frozen-bad || failed="$$failed frozen"; \
 	$(MAKE) --no-print-directory REV=metal check-frozen || failed="$$failed frozen-metal"; \
+	$(MAKE) --no-print-directory REV=fast check-frozen || failed="$$failed frozen-fast"; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
 
 signoff-rev: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_antenna.txt $(FLOW_DIR)/final.png \

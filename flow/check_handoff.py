@@ -15,6 +15,7 @@ parser.add_argument("--netlist", required=True)
 parser.add_argument("--gds", required=True)
 parser.add_argument("--settings", required=True)
 parser.add_argument("--constraints", required=True)
+parser.add_argument("--func", help="the functional constraints, where they are not func.sdc of --constraints")
 parser.add_argument("--corners", nargs="+", required=True)
 parser.add_argument("--lef", help="abstract to check in place of the one in the hand-off folder")
 args = parser.parse_args()
@@ -355,8 +356,12 @@ for name in ("func.sdc", "shift.sdc"):
         continue
     with open(path) as sdc:
         lines = [line.strip() for line in sdc]
-    with open(os.path.join(args.constraints, name)) as sdc:
-        wanted = [DELAY.match(line.strip()).groups() for line in sdc if DELAY.match(line.strip())]
+    source = args.func if name == "func.sdc" and args.func else os.path.join(args.constraints, name)
+    with open(source) as sdc:
+        source_lines = [line.strip() for line in sdc]
+    wanted = [DELAY.match(line).groups() for line in source_lines if DELAY.match(line)]
+    periods = [line for line in source_lines if line.startswith("set core_period ")]
+    check(periods and periods[0] in lines, f"sdc: {name} does not keep {periods[0] if periods else 'a core period'} of {source}")
     check(not [line for line in lines if line.startswith("source ")], f"sdc: {name} sources another file")
     check(not [line for line in lines if "at_mean_arrival" in line or "/opt/" in line], f"sdc: {name} names a helper or an installed path")
     delays = [line for line in lines if DELAY.match(line)]

@@ -116,7 +116,7 @@ for {set round 1} {$round <= $detour_rounds} {incr round} {
 # rounds had left unfixed, so the taps are held first.
 if {[info exists size_down_margin]} {
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} { $inst setPlacementStatus FIXED }
+        if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} { $inst setPlacementStatus FIRM }
     }
     repair_setup_on_slow_wires $::env(RCX_RULES_SLOW) $eco_setup_margin $limit_margin
     global_connect
