@@ -112,9 +112,9 @@ foreach inst [$block getInsts] {
 set core_root [lindex [lsort -stride 2 -index 1 -integer -decreasing $roots] 0]
 set core_reset_pins [lsearch -all -inline -index 0 -exact $reset_pins $core_root]
 
-proc nearest_reset {x y} {
+proc nearest_reset {pins x y} {
     set best ""
-    foreach pin $::core_reset_pins {
+    foreach pin $pins {
         lassign $pin root net px py
         set distance [expr {abs($px - $x) + abs($py - $y)}]
         if {$best eq "" || $distance < $best} {
@@ -158,7 +158,7 @@ foreach site $kept {
                 CLK     { $iterm connect $clock_net }
                 SCE     { $iterm connect $scan_net }
                 SCD     { }
-                RESET_B { $iterm connect [nearest_reset $x $y] }
+                RESET_B { $iterm connect [nearest_reset $core_reset_pins $x $y] }
                 default { $iterm connect [lindex $ties [expr {[incr tied] % 2 == 0}]] }
             }
         }
@@ -181,7 +181,73 @@ foreach site $kept {
         if {$group ne ""} { $group addInst $inst }
     }
     puts $plan [format "cluster %s %.2f %.2f" $cluster [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    lappend cluster_sites [list $cluster $x $y]
     incr index
+}
+
+# REGISTER PORT FLOP
+# The speed grade adds a spare flop on reg_clk. It goes where the most reg_clk flops lie within the
+# reach, not at their centroid, because the placer can pull the reply register toward the register
+# file. In one layout it lay 1,300 um west of the other reg_clk flops, and the centroid near none.
+if {[info exists spare_port_flop]} {
+    set port_clock [[$block findBTerm reg_clk] getNet]
+    set port_flops {}
+    foreach iterm [$port_clock getITerms] {
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        set box [[$iterm getInst] getBBox]
+        lappend port_flops [list [$iterm getInst] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {$port_flops eq ""} { error "spares: no flop on reg_clk" }
+
+    set group {}
+    foreach flop $port_flops {
+        lassign $flop inst x y
+        set near [lmap other $port_flops {
+            expr {abs([lindex $other 1] - $x) + abs([lindex $other 2] - $y) <= $reach ? $other : [continue]}
+        }]
+        if {[llength $near] > [llength $group]} { set group $near }
+    }
+    set port_x [expr {round([tcl::mathop::+ {*}[lmap flop $group { lindex $flop 1 }]] / double([llength $group]))}]
+    set port_y [expr {round([tcl::mathop::+ {*}[lmap flop $group { lindex $flop 2 }]] / double([llength $group]))}]
+    set covered 0
+    foreach flop $port_flops {
+        if {abs([lindex $flop 1] - $port_x) + abs([lindex $flop 2] - $port_y) <= $reach} { incr covered }
+    }
+
+    # The register port's reset root is found as the core's is, over the reg_clk flops alone.
+    set port_roots [dict create]
+    set port_reset_pins {}
+    foreach flop $port_flops {
+        set inst [lindex $flop 0]
+        set pin [$inst findITerm RESET_B]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+        set root [reset_root [$pin getNet]]
+        dict incr port_roots $root
+        lappend port_reset_pins [list $root [$pin getNet] {*}[$inst getLocation]]
+    }
+    set port_root [lindex [lsort -stride 2 -index 1 -integer -decreasing $port_roots] 0]
+    if {$port_root eq "" || $port_root eq $core_root} { error "spares: no register port reset apart from the core's" }
+    set port_reset_pins [lsearch -all -inline -index 0 -exact $port_reset_pins $port_root]
+
+    # The flop joins the nearest cluster and is tied on its LO net. SCD is left to the stitcher.
+    set owner ""
+    foreach site $cluster_sites {
+        lassign $site cluster x y
+        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {$owner eq "" || $distance < $owner_distance} {
+            set owner $cluster
+            set owner_distance $distance
+        }
+    }
+    set master [$db findMaster $spare_port_flop]
+    set port_flop [odb::dbInst_create $block $master "${owner}_portflop"]
+    [$port_flop findITerm CLK] connect $port_clock
+    [$port_flop findITerm SCE] connect $scan_net
+    [$port_flop findITerm RESET_B] connect [nearest_reset $port_reset_pins $port_x $port_y]
+    [$port_flop findITerm D] connect [$block findNet "${owner}_lo"]
+    $port_flop setLocation [expr {$port_x - [$master getWidth] / 2}] [expr {$port_y - [$master getHeight] / 2}]
+    $port_flop setPlacementStatus PLACED
+    puts $plan [format "port_flop %s %.2f %.2f" [$port_flop getName] [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu)}]]
 }
 close $plan
 
@@ -191,3 +257,8 @@ set_dont_touch [get_nets "${spare_prefix}*"]
 set_dont_touch [get_cells [lmap inst $held { $inst getName }]]
 puts "SPARES reset from $core_root, [llength $core_reset_pins] core reset pins"
 puts [format "SPARES %d clusters of %d cells from %d sites, reach %.0f um" $index [expr {[llength $spare_cells] / 2 + 1}] [llength $sites] $spare_reach]
+if {[info exists spare_port_flop]} {
+    puts [format "SPARES port flop %s at %.2f %.2f on reg_clk, %d of %d reg_clk flops within %.0f um, reset from %s, %.0f um from %s" \
+        [$port_flop getName] [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu)}] $covered [llength $port_flops] \
+        $spare_reach $port_root [expr {$owner_distance / double($dbu)}] $owner]
+}
