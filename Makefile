@@ -325,7 +325,7 @@ SPARE_CHECK = python3 checks/spares.py --lef $(CELL_LEF) $(foreach lef,$(SRAM_LE
 	--plan $(LAYOUT_DIR)/reports/spare_plan.txt --chains $(LAYOUT_DIR)/reports/scan_chains.txt --netlist $(LAYOUT_SYNTH_DIR)/netlist.v \
 	$(if $(filter metal,$(REV)),--used $(FLOW_DIR)/plan.txt) $(if $(SPARE_PORT_FLOP),--port-flop $(SPARE_PORT_FLOP))
 SPARE_BAD := $(CHECKS_DIR)/spares_bad
-SPARE_CASES := removed wired moved $(if $(filter metal,$(REV)),used_elsewhere) $(if $(filter fast,$(REV)),port_clock)
+SPARE_CASES := removed wired moved $(if $(filter metal,$(REV)),used_elsewhere) $(if $(filter fast,$(REV)),port_removed)
 .PHONY: spare-check spare-check-bad
 
 spare-check: $(FLOW_DIR)/final.def $(SRAM_LEFS)
@@ -336,7 +336,7 @@ spare-check: $(FLOW_DIR)/final.def $(SRAM_LEFS)
 # Copies of the finished layout with cluster spare_3 taken out, with an output of it wired to the
 # port net srv_valid and with its cells moved away must each fail on that fault. In revision 2 a
 # copy with a used spare input moved to the cluster's next gate must fail on that input as well, and
-# in the speed grade a copy with the port flop's clock moved onto the core_clk leaf of its cluster.
+# in the speed grade a copy without the port flop must fail on it alone.
 spare-check-bad: $(FLOW_DIR)/final.def $(SRAM_LEFS) $(foreach case,$(SPARE_CASES),tests/cases/spares_$(case).sed)
 	mkdir -p $(SPARE_BAD)
 	for case in $(SPARE_CASES); do \
@@ -352,8 +352,8 @@ spare-check-bad: $(FLOW_DIR)/final.def $(SRAM_LEFS) $(foreach case,$(SPARE_CASES
 		grep -x "FAIL used: spare_9: spare_9_nand0 B is on no net, planned metal_offer_aged" $(SPARE_BAD)/used_elsewhere.log && \
 		grep -x "FAIL used: net metal_offer_aged reaches spare_9_nand1 B, which the plan does not put on it" $(SPARE_BAD)/used_elsewhere.log; fi
 	if [ $(REV) = fast ]; then \
-		grep -x "FAIL clock: spare_13: spare_13_portflop CLK traces back to port core_clk, not port reg_clk" $(SPARE_BAD)/port_clock.log && \
-		grep -x "spare check: failed, 1 problems (1 clock)" $(SPARE_BAD)/port_clock.log; fi
+		grep -xE "FAIL port: spare_[0-9]+: spare_[0-9]+_portflop missing" $(SPARE_BAD)/port_removed.log && \
+		grep -x "spare check: failed, 1 problems (1 port)" $(SPARE_BAD)/port_removed.log; fi
 
 # MUTANT SURVIVORS
 # Survivors of the sign-off mutant check, decided by enumeration or by proofs on the unit and a copy

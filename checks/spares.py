@@ -13,6 +13,8 @@ from scan_chain_file import read_chains
 # A spare is placed at its site and then legalized, which moves its cells by up to about 10 um.
 POSITION_TOLERANCE = 20.0   # um, Manhattan, from the planned point to each cell's centre
 MESSAGES_PER_GROUP = 25
+PORT_CLOCK = "reg_clk"
+PORT_ROLE = "portflop"
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 SKIPPED_SECTIONS = {"VIAS", "NONDEFAULTRULES", "REGIONS", "SPECIALNETS", "GROUPS", "BLOCKAGES", "FILLS",
                     "SCANCHAINS", "STYLES", "SLOTS", "PINPROPERTIES", "PROPERTYDEFINITIONS"}
@@ -248,6 +250,7 @@ def read_layout(path, masters):
 def read_plan(path, prefix):
     reach = None
     clusters = {}
+    port_flop = None
     with open(path) as plan:
         for number, line in enumerate(plan, 1):
             words = line.split()
@@ -256,11 +259,14 @@ def read_plan(path, prefix):
             elif len(words) == 4 and words[0] == "cluster" and re.fullmatch(re.escape(prefix) + r"\d+", words[1]) \
                     and words[1] not in clusters:
                 clusters[words[1]] = (float(words[2]), float(words[3]))
+            elif len(words) == 4 and words[0] == "port_flop" and port_flop is None \
+                    and re.fullmatch(re.escape(prefix) + r"\d+_" + PORT_ROLE, words[1]):
+                port_flop = (words[1], float(words[2]), float(words[3]))
             else:
                 raise InputError(f"{path}:{number}: unparsed line {line.strip()!r}")
     if reach is None or not clusters:
         raise InputError(f"{path}: no reach or no cluster")
-    return reach, clusters
+    return reach, clusters, port_flop
 
 
 # A metal-only change's plan: each line joins a pin to a net, and each used flop holds a register.
@@ -350,16 +356,17 @@ def main():
     parser.add_argument("--chains", required=True, help="chain order, reports/scan_chains.txt")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--used", help="plan of a metal-only change that uses spares, plan.txt of its stage")
+    parser.add_argument("--port-flop", metavar="MASTER", help="master of the spare flop on reg_clk by the register port")
     args = parser.parse_args()
 
     # INPUTS
     wanted = ("spare_prefix", "spare_tie", "spare_cells", "macro_halo", "clock_buffers", "clock_root_buffer",
-              "diode_cell")
+              "diode_cell") + (("scan_clock_chains",) if args.port_flop else ())
     try:
         settings = read_settings(args.settings, wanted)
         prefix = settings["spare_prefix"]
         masters = read_lef(args.lef)
-        reach, plan = read_plan(args.plan, prefix)
+        reach, plan, port_plan = read_plan(args.plan, prefix)
         chains, problems = read_chains(args.chains)
         if problems:
             raise InputError("; ".join(problems[:5]))
@@ -512,11 +519,91 @@ def main():
     core_reset = max(roots, key=roots.get)
     print(f"core reset {name_of(core_reset)}, {roots[core_reset]} reset pins")
 
+    # REGISTER PORT RESET
+    # The register port's flops are those clocked from port reg_clk, and its reset root is found as
+    # the core's is, over their reset pins alone.
+    port_name = port_owner = None
+    if args.port_flop:
+        if port_plan:
+            port_name = port_plan[0]
+            port_owner = port_name[:-len(PORT_ROLE) - 1]
+        port_flops, port_roots = [], defaultdict(int)
+        for name in components:
+            net = net_of.get((name, "CLK"))
+            if net is None or name.startswith(prefix):
+                continue
+            found, inverted, _ = trace_back(net)
+            if found != ("PIN", PORT_CLOCK) or inverted % 2:
+                continue
+            port_flops.append(name)
+            net = net_of.get((name, "RESET_B"))
+            found, inverted, _ = trace_back(net) if net else (None, 0, None)
+            if found is not None and not inverted % 2:
+                port_roots[found] += 1
+        if not port_roots:
+            raise InputError(f"no reset pin of a {PORT_CLOCK} flop traces back to a driver")
+        port_reset = max(port_roots, key=port_roots.get)
+        print(f"register port reset {name_of(port_reset)}, {port_roots[port_reset]} reset pins of "
+              f"{len(port_flops)} {PORT_CLOCK} flops")
+
+    # A spare flop sits in a chain of its clock, with SCD from the flop before it and Q reaching only
+    # the next one, and its clock comes from a clock tree buffer.
+    def check_flop(flop, clock_port, problem):
+        if flop not in position:
+            problem("scan", f"{flop} is in no scan chain")
+            return
+        chain, clock, index = position[flop]
+        order = chains[chain][1]
+        if clock != clock_port:
+            problem("scan", f"{flop} is in chain {chain} on {clock}, not on {clock_port}")
+
+        expected = ("PIN", f"scan_in[{chain}]") if index == 0 else (order[index - 1], "Q")
+        net = net_of.get((flop, "SCD"))
+        found, inverted, error = trace_back(net) if net else (None, 0, "SCD on no net")
+        if found != expected:
+            problem("scan", f"{flop} SCD is driven by {name_of(found) if found else error}, "
+                    f"not {name_of(expected)} before it in chain {chain}")
+        elif inverted % 2:
+            problem("scan", f"{flop} SCD passes through {inverted} inverters from {name_of(expected)}")
+
+        following = (f"scan_out_gate_{chain}", "A") if index == len(order) - 1 else (order[index + 1], "SCD")
+        ends = trace_forward((flop, "Q"))
+        q_net = net_of.get((flop, "Q"))
+        for (inst, pin), inverted in ends:
+            scan_load = (pin == "SCD" and inst in position) or (pin == "A" and re.fullmatch(r"scan_out_gate_\d+", inst))
+            if used.get((inst, pin)) == q_net:
+                continue
+            if inst == "PIN" or not scan_load:
+                problem("output", f"spare output {flop} Q reaches {name_of((inst, pin))}")
+            elif inverted % 2:
+                problem("scan", f"{flop} Q reaches {name_of((inst, pin))} through {inverted} inverters")
+        if following not in [end for end, _ in ends]:
+            problem("scan", f"{flop} Q does not reach {name_of(following)} after it in chain {chain}")
+
+        net = net_of.get((flop, "SCE"))
+        found, inverted, error = trace_back(net) if net else (None, 0, "SCE on no net")
+        if found != ("PIN", "scan_en"):
+            problem("scan", f"{flop} SCE traces back to {name_of(found) if found else error}, not port scan_en")
+        elif inverted % 2:
+            problem("scan", f"{flop} SCE passes through {inverted} inverters from port scan_en")
+
+        net = net_of.get((flop, "CLK"))
+        leaf = drivers(net) if net else []
+        if len(leaf) != 1 or leaf[0][0] == "PIN" or components[leaf[0][0]][0] not in clock_tree:
+            problem("clock", f"{flop} CLK net {net or 'none'} is not driven by a clock tree buffer")
+        found, inverted, error = trace_back(net) if net else (None, 0, "CLK on no net")
+        if found != ("PIN", clock_port):
+            through = f"{name_of(found)} ({components[found[0]][0]})" if found and found[0] != "PIN" else \
+                (name_of(found) if found else error)
+            problem("clock", f"{flop} CLK traces back to {through}, not port {clock_port}")
+        elif inverted % 2:
+            problem("clock", f"{flop} CLK passes through {inverted} inverters from port {clock_port}")
+
     # CLUSTER CELLS
     pattern = re.compile(re.escape(prefix) + r"(\d+)_(\w+)")
     for name in sorted(components):
         match = pattern.fullmatch(name)
-        if match and (prefix + match.group(1) not in plan or match.group(2) not in roles):
+        if match and (prefix + match.group(1) not in plan or match.group(2) not in roles) and name != port_name:
             fail("cell", f"{name} ({components[name][0]}) is in no planned cluster")
             broken.add(prefix + match.group(1))
 
@@ -556,7 +643,8 @@ def main():
                 problem("tie", f"{tie} {pin} is on {net_of.get((tie, pin), 'no net')}, not {net}")
             for load in loads(net, (tie, pin)):
                 inst, load_pin = load
-                own = inst in cells.values() and inst != tie and pin_info(inst, load_pin)[0] == "INPUT"
+                own = (inst in cells.values() or (inst == port_name and cluster == port_owner)) and inst != tie \
+                    and pin_info(inst, load_pin)[0] == "INPUT"
                 if not own and used.get(load) != net:
                     problem("output", f"spare output {tie} {pin} reaches {name_of(load)}")
 
@@ -589,57 +677,8 @@ def main():
 
         # SCAN FLOP
         flop = cells["flop"]
-        if flop not in components or components[flop][0] != roles["flop"]:
-            continue
-        if flop not in position:
-            problem("scan", f"{flop} is in no scan chain")
-            continue
-        chain, clock, index = position[flop]
-        order = chains[chain][1]
-        if clock != "core_clk":
-            problem("scan", f"{flop} is in chain {chain} on {clock}, not on core_clk")
-
-        expected = ("PIN", f"scan_in[{chain}]") if index == 0 else (order[index - 1], "Q")
-        net = net_of.get((flop, "SCD"))
-        found, inverted, error = trace_back(net) if net else (None, 0, "SCD on no net")
-        if found != expected:
-            problem("scan", f"{flop} SCD is driven by {name_of(found) if found else error}, "
-                    f"not {name_of(expected)} before it in chain {chain}")
-        elif inverted % 2:
-            problem("scan", f"{flop} SCD passes through {inverted} inverters from {name_of(expected)}")
-
-        following = (f"scan_out_gate_{chain}", "A") if index == len(order) - 1 else (order[index + 1], "SCD")
-        ends = trace_forward((flop, "Q"))
-        q_net = net_of.get((flop, "Q"))
-        for (inst, pin), inverted in ends:
-            scan_load = (pin == "SCD" and inst in position) or (pin == "A" and re.fullmatch(r"scan_out_gate_\d+", inst))
-            if used.get((inst, pin)) == q_net:
-                continue
-            if inst == "PIN" or not scan_load:
-                problem("output", f"spare output {flop} Q reaches {name_of((inst, pin))}")
-            elif inverted % 2:
-                problem("scan", f"{flop} Q reaches {name_of((inst, pin))} through {inverted} inverters")
-        if following not in [end for end, _ in ends]:
-            problem("scan", f"{flop} Q does not reach {name_of(following)} after it in chain {chain}")
-
-        net = net_of.get((flop, "SCE"))
-        found, inverted, error = trace_back(net) if net else (None, 0, "SCE on no net")
-        if found != ("PIN", "scan_en"):
-            problem("scan", f"{flop} SCE traces back to {name_of(found) if found else error}, not port scan_en")
-        elif inverted % 2:
-            problem("scan", f"{flop} SCE passes through {inverted} inverters from port scan_en")
-
-        net = net_of.get((flop, "CLK"))
-        leaf = drivers(net) if net else []
-        if len(leaf) != 1 or leaf[0][0] == "PIN" or components[leaf[0][0]][0] not in clock_tree:
-            problem("clock", f"{flop} CLK net {net or 'none'} is not driven by a clock tree buffer")
-        found, inverted, error = trace_back(net) if net else (None, 0, "CLK on no net")
-        if found != ("PIN", "core_clk"):
-            through = f"{name_of(found)} ({components[found[0]][0]})" if found and found[0] != "PIN" else \
-                (name_of(found) if found else error)
-            problem("clock", f"{flop} CLK traces back to {through}, not port core_clk")
-        elif inverted % 2:
-            problem("clock", f"{flop} CLK passes through {inverted} inverters from port core_clk")
+        if flop in components and components[flop][0] == roles["flop"]:
+            check_flop(flop, "core_clk", problem)
 
     # REACH
     boxes = []
@@ -684,11 +723,74 @@ def main():
         if best > reach:
             beyond.append((best, name, nearest))
 
+    # REGISTER PORT FLOP
+    # The port flop's reach is counted as a cluster's is, by route around the memories from its centre
+    # to each reg_clk flop's centre, and more than half of the register port's flops must lie within it.
+    port_line = None
+    if args.port_flop and port_name is None:
+        fail("port", f"{args.plan} plans no port flop")
+    elif args.port_flop:
+        def port_problem(group, message):
+            fail(group, f"{port_owner}: {message}")
+        _, plan_x, plan_y = port_plan
+        master, status, location, _ = components.get(port_name, (None, None, None, None))
+        if port_owner not in plan:
+            port_problem("port", f"{port_name} belongs to no planned cluster")
+        if master is None:
+            port_problem("port", f"{port_name} missing")
+        elif master != args.port_flop:
+            port_problem("port", f"{port_name} is {master}, planned {args.port_flop}")
+        else:
+            if status != "FIXED" or location is None:
+                port_problem("place", f"{port_name} is {status or 'unplaced'}, not FIXED")
+            if location is not None:
+                x, y = centre(port_name)
+                distance = abs(x - plan_x) + abs(y - plan_y)
+                if distance > POSITION_TOLERANCE:
+                    port_problem("place", f"{port_name} at ({x:.2f} {y:.2f}) is {distance:.1f} um from its planned "
+                                 f"({plan_x:.2f} {plan_y:.2f}), over {POSITION_TOLERANCE:.0f}")
+                routes = sorted(route(boxes, (x, y), centre(flop)) for flop in port_flops)
+                within = sum(distance <= reach for distance in routes)
+                port_line = (f"{port_name} plan {plan_x:8.2f} {plan_y:8.2f}   centre {x:8.2f} {y:8.2f}   "
+                             f"{within} of {len(routes)} {PORT_CLOCK} flops within {reach:g} um "
+                             f"(nearest {routes[0]:.1f} um, farthest {routes[-1]:.1f} um)")
+                if 2 * within <= len(routes):
+                    port_problem("reach", f"{port_name} has {within} of {len(routes)} {PORT_CLOCK} flops within "
+                                 f"{reach:g} um, not more than half")
+
+            low, high = f"{port_owner}_lo", f"{port_owner}_hi"
+            for pin, (direction, use) in masters[master]["pins"].items():
+                net = net_of.get((port_name, pin))
+                if use not in ("SIGNAL", "CLOCK") or (port_name, pin) in used:
+                    continue
+                if direction == "INPUT" and pin == "RESET_B":
+                    found, inverted, error = trace_back(net) if net else (None, 0, "RESET_B on no net")
+                    if found != port_reset or inverted % 2:
+                        core = " the core reset" if found == core_reset else ""
+                        port_problem("input", f"spare input {port_name} RESET_B traces back to{core} "
+                                     f"{name_of(found) if found else error} through {inverted} inverters, "
+                                     f"not to the register port reset {name_of(port_reset)}")
+                elif direction == "INPUT" and pin not in ("CLK", "SCE", "SCD") and net not in (low, high):
+                    port_problem("input", f"spare input {port_name} {pin} is on {net or 'no net'}, not {low} or {high}")
+                elif direction == "OUTPUT" and pin != "Q" and net is not None and loads(net, (port_name, pin)):
+                    port_problem("output", f"spare output {port_name} {pin} drives net {net}")
+
+            check_flop(port_name, PORT_CLOCK, port_problem)
+            port_chain = dict(zip(*[iter(settings["scan_clock_chains"].split())] * 2)).get(PORT_CLOCK)
+            if port_name in position and str(position[port_name][0]) != port_chain:
+                port_problem("scan", f"{port_name} is in chain {position[port_name][0]}, not chain {port_chain} "
+                             f"of {PORT_CLOCK}")
+            elif port_name in position and port_line:
+                chain, _, index = position[port_name]
+                port_line += f", chain {chain} place {index + 1} of {len(chains[chain][1])}"
+
     # REPORT
     for cluster, (plan_x, plan_y) in plan.items():
         at = "centre {:8.2f} {:8.2f}".format(*centres[cluster]) if cluster in centres else "no cells"
         serves = f"nearest to {served[cluster]:5d} unit cells" if cluster in passing else "failed, serves none"
         print(f"{cluster:10s} plan {plan_x:8.2f} {plan_y:8.2f}   {at}   {serves}")
+    if port_line:
+        print(port_line)
     print(f"{len(unit_cells)} unit cells of the netlist in the layout, {absent} netlist cells not in it")
     if farthest[1] is not None:
         distance, name, cluster = farthest
@@ -710,7 +812,8 @@ def main():
     if used:
         clusters = sorted({re.match(re.escape(prefix) + r"\d+", inst).group(0) for inst in used_cells})
         print(f"used as planned: {len(used_cells)} spare cells in {' '.join(clusters)}, {len(used)} connections")
-    print(f"spare check: passed, {len(plan)} clusters, {len(unit_cells)} unit cells within {reach:g} um")
+    port = f", port flop {port_name} on {PORT_CLOCK}" if args.port_flop else ""
+    print(f"spare check: passed, {len(plan)} clusters{port}, {len(unit_cells)} unit cells within {reach:g} um")
     return 0
 
 

@@ -1,0 +1,3 @@
+/^COMPONENTS /,/^END COMPONENTS/{
+/^    - spare_[0-9]*_portflop /d
+}
