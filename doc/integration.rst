@@ -444,6 +444,24 @@ the signal netlist does not. From the gate areas in the kit's netlists and the o
 models, the decap adds about 7.8 nF between VPWR and VGND in the base (187,681 cells) and
 7.7 nF in the drop (186,107 cells), R3. These figures are estimates from the oxide alone.
 
+Speed grade
+~~~~~~~~~~~
+
+The 80 MHz speed grade (make REV=fast) carries the same kind of clusters and one more spare
+flop, on reg_clk, for a fix that needs a new register in the register port. It is an
+sdfrtp_1 named spare_N_portflop after the cluster whose tie cell holds its D low. The flow
+places it where the most reg_clk flops lie within 300 um of route. Its clock is a leaf of the
+reg_clk tree, its RESET_B is on the register port's reset tree (the net of the nearest reg_clk
+flop's reset), and it joins chain 7 by place, so a fix that uses it moves D and Q's
+functional load only.
+
+In the speed grade's layout it is spare_14_portflop, centred at (3,403.8, 879.9) um among
+the hold flops, and all 95 reg_clk flops lie within 122 um of route of it. Its D net runs
+about 150 um to the tie cell of spare_14. The spare check requires more than half of the
+reg_clk flops within reach, because the placer can pull the reply register toward the
+register file. Before the seek-curve fence it lay about 1,300 um west, and 64 of the 95
+were in reach.
+
 Memory timing views
 -------------------
 
