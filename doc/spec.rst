@@ -1158,3 +1158,191 @@ functional loads change. In capture the flops now take their functional D.
 After the change 40 of the 46 clusters of the drop are untouched and fully tied off.
 spare_10 keeps its two NOR gates, its XOR and its multiplexer, and the five other used
 clusters keep the cells that the table above does not name.
+
+Speed grade
+-----------
+
+The 80 MHz speed grade (sign-off name tsg-fast) has revision 2's function at 12.5 ns at ss,
+1.60 V, 100 C. It is laid out again from RTL in the base's outline, with the base's pins, pin
+order, memories and grid, so that it drops into the same place in the chip. Every other bar is
+the 75 MHz part's: the port budgets stay in nanoseconds because the neighbouring blocks are the
+same, the register port and scan shift stay at 25 MHz, and only the memories' power rises with
+the clock, to 5.4 mW each. The released revisions are not changed. The speed grade's RTL,
+constraints and settings are its own files (eco/fast, constraints/func_fast.sdc,
+flow/settings_fast.tcl), and each flow change that it needs is made only where those settings
+ask for it.
+
+Timing at 12.5 ns
+~~~~~~~~~~~~~~~~~
+
+We measured two things before choosing a fix: revision 2's RTL synthesized and placed at 12.5 ns
+(run T1), and the drop's finished layout of release 1.1 timed at 12.5 ns, both with the flow's
+extraction under the maximum rules and with sign-off's own (run D1). At 12.5 ns synthesis gives
+36,418 cells and 359,616 um2, 398 cells and 1,096 um2 more than at 13.333 ns, and the placed
+design meets setup at ideal clocks with 0.105 ns to spare.
+
+The drop's layout misses at 12.5 ns by the families below. An endpoint counts once, under the
+first family that it matches (flow/path_families.py).
+
+.. list-table:: Drop's routed layout at 12.5 ns, setup at ss (run D1)
+   :header-rows: 1
+
+   * - Family
+     - Sign-off: endpoints, worst
+     - Flow, maximum rules: endpoints, worst
+     - Worst path
+   * - lanes
+     - 75, -0.437 ns
+     - 159, -0.494 ns
+     - u_order.point[14].distance to lane 2's excess3[19]
+   * - register file read
+     - 10, -0.420 ns
+     - 15, -0.419 ns
+     - u_regs.address[3] to u_regs.rdata[14]
+   * - port inputs
+     - 9, -0.364 ns
+     - counted with their units
+     - seg_ready to u_segout.port_word[58]
+   * - merge loop
+     - 7, -0.191 ns
+     - 22, -0.360 ns
+     - u_merge.partial_mid[18], partial_high[18]
+   * - minimum tree
+     - 3, -0.189 ns
+     - 9, -0.398 ns
+     - u_order.minimum_other_key[0]
+   * - translator
+     - 6, -0.139 ns
+     - 21, -0.412 ns
+     - u_xlate.slipped[20], offset[31]
+   * - reset tree
+     - met by 0.029 ns
+     - 1, -0.122 ns
+     - u_core_reset.stage2 to spare_24_flop RESET_B, through 30 buffers
+   * - all
+     - 110 of 14,676, total -16.40 ns
+     - 228, total -45.54 ns
+     -
+
+The families are those of the 75 MHz closure, and none is a logic depth that a layout cannot
+carry at 12.5 ns. The lane path is the seek-curve broadcast: the 768 curve flops sat at x
+2,216 to 3,125 um in the drop, east of four of the six lanes, and each lane's cells spread
+over about 1,800 um (x 1,200 to 3,000 um), so the distance bits crossed up to a millimetre
+before the breakpoint compare. The register file path is its read multiplexer, whose cells
+spread from x 1,524 to 3,387 um with its select nets. The merge loop and the translator have
+their long paths inside the unit and miss by the drop's wires, and seg_ready reaches the 64
+port-word enables across the output FIFO.
+
+Fixes
+~~~~~
+
+We keep the RTL. The re-rank is at its bound (15 = 9 + 6 passes at six lanes) and the merge
+loop must cut one segment a cycle, so no stage can be added to a lane, the minimum tree or the
+loop, and the first full layout at 12.5 ns with the released flow (run F1) met setup in
+sign-off with +0.136 ns and hold with +0.059 ns. It read 48.08% routed, 0.08 points over the
+bar, and left one repeater input at 1.537 ns against the 1.5 ns slew limit. The speed grade's
+problem is therefore area, and each fix below is made where its cause is.
+
+- Seek-curve broadcast. The curve flops are held in a 300 x 220 um fence at x 1,700 to 2,000
+  um and y 820 to 1,040 um, over u_zone_hi, in the middle of the lanes, as the architecture
+  places them. The lanes then gather round it. In run F6 each lane spreads over about 1,100 um
+  in place of 1,800, and at global route setup was met with +0.507 ns at 47.89%, against
+  -0.989 ns at 47.96% in F1. Its finished layout read 47.80% in sign-off with +0.228 ns of
+  setup and +0.098 ns of hold.
+- Upsizing left behind. Placement, the tree and global routing size cells for their estimated
+  wires, and once routed many of those cells have slack to spare. In the setup ECO on the
+  routed database each cell outside the clock tree whose pins all keep 0.40 ns on the maximum
+  rules' wires steps down its drive family, as long as its hold slack stays at the margin and
+  the nets that it drives keep their slew within 1.2 ns at every load. A smaller master is
+  never wider, so no cell moves, and the nets on its pins are routed again. On F1's routed
+  database this took back 4,091 um2 from 1,632 cells (run F3). The margin covers the 65 ps by
+  which sign-off's extraction reads worse than the flow's, with room.
+- Detours. The ECO's repeaters on nets that routing led far round get a second round, which
+  takes the repeaters whose own input is still over the limit, and a setup round on the new
+  wires follows. Its legalization moved taps in run F4, which sign-off's placement check
+  caught (14,869 cells on wells with no tap), so the taps are now held through it.
+- Register file, reset tree, seg_ready. Repair closes them in every run, and we change
+  nothing there. The core reset reaches 1,138 reset pins through a buffer chain that repair
+  builds, with +0.654 ns of recovery slack at sign-off in F1. A built tree would save little
+  area and would need its own skew budget, so it stays.
+
+Placement plan
+~~~~~~~~~~~~~~
+
+The strip is ordered by the data flow, as in the base. The read channels keep the capture
+flops and the slip FIFO beside the memories' read faces, and the curve fence is the only new
+guide. The medians below are from run F6's placed layout (flow/unit_spread.py).
+
+- The lanes, the target table and the minimum tree sit over u_zone_lo and u_zone_hi (x 1,100
+  to 2,400 um), round the curve fence, next to the translator and the intake.
+- The translator sits over the zone and slip boundary, the merge engine over the slip list
+  and the split patterns, and the output FIFO and the register port at the east end, next to
+  the formatter pins at the south-east corner and the register port pins on the east edge.
+- The band over the extent store (x 10 to 1,050 um) holds the extent capture flops in their
+  read channel, the servo capture and spare clusters. The lanes were held there in the drop's
+  layout work and crowded the mouths of the channels between the small memories (1,880% and
+  2,801% at global route), so we keep them beside the curve fence. The band's free rows leave
+  room for the next change.
+- The register file stays unguided. Its read multiplexer gathers registers whose loads are the
+  lanes, the translator and the merge engine along the whole strip, and repair closed its path
+  in every run at 12.5 ns.
+
+Clock and reset trees
+~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree is built as for the 75 MHz part. In run F1 core_clk's insertion at ss was 3.99
+ns at the mean over 7,059 sinks and the port registers were within 0.331 ns of their mean,
+against 0.5 ns allowed. The insertion is about 32% of the period, and the port budgets are
+taken against the mean arrival, so it costs no port time. reg_clk reaches 95 flops with 0.014
+ns of skew. The reset tree is the chain that repair builds (above).
+
+Area budget
+~~~~~~~~~~~
+
+The bar is 48% routed, by sign-off's figure, in the frozen core of 4,459,302 um2, which leaves
+2,140,465 um2 for cells, taps (46,705 um2) and memories (1,616,466 um2). F1's growth over its
+netlist was 121,279 um2 (1.337 times, 2.72 points), against 114,749 um2 for the drop at 75
+MHz (runs, Area growth). The 6,530 um2 more are setup sizing and buffers at 12.5 ns (+4,068
+um2 of cells sized up), the larger netlist (+1,096 um2) and one more spare cluster. What comes
+back is the size-down round (about 4,100 um2) and, at the placement, the curve fence. The
+final run's figures are in the run record (runs, Speed grade).
+
+IR budget
+~~~~~~~~~
+
+At 75 MHz the drop read 2.75% on VPWR with 17.2 mW of logic power on the workload and 7 x 5
+mW of memories. At 80 MHz the logic's dynamic power rises with the clock to about 18.4 mW and
+the memories are counted at 5.4 mW, so the drop's grid would read about 2.75 x 56.2 / 52.2 =
+2.96% (estimate). That is within 3%, with little to spare, so the grid stays the base's. Run
+F6 read 2.94% (52.9 mV) in sign-off's ir check, with 80.8 mW on the workload. The figure rests
+on the memories' typical view, so it is an estimate, and it leaves 0.06 points for the next
+change.
+
+Function at 12.5 ns
+~~~~~~~~~~~~~~~~~~~
+
+The bench runs at the speed grade's clock (period_ns 12.5). Two of its runs, the reset sweep
+and its random-start copy, fail there with the RTL of revision 2 (runs F6 and the bench run of
+the speed grade's configuration)::
+
+    MISMATCH at 443566300 ns, cycle 35484: core reset 3 cycles into a  read: ABORT 1,
+    performed 0, expected a normal access
+
+The sweep asserts core_rst_n a whole number of core cycles plus 2.5 ns after an edge of
+reg_clk, and the firmware model raises reg_req 41 ns after that edge. At 13.333 ns the third
+offset asserts the reset at 42.5 ns, after the request. At 12.5 ns it asserts it at 40.0 ns,
+on the next edge of reg_clk and 1 ns before the request. The port samples core_rst_n through
+its two-flop synchronizer, so whether that edge sees the reset decides whether the request
+waits or is started and then cut. The interface notes (Resets) allow both: a request raised
+in the three reg_clk cycles after core_rst_n falls may end with ABORT. The bench demands the
+normal access whenever the reset falls before the request. No RTL can give one outcome for a
+reset that meets a clock edge, and adding a reg_clk cycle to every request would change the
+port's timing, so we keep revision 2's RTL. The bench is locked, so the item stands open in
+signoff/pending, and the coverage, mutant and gate-level checks that stop on those runs with
+it. The speed grade's RTL is revision 2's, so equivalence with revision 2 needs no proof.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The speed grade reads the base's floorplan as the drop does: die, rows, tracks, pins and
+memory places, then taps and the grid built again by the base's scripts. Nothing moves.
