@@ -10,6 +10,8 @@ against a later change made in metal alone, and its rows are R32 to R41 (R41 cam
 implant listing of the first layout with decap). Revision 2's specification and its plan as a
 metal-only change were read by one fresh reader against the request and the requirements,
 and its rows are R42 to R48. The testbench written from that specification found R49 to R51.
+The plan of the 80 MHz speed grade was read by one fresh reader, and its rows are R52 to
+R57, whose fixes the specification has yet to take.
 Each row gives
 the failing case, its severity, the fix now in the specification, and the test or run
 that covers it. A cover marked "not yet run" has no result so far.
@@ -411,4 +413,83 @@ that covers it. A cover marked "not yet run" has no result so far.
      - minor
      - The reset is asynchronous, so the fall wins over a take at the next edge.
      - The bench's falls 0.3 ns before, at and after the take's edge, and a cycle later.
-
+   * - R52
+     - At 12.5 ns the third step of the bench's reset sweep lowers core_rst_n at 40.0 ns, on
+       a reg_clk edge, and raises reg_req 1 ns later. The port sees the core reset through
+       two reg_clk flops and the request through one, so the request is started at the edge
+       80 ns after the fall and then cut, and the read ends with ABORT where the bench
+       demands a normal access. The resets run and its random-start copy fail on the RTL and
+       on both netlists, and coverage and mutants are not measured, so tsg-fast cannot pass
+       sign-off. The plan keeps the RTL because no RTL can give one outcome for a reset that
+       meets a clock edge, but the edge that decides this request comes two reg_clk cycles
+       after the fall.
+     - serious
+     - Give reg_req a second reg_clk flop and start an access only while both the
+       synchronized core level and its copy one reg_clk edge older are high, as a patch in
+       eco/fast. A reset that falls before a request is then seen by the edge that would
+       start it. An access cut by a core reset is still acknowledged at the edge where the
+       port sees the core again, and a waiting request starts one edge later, so its
+       acknowledge still comes one normal handshake after that edge, as the bench's port
+       timing run expects. Every access takes one more reg_clk cycle, which the interface
+       allows (Pertuis-TSG interface, Register port handshake). The interface's reset table,
+       the specification's Function at 12.5 ns and its claim of equivalence with revision 2
+       change with it.
+     - The bench's reset runs at 12.5 ns on the RTL and both netlists, then coverage and
+       mutants (not yet run).
+   * - R53
+     - The plan keeps 0.06 points of IR drop for the next change on F6's 2.94%. Sign-off's
+       ir check of F4's finished layout, with the same grid and memory power and no curve
+       fence, read 2.9986% on VPWR (53.97 mV against 54 mV) with 18.54 mW of logic power on
+       the workload, against 17.42 mW in F6. At about 0.054 points per mW the bar lies near
+       18.57 mW, and the 1.1 mW between the two layouts is mostly the clock tree (10.26
+       against 9.23 mW) and the wires (781 against 678 pF at the typical corner). The plan
+       names the fence for area alone, and the run record lists F4's IR as not run.
+     - serious
+     - The IR budget is given as logic power on the workload, about 18.5 mW with each memory
+       at 5.4 mW, and the curve fence is named as an IR measure as well as an area one, so
+       that a change that drops or moves it is treated as an IR change. F4's reading goes
+       into the run record.
+     - Sign-off's ir check of F4 and F6. The release run (not yet run).
+   * - R54
+     - The size-down step keeps every load of a smaller cell's nets within 1.2 ns, but it
+       reads the wires before those nets are routed again and does not look at the loads of
+       the cells they drive, whose input slew it worsens. On F1's routed database the ECO
+       stage's first reading without the step (F1) was 24 pins at or over 80% of the slew
+       and load limits, 54 slew violations and -0.384 ns of setup, and after the step (F3)
+       62 pins, 71 slew violations and -0.395 ns. In F6 the repair that follows the step
+       resized 69 cells and added 62 buffers.
+     - minor
+     - After the routing the step reads slew again and gives back the size of each cell
+       whose nets, or the nets of the cells it drives, cross 1.2 ns. The plan states the
+       area that the repair after the step takes back.
+     - The ECO logs of F1, F3 and F6. The change is not yet run.
+   * - R55
+     - The plan sets the size-down margin of 0.40 ns against the 65 ps by which sign-off's
+       extraction reads worse than the flow's, a figure from the drop at 75 MHz. In F6 the
+       ECO stage's last timing on the maximum rules' wires gave u_regs.rdata[8] 0.370 ns of
+       setup, and sign-off gave the same endpoint 0.228 ns, its worst, 142 ps worse after
+       the antenna and finishing stages.
+     - minor
+     - Both ECO margins are derived from F6's 142 ps. They stand, since 0.40 and 0.30 ns
+       leave 0.26 and 0.16 ns at sign-off.
+     - F6's ECO setup report and sign-off slack check.
+   * - R56
+     - The specification gives the minimum reset as 160 ns (four reg_clk cycles, twelve core
+       cycles), and the interface's port table gives core_clk as 75 MHz, while tsg-fast is
+       signed off against that interface. At 12.5 ns twelve core cycles are 150 ns, under
+       the four reg_clk cycles from which the minimum is derived.
+     - minor
+     - The Speed grade section states that the minimum stays 160 ns, 12.8 core cycles at
+       12.5 ns, and the interface's port table gives core_clk as 75 MHz, or 80 MHz in the
+       speed grade.
+     - The bench's reset runs and the directed port test hold resets for 160 ns at 12.5 ns
+       (F6).
+   * - R57
+     - flow/eco.tcl calls the extraction with an option that only the layout tool named in
+       tools/ has, three times. Two of the calls are in the speed grade's size-down block
+       and last setup round, while tools/metal_hooks.tcl already wraps the same call as a
+       hook, so another layout tool would stop the speed grade's ECO stage outside tools/.
+     - minor
+     - flow/eco.tcl calls the hook, which moves to tools/layout_hooks.tcl in a commit of its
+       own.
+     - The ECO stage of make REV=fast (not yet run).
