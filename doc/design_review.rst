@@ -11,7 +11,7 @@ implant listing of the first layout with decap). Revision 2's specification and 
 metal-only change were read by one fresh reader against the request and the requirements,
 and its rows are R42 to R48. The testbench written from that specification found R49 to R51.
 The plan of the 80 MHz speed grade was read by one fresh reader, and its rows are R52 to
-R57, whose fixes the specification has yet to take.
+R57.
 Each row gives
 the failing case, its severity, the fix now in the specification, and the test or run
 that covers it. A cover marked "not yet run" has no result so far.
@@ -424,18 +424,13 @@ that covers it. A cover marked "not yet run" has no result so far.
        meets a clock edge, but the edge that decides this request comes two reg_clk cycles
        after the fall.
      - serious
-     - Give reg_req a second reg_clk flop and start an access only while both the
-       synchronized core level and its copy one reg_clk edge older are high, as a patch in
-       eco/fast. A reset that falls before a request is then seen by the edge that would
-       start it. An access cut by a core reset is still acknowledged at the edge where the
-       port sees the core again, and a waiting request starts one edge later, so its
-       acknowledge still comes one normal handshake after that edge, as the bench's port
-       timing run expects. Every access takes one more reg_clk cycle, which the interface
-       allows (Pertuis-TSG interface, Register port handshake). The interface's reset table,
-       the specification's Function at 12.5 ns and its claim of equivalence with revision 2
-       change with it.
-     - The bench's reset runs at 12.5 ns on the RTL and both netlists, then coverage and
-       mutants (not yet run).
+     - None in the RTL. The fix would add a reg_clk cycle to every register access, and the
+       speed grade adds no latency at any port, so revision 2's RTL stays (specification,
+       Speed grade, Function at 12.5 ns). The interface lets such a request end with ABORT,
+       the bench is locked, and its reset runs with the checks that stop on them stand open
+       in signoff/pending.
+     - The bench's reset runs at 12.5 ns in F6 and the release run R7 (fail, listed open),
+       and a diagnostic run without them: coverage 100%, mutants 26 of 30 and 20 of 20.
    * - R53
      - The plan keeps 0.06 points of IR drop for the next change on F6's 2.94%. Sign-off's
        ir check of F4's finished layout, with the same grid and memory power and no curve
@@ -445,11 +440,10 @@ that covers it. A cover marked "not yet run" has no result so far.
        against 9.23 mW) and the wires (781 against 678 pF at the typical corner). The plan
        names the fence for area alone, and the run record lists F4's IR as not run.
      - serious
-     - The IR budget is given as logic power on the workload, about 18.5 mW with each memory
-       at 5.4 mW, and the curve fence is named as an IR measure as well as an area one, so
-       that a change that drops or moves it is treated as an IR change. F4's reading goes
-       into the run record.
-     - Sign-off's ir check of F4 and F6. The release run (not yet run).
+     - The specification's IR budget is now the logic's power on the workload, with the bar
+       near 18.6 mW, and names the curve fence as an IR measure as well as an area one. F4's
+       reading is in the run record.
+     - Sign-off's ir check of F4 (2.9986%), F6 (2.94%) and the release run R7.
    * - R54
      - The size-down step keeps every load of a smaller cell's nets within 1.2 ns, but it
        reads the wires before those nets are routed again and does not look at the loads of
@@ -459,10 +453,10 @@ that covers it. A cover marked "not yet run" has no result so far.
        62 pins, 71 slew violations and -0.395 ns. In F6 the repair that follows the step
        resized 69 cells and added 62 buffers.
      - minor
-     - After the routing the step reads slew again and gives back the size of each cell
-       whose nets, or the nets of the cells it drives, cross 1.2 ns. The plan states the
-       area that the repair after the step takes back.
-     - The ECO logs of F1, F3 and F6. The change is not yet run.
+     - None in the step. The setup round that follows it extracts the new wires and repairs
+       slew and load, and the specification now states what that repair added in F6 (69
+       cells resized, 62 buffers). Sign-off's electrical check passed F6 and R7.
+     - The ECO logs of F1, F3 and F6, and sign-off's electrical check of F6 and R7.
    * - R55
      - The plan sets the size-down margin of 0.40 ns against the 65 ps by which sign-off's
        extraction reads worse than the flow's, a figure from the drop at 75 MHz. In F6 the
@@ -470,7 +464,7 @@ that covers it. A cover marked "not yet run" has no result so far.
        setup, and sign-off gave the same endpoint 0.228 ns, its worst, 142 ps worse after
        the antenna and finishing stages.
      - minor
-     - Both ECO margins are derived from F6's 142 ps. They stand, since 0.40 and 0.30 ns
+     - The specification now gives both figures. The margins stand, since 0.40 and 0.30 ns
        leave 0.26 and 0.16 ns at sign-off.
      - F6's ECO setup report and sign-off slack check.
    * - R56
@@ -479,9 +473,9 @@ that covers it. A cover marked "not yet run" has no result so far.
        signed off against that interface. At 12.5 ns twelve core cycles are 150 ns, under
        the four reg_clk cycles from which the minimum is derived.
      - minor
-     - The Speed grade section states that the minimum stays 160 ns, 12.8 core cycles at
-       12.5 ns, and the interface's port table gives core_clk as 75 MHz, or 80 MHz in the
-       speed grade.
+     - The specification's Speed grade section and the interface notes' Speed grade section
+       state that the minimum stays 160 ns, 12.8 core cycles at 12.5 ns, with core_clk at 80
+       MHz.
      - The bench's reset runs and the directed port test hold resets for 160 ns at 12.5 ns
        (F6).
    * - R57
@@ -490,6 +484,7 @@ that covers it. A cover marked "not yet run" has no result so far.
        and last setup round, while tools/metal_hooks.tcl already wraps the same call as a
        hook, so another layout tool would stop the speed grade's ECO stage outside tools/.
      - minor
-     - flow/eco.tcl calls the hook, which moves to tools/layout_hooks.tcl in a commit of its
-       own.
-     - The ECO stage of make REV=fast (not yet run).
+     - Left for release 1.3. The speed grade's calls follow the released ECO stage, whose
+       detour round calls the extraction the same way, and moving all three into a hook
+       would change the released revisions' script. It is listed in the README.
+     - None.

@@ -1081,3 +1081,13 @@ value of AGED set while AGE_LIMIT was above 0 stays until it is cleared, as the 
 above give. In scan capture (test_mode at 1, scan_en at 0) three flops that held constants
 in revision 1 take their functional inputs, so test patterns made for revision 1 must be
 made again.
+
+Speed grade
+-----------
+
+The 80 MHz speed grade is revision 2 with core_clk at 80 MHz (12.5 ns). Its ports,
+registers, cycle timing and reset rules are revision 2's, counted in edges of its own
+core_clk. The minimum reset length stays 160 ns, which is 12.8 cycles of its core_clk and
+still four reg_clk cycles. Because the core edges come closer together, a core reset falls
+more often within the three reg_clk cycles before a request, where Resets lets that request
+end with ABORT.

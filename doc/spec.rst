@@ -1255,8 +1255,11 @@ problem is therefore area, and each fix below is made where its cause is.
   rules' wires steps down its drive family, as long as its hold slack stays at the margin and
   the nets that it drives keep their slew within 1.2 ns at every load. A smaller master is
   never wider, so no cell moves, and the nets on its pins are routed again. On F1's routed
-  database this took back 4,091 um2 from 1,632 cells (run F3). The margin covers the 65 ps by
-  which sign-off's extraction reads worse than the flow's, with room.
+  database this took back 4,091 um2 from 1,632 cells (run F3). The margin covers what
+  sign-off's extraction reads worse than the flow's, 65 ps on the drop and 142 ps on
+  u_regs.rdata[8] in F6, after antenna repair and finishing. The step reads the wires before
+  they are routed again, so the setup round that follows re-extracts and repairs slew and
+  load (69 cells resized and 62 buffers in F6).
 - Detours. The ECO's repeaters on nets that routing led far round get a second round, which
   takes the repeaters whose own input is still over the limit, and a setup round on the new
   wires follows. Its legalization moved taps in run F4, which sign-off's placement check
@@ -1310,13 +1313,18 @@ final run's figures are in the run record (runs, Speed grade).
 IR budget
 ~~~~~~~~~
 
-At 75 MHz the drop read 2.75% on VPWR with 17.2 mW of logic power on the workload and 7 x 5
-mW of memories. At 80 MHz the logic's dynamic power rises with the clock to about 18.4 mW and
+The budget is the logic's power on the workload, since the memories are counted at a fixed
+5.4 mW each. At 75 MHz the drop read 2.75% on VPWR with 17.2 mW of logic power on the
+workload and 7 x 5 mW of memories. At 80 MHz the logic's dynamic power rises with the clock to about 18.4 mW and
 the memories are counted at 5.4 mW, so the drop's grid would read about 2.75 x 56.2 / 52.2 =
 2.96% (estimate). That is within 3%, with little to spare, so the grid stays the base's. Run
 F6 read 2.94% (52.9 mV) in sign-off's ir check, with 80.8 mW on the workload. The figure rests
-on the memories' typical view, so it is an estimate, and it leaves 0.06 points for the next
-change.
+on the memories' typical view, so it is an estimate. Run F4, without the curve fence, read
+2.9986% with 18.5 mW of logic power, 1.1 mW more than F6, mostly in the clock tree (10.26
+against 9.23 mW) and the wires (781 against 678 pF at the typical corner). The drop rises
+about 0.054 points per mW, so the bar lies near 18.6 mW of logic power. The curve fence is
+therefore an IR measure as well as an area one, and a change that drops or moves it must be
+judged by the ir check (plan review, R53).
 
 Function at 12.5 ns
 ~~~~~~~~~~~~~~~~~~~
@@ -1335,11 +1343,17 @@ on the next edge of reg_clk and 1 ns before the request. The port samples core_r
 its two-flop synchronizer, so whether that edge sees the reset decides whether the request
 waits or is started and then cut. The interface notes (Resets) allow both: a request raised
 in the three reg_clk cycles after core_rst_n falls may end with ABORT. The bench demands the
-normal access whenever the reset falls before the request. No RTL can give one outcome for a
-reset that meets a clock edge, and adding a reg_clk cycle to every request would change the
-port's timing, so we keep revision 2's RTL. The bench is locked, so the item stands open in
+normal access whenever the reset falls before the request. The RTL could give that outcome
+only by taking reg_req through a second flop, so that the edge that starts a request always
+comes after the synchronizer has seen a reset that fell before it (plan review, R52). Every
+register access would then take one more reg_clk cycle, and the speed grade adds no latency
+at any port, so we keep revision 2's RTL. The bench is locked, so the item stands open in
 signoff/pending, and the coverage, mutant and gate-level checks that stop on those runs with
 it. The speed grade's RTL is revision 2's, so equivalence with revision 2 needs no proof.
+
+The minimum reset length stays 160 ns. It was derived from four reg_clk cycles, and at 12.5
+ns it is 12.8 core cycles, more than the core's synchronizer and pipelines need (plan review,
+R56).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
