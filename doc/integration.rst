@@ -573,3 +573,70 @@ clusters are untouched and fully tied off; spare_10 keeps its two NOR gates, its
 its multiplexer, and the five other used clusters keep the cells that the specification's
 Revision 2 section does not name.
 
+
+80 MHz speed grade
+~~~~~~~~~~~~~~~~~~
+
+The speed grade (make REV=fast, sign-off name tsg-fast) has revision 2's function with
+core_clk at 12.5 ns (80 MHz). It is laid out again in the base's outline, so the die, the
+rows, every pin, the memories' places and the supply grid are the base's exactly (frozen
+layout check in R7), and it drops into the same place in the chip. Its figures below come
+from R7 (make signoff on a clean clone of 6d1501a), which also gave revision 2's column. It is not signed off: the locked bench's
+reset sweep fails at 12.5 ns and stands open in signoff/pending with the checks that stop on
+it (specification, Speed grade, Function at 12.5 ns). Every layout, timing and deck check
+passed.
+
+.. list-table:: What differs from the 75 MHz part
+   :header-rows: 1
+
+   * - Item
+     - Revision 2 at 75 MHz
+     - Speed grade at 80 MHz
+   * - core_clk period
+     - 13.333 ns
+     - 12.5 ns
+   * - Functional SDC
+     - constraints/func.sdc
+     - constraints/func_fast.sdc, handed off as func.sdc with core_period 12.5
+   * - Port budgets outside the block
+     - host 6.0, formatter 5.3, servo 6.7, register port 16 ns
+     - the same, in nanoseconds
+   * - core_clk insertion, slow, mean over registers
+     - 3.807 ns
+     - 3.754 ns (flow report: 3.597 to 3.978 ns over 7,053 sinks)
+   * - core_clk insertion, fast
+     - 1.385 ns
+     - 1.380 ns
+   * - reg_clk insertion, slow and fast
+     - 1.242 and 0.476 ns
+     - 1.021 and 0.393 ns
+   * - Port register skew, core_clk, slow
+     - 0.176 ns
+     - 0.213 ns (at most 0.5)
+   * - Power on the workload
+     - 76.2 mW
+     - 80.8 mW, memories at 5.4 mW each in the IR check
+   * - Static drop, VPWR and VGND
+     - 2.75% and 2.55%
+     - 2.94% and 2.73%
+   * - Utilization
+     - 47.90%
+     - 47.80%
+   * - Setup and hold, all modes and corners
+     - +0.395 and +0.090 ns
+     - +0.228 and +0.098 ns
+   * - Spare clusters
+     - 46, all core_clk
+     - 43, and one reg_clk spare flop (Spare cells and decoupling, Speed grade)
+
+The least slack inside the block at a port, at ss, is 0.568 ns from seg_ready (to the output
+FIFO's read pointer), 1.109 ns from srv_pos, 1.781 ns from srv_valid and 3.50 ns from the
+host inputs. The outputs keep 3.097 ns (seg_data) and more. The IR drop leaves 0.06 points of
+the 3% to the chip's own grid, against 0.25 points for the 75 MHz part, so a chip grid for the
+speed grade has less to spend (estimate, typical memory view).
+
+The scan chains' order differs from revision 2's, since the layout is new, and chain 7 holds
+96 flops with the reg_clk spare flop. The chain order file is
+build/fast/flow/reports/scan_chains.txt. Test patterns must be made for the speed grade's own netlist. make REV=fast
+handoff-rev writes the views to build/fast/handoff/ (GDS, abstract LEF, netlists with and
+without supply pins, Liberty and SPEF for each corner, func.sdc and shift.sdc).

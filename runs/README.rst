@@ -226,6 +226,51 @@ their record.
      - not read
      - 0, 0 and 0
      - 47.42%, 47.90% and 47.90% (47.904) utilization
+   * - speed grade T1
+     - c243335
+     - placement at 12.5 ns, ideal clocks
+     - +0.105 (flow)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 36,418 cells, 359,616 um2 synthesized; 46.85% placed
+   * - speed grade F1
+     - c243335, 8 threads
+     - GDS at 12.5 ns, sign-off timing, electrical and placement
+     - +0.136
+     - 0
+     - +0.059
+     - 9,505 gcell edges over adjusted capacity, none full
+     - not run
+     - 48.08% utilization
+   * - speed grade F4
+     - edbdcb5 with size-down and detour rounds, from F1's routed database
+     - GDS, sign-off timing, placement, power and IR
+     - +0.122
+     - 0
+     - +0.054
+     - as F1
+     - not run
+     - 47.97% utilization, taps moved (placement failed), IR 2.9986%
+   * - speed grade F5
+     - F4's flow with slack spent for area, 6 threads
+     - global route, stopped
+     - -0.168 (flow)
+     - -0.99 (flow)
+     - +0.103 (flow)
+     - 9,276 gcell edges
+     - not run
+     - 48.05% at global route
+   * - speed grade F6
+     - ec7f0f8 (curve fence), 6 threads
+     - GDS, whole sign-off
+     - +0.228
+     - 0
+     - +0.098
+     - 806 gcell edges over adjusted capacity, none full
+     - 0
+     - 47.80% utilization, IR 2.94%; bench reset runs fail
 
 Records
 -------
@@ -243,3 +288,4 @@ Records
    release
    release-1.1
    revision-2
+   speed-grade
