@@ -7,7 +7,8 @@ are ideal before the clock tree. runs/signoff.csv holds the figures of the base 
 drop from the release run R3 (release 1.1) and those of revision 2 from R5 (release 1.2),
 written by the sign-off command's record option (``SIGNOFF_FLAGS=--record``). Later whole
 runs are held within 2% of them. R4 gave the same figures as R3 to the digits kept, and
-R5 and R6 gave the same figures for all three revisions. The routing runs' earlier rows (R0 to R8, R10) are in
+R5 and R6 gave the same figures for all three revisions. R7 (release 1.3) gave them again
+and wrote the speed grade's rows. The routing runs' earlier rows (R0 to R8, R10) are in
 their record.
 
 .. list-table::
@@ -271,6 +272,15 @@ their record.
      - 806 gcell edges over adjusted capacity, none full
      - 0
      - 47.80% utilization, IR 2.94%; bench reset runs fail
+   * - release 1.3 R7
+     - 6d1501a, clean clone, make signoff with --record, four revisions
+     - GDS, SIGNOFF PASS of the base, the drop and revision 2, SIGNOFF OPEN of the speed grade (bench reset runs open), own checks, three frozen checks
+     - base +0.422, drop +0.396, revision 2 +0.395, speed grade +0.228
+     - 0
+     - base +0.118, drop +0.090, revision 2 +0.090, speed grade +0.098
+     - speed grade 806 gcell edges over adjusted capacity
+     - 0 in each
+     - 47.42%, 47.90%, 47.90% and 47.80% utilization
 
 Records
 -------

@@ -6,7 +6,7 @@ and the zone table into cylinder, head and sector extents, ranks the queued comm
 access time (seek from a 16-point curve plus the rotational wait) on every servo wedge,
 and cuts the chosen command into track segments for the disk formatter, one segment per
 cycle within a track. It is built for sky130hd at 75 MHz with seven SRAM macros and six
-evaluator lanes.
+evaluator lanes, and as an 80 MHz speed grade of the same function in the same outline.
 
 ![Routed layout of the base](runs/routed.png)
 
@@ -17,34 +17,40 @@ drop's finished layout with its spare cells. `make signoff SIGNOFF_FLAGS=--recor
 clone (runs R5 and R6, runs/revision-2.rst) built all three from synthesis to GDS, passed every
 project check and both comparisons of a frozen layout, and ended `SIGNOFF PASS tsg-base`,
 `SIGNOFF PASS tsg-drop` and `SIGNOFF PASS tsg-metal`. Revision 2 was then signed off with the
-release bars. Every figure in the table comes from R6, which gave the same figures as R5 and,
-for the base and the drop, as R3 of release 1.1.
+release bars. Every figure of these three columns comes from R6, which gave the same figures as
+R5 and, for the base and the drop, as R3 of release 1.1. R7 of release 1.3 gave them again.
+
+The 80 MHz speed grade (tsg-fast, release 1.3) is **not signed off**. Its layout passed every
+layout, timing, power and deck check of the sign-off at 12.5 ns in R7, but the locked bench's
+reset sweep fails at that clock on a case that the interface notes leave open, so the bench,
+coverage, mutant and gate-level checks stand open and R7 ended `SIGNOFF OPEN tsg-fast`. Its
+column comes from R7.
 
 ## Targets
 
-| Target | Specification | Base, measured | Final drop, measured | Revision 2, measured | Source |
-|---|---|---|---|---|---|
-| Core clock, setup | 13.333 ns at ss, 1.60 V, 100 C | +0.422 ns, all modes and corners | +0.396 ns | +0.395 ns | sign-off |
-| Hold | 50 ps uncertainty | +0.118 ns | +0.090 ns | +0.090 ns | sign-off |
-| Register port clock | 40 ns, asynchronous | met in every mode and corner | met | met | sign-off |
-| Scan shift | 25 MHz | setup +4.751 ns; 8 chains shift correctly | setup +6.448 ns; 8 chains | setup +6.441 ns; 8 chains, the 3 used spare flops on them | sign-off and scan shift check |
-| Cells | about 36,000 | 34,502 at six lanes (-4.1%) | 35,984 | 36,020 synthesized; layout cells are the drop's | synthesis, utilization check |
-| Utilization | 44% for the synthesized base and macros; drop 48% or less routed | 44.00% netlist, 47.42% routed | 44.28% netlist, 47.90% routed (47.904) | 47.904%, the drop's | utilization check and sign-off |
-| Metal-only change | no cell added, removed, moved or resized | | | 0, 0, 0, 0; 14 spares of 6 clusters used; 224 nets rerouted | sign-off frozen check |
-| Mask layers changed | metal and via layers only | | | mcon, met1 to met4 and their vias; front-end layers, via4 and met5 unchanged | GDS layer comparison |
-| Spare clusters | every logic cell within 300 um of one | 42 clusters, farthest cell 297.8 um | 46 clusters, 298.9 um | 40 untouched, used ones as planned | spare check |
-| Outline | 3.5:1, long edges north and south | die 3,969.98 x 1,134.24 um, core 3,950.48 x 1,128.80 um | the base's, exactly | the base's, exactly | doc/spec.rst, Floorplan; frozen check |
-| Pins, macros, grid | as the base's, exactly | | equal | equal | frozen layout check and sign-off frozen check |
-| Static IR drop | 3% per rail, 5 mW per SRAM | 2.73% VPWR, 2.53% VGND | 2.75%, 2.55% | 2.75%, 2.55% | sign-off (estimate: typical SRAM view) |
-| Layers | signals met1 to met4, grid met4 and met5 | as specified | as specified | as specified | sign-off routing check |
-| DRC and LVS | clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | sign-off (metal density not checked by the deck) |
-| Segments within a track | 1 per cycle | 1.0 over 2,827 segments | 1.0 over 2,827 | 1.0 over 2,827 | bench, +test=workload |
-| Re-rank after a servo word | 9 + passes = 15 cycles | 14 cycles | 15 cycles | 15 cycles | bench, +test=workload |
-| Lanes | 4 to 12 | 6 (six passes) | 6 | 6 | bench, CAPABILITY |
-| Unknown outputs after reset | none | none, RTL and routed netlist | none | none, AGED included | four-state reset check |
-| Coverage | 90% of lines and branches | 100% (926 lines, 488 branches) | 100% (953, 510) | 100% (963, 514) | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | sign-off |
-| Bench time | 40 s | 9.2 s for nine runs | 15.1 s for eleven runs | 15.2 s for twelve runs | sign-off figure rtl_simulation_s |
+| Target | Specification | Base, measured | Final drop, measured | Revision 2, measured | Speed grade, measured | Source |
+|---|---|---|---|---|---|---|
+| Core clock, setup | 13.333 ns at ss, 1.60 V, 100 C (speed grade 12.5 ns) | +0.422 ns, all modes and corners | +0.396 ns | +0.395 ns | +0.228 ns at 12.5 ns | sign-off |
+| Hold | 50 ps uncertainty | +0.118 ns | +0.090 ns | +0.090 ns | +0.098 ns | sign-off |
+| Register port clock | 40 ns, asynchronous | met in every mode and corner | met | met | met | sign-off |
+| Scan shift | 25 MHz | setup +4.751 ns; 8 chains shift correctly | setup +6.448 ns; 8 chains | setup +6.441 ns; 8 chains, the 3 used spare flops on them | setup +5.312 ns; 8 chains, chain 7 with the reg_clk spare flop | sign-off and scan shift check |
+| Cells | about 36,000 | 34,502 at six lanes (-4.1%) | 35,984 | 36,020 synthesized; layout cells are the drop's | 36,418 synthesized | synthesis, utilization check |
+| Utilization | 44% for the synthesized base and macros; drop and speed grade 48% or less routed | 44.00% netlist, 47.42% routed | 44.28% netlist, 47.90% routed (47.904) | 47.904%, the drop's | 44.31% netlist, 47.80% routed (47.795) | utilization check and sign-off |
+| Metal-only change | no cell added, removed, moved or resized | | | 0, 0, 0, 0; 14 spares of 6 clusters used; 224 nets rerouted |  | sign-off frozen check |
+| Mask layers changed | metal and via layers only | | | mcon, met1 to met4 and their vias; front-end layers, via4 and met5 unchanged |  | GDS layer comparison |
+| Spare clusters | every logic cell within 300 um of one | 42 clusters, farthest cell 297.8 um | 46 clusters, 298.9 um | 40 untouched, used ones as planned | 43 clusters; a reg_clk spare flop within 122 um of all 95 reg_clk flops | spare check |
+| Outline | 3.5:1, long edges north and south | die 3,969.98 x 1,134.24 um, core 3,950.48 x 1,128.80 um | the base's, exactly | the base's, exactly | the base's, exactly | doc/spec.rst, Floorplan; frozen check |
+| Pins, macros, grid | as the base's, exactly | | equal | equal | equal | frozen layout check and sign-off frozen check |
+| Static IR drop | 3% per rail, 5 mW per SRAM (speed grade 5.4 mW) | 2.73% VPWR, 2.53% VGND | 2.75%, 2.55% | 2.75%, 2.55% | 2.94%, 2.73% | sign-off (estimate: typical SRAM view) |
+| Layers | signals met1 to met4, grid met4 and met5 | as specified | as specified | as specified | as specified | sign-off routing check |
+| DRC and LVS | clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | sign-off (metal density not checked by the deck) |
+| Segments within a track | 1 per cycle | 1.0 over 2,827 segments | 1.0 over 2,827 | 1.0 over 2,827 | 1.0 over 2,827 | bench, +test=workload |
+| Re-rank after a servo word | 9 + passes = 15 cycles | 14 cycles | 15 cycles | 15 cycles | 15 cycles | bench, +test=workload |
+| Lanes | 4 to 12 | 6 (six passes) | 6 | 6 | 6 | bench, CAPABILITY |
+| Unknown outputs after reset | none | none, RTL and routed netlist | none | none, AGED included | none, RTL and routed netlist | four-state reset check |
+| Coverage | 90% of lines and branches | 100% (926 lines, 488 branches) | 100% (953, 510) | 100% (963, 514) | open: the check stops on the failing reset runs; 100% (963, 514) in a run without them | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | open, as coverage; 26 of 30 and 20 of 20 in a run without the reset runs | sign-off |
+| Bench time | 40 s | 9.2 s for nine runs | 15.1 s for eleven runs | 15.2 s for twelve runs | 18.5 s, with the two reset runs failing | sign-off figure rtl_simulation_s |
 
 The drop's routed layout, the two layouts' cells with the spare clusters highlighted (from R3
 of release 1.1; R6 rebuilt the same layouts), and revision 2's change over the drop's cells
@@ -58,28 +64,37 @@ of release 1.1; R6 rebuilt the same layouts), and revision 2's change over the d
 
 ![Revision 2: the rewired nets in green over the drop's cells, spare clusters in magenta](runs/change-metal.png)
 
+The speed grade's routed layout and its cells with the spare clusters highlighted (R7):
+
+![Routed layout of the 80 MHz speed grade](runs/routed-fast.png)
+
+![Cells of the speed grade, spare clusters highlighted](runs/spares-fast.png)
+
 ## Building
 
-`make ci` is the test command. For each revision (the base, then the final drop) it runs the
-bench, coverage and mutants through the sign-off command (`signoff run signoff/tsg.toml -D
-rev=REV --only lock,design,bench,coverage,mutants`), then synthesis, the floorplan, scan and
+`make ci` is the test command. For each revision (the base, the final drop and the speed
+grade) it runs the bench, coverage and mutants through the sign-off command (`signoff run
+signoff/tsg.toml -D rev=REV --only lock,design,bench,coverage,mutants`, and
+signoff/tsg-fast.toml for the speed grade), then synthesis, the floorplan, scan and
 placement with the project's placement, floorplan and utilization checks, equivalence of the
 placed netlist with the RTL, and the early sign-off of the placed layout. For revision 2 it
 runs the bench, coverage and mutants only, and says so: revision 2 is a change of the drop's
 routed database, so the flow through global placement does not apply to it.
 
-`make signoff` builds the three revisions from a clean checkout to GDS, runs the project's own
+`make signoff` builds the four revisions from a clean checkout to GDS, runs the project's own
 checks on each (scan shift through every chain, the four-state reset check, utilization and
 cell count, the spare check, the clock report and the hand-off views, and for revision 2 the
 layer-by-layer GDS comparison with the drop's), the whole sign-off of each in every mode and
-corner, and the comparisons of the drop's and revision 2's layouts with the base's (pins,
-macros and grid, exactly). `make REV=metal` runs revision 2's stage on the drop's finished
+corner, and the comparisons of the drop's, revision 2's and the speed grade's layouts with the
+base's (pins, macros and grid, exactly). `make REV=fast` lays out the speed grade: revision
+2's sources with the patches of eco/fast, constraints/func_fast.sdc at 12.5 ns and the
+overrides of flow/settings_fast.tcl. `make REV=metal` runs revision 2's stage on the drop's finished
 database: it finds the plan by query (reports/plan.txt), rewires the spares and routes the
 changed nets again, in about a minute. `make signoff-rev REV=base` (or `drop`, `metal`) does
-one revision; the base or the drop takes about half an hour and 30 GB. `make handoff` writes
+one revision (also `fast`); the base or the drop takes about half an hour and 30 GB. `make handoff` writes
 the views for chip integration (GDS, abstract LEF, netlists with and without supply pins,
 Liberty and SPEF for each corner, one SDC per mode) to build/handoff/, build/drop/handoff/ and
-build/metal/handoff/.
+build/metal/handoff/ and build/fast/handoff/.
 
 The project needs the installed `signoff` command, which is its sign-off, and the tools
 named in [tools/README.rst](tools/README.rst), which also says which tool runs each step.
@@ -95,9 +110,10 @@ the content of its inputs changes.
 | flow/ | floorplan, grid, scan, placement, clock tree, routing, finishing and hand-off stages, with their checks |
 | checks/ | the project's own checks of the finished block |
 | tools/ | the synthesis script and the tool commands |
-| signoff/ | sign-off configuration of the three revisions and the specification's locked limits |
+| signoff/ | sign-off configurations of the four revisions, the specification's locked limits and the open items |
 | eco/drop/ | the final drop's patches to the RTL, model and bench, and its design file |
 | eco/metal/ | revision 2's patches on top of the drop's, and its design file |
+| eco/fast/ | the speed grade's design file (it has no RTL patch) |
 | doc/ | specification, interface, plan review and integration notes |
 | runs/ | run table and run records |
 
@@ -117,6 +133,14 @@ drop's and revision 2's layouts with the base's, the hand-off views of the three
 with stand-alone constraints, the integration notes (doc/integration.rst) and the CI runs for
 the three revisions. The testbench and the model are locked with the limits.
 
+Release 1.3 adds the 80 MHz speed grade. Closed for it: the plan (doc/spec.rst, Speed grade)
+with its trial and the drop's paths at 12.5 ns by family, its fresh-reader review (R52 to
+R57), the flow at 12.5 ns with the seek-curve fence, the size-down step on routed wires, two
+detour rounds and a reg_clk spare flop, every layout, timing, power and deck check of its
+sign-off, its own checks and frozen comparison in R7, its hand-off views, its CI steps, the
+directed tests and survivor checks of its mutants, and runs/speed-grade.rst. Open for it: the
+bench items below, so it is not signed off.
+
 RTL freeze: the base revision's RTL is frozen as it stands at commit 75f0106, and the outline
 is fixed from its netlist (doc/spec.rst, RTL freeze and Floorplan). The final drop's RTL,
 model and bench changes stand as patches in eco/drop/, which make applies to a copy under
@@ -124,6 +148,20 @@ build/drop/, and revision 2's as patches in eco/metal/, applied after the drop's
 under build/metal/.
 
 Open and known weaknesses:
+
+- The speed grade is not signed off. At 12.5 ns the locked bench's reset sweep asserts
+  core_rst_n on an edge of reg_clk 1 ns before a request and demands a normal access, where
+  the interface notes (Resets) let such a request end with ABORT, and the RTL ends it with
+  ABORT. The runs stand in signoff/pending with the coverage, mutant and gate-level checks
+  that stop on them. An RTL fix would add a reg_clk cycle to every register access, which the
+  speed grade may not add (doc/design_review.rst, R52). A run without the two reset runs read
+  100% coverage and 26 of 30 and 20 of 20 mutants (runs/survivors.rst). No release run of the
+  speed grade was made, since the release bars allow nothing open.
+- The speed grade's IR drop reads 2.94%, 0.06 points under the bar, and a run without the
+  curve fence read 2.9986% (runs/speed-grade.rst, F4). A change that moves the fence must be
+  judged by the ir check.
+- The speed grade's ECO stage calls the extraction with an option of the layout tool outside
+  tools/, as the released detour round does (doc/design_review.rst, R57).
 
 - Revision 2's AGED flag is set by the offering rank's reading of the command's aging
   count, not by the count at the take. The two differ in one case, a command whose count
@@ -155,13 +193,31 @@ Open and known weaknesses:
   rest on the typical-only SRAM view and are estimates, and so is the decap's 7.8 nF.
 - Surviving mutants: 0, 7, 26 and 27 of the 30 drawn survive in every revision. They are
   decided by enumeration and unit proofs on each revision's RTL (runs/survivors.rst, `make
-  survivors REV=base`, `drop` or `metal`). Of the 20 control mutants, 94 (a request flop without
-  reset) and 108 survive in the base and 94 in the drop and revision 2. Mutant 94 is proved
-  equivalent in functional mode in the drop and revision 2, but it shows in scan capture, where
-  the bench has no test for it. The base's 94 and 108 were not decided,
-  and the sign-off command still counts all of them as survivors.
+  survivors REV=base`, `drop`, `metal` or `fast`). Of the 20 control mutants, 94 (a request
+  flop without reset) and 108 survive in the base and 94 in the drop and revision 2. A
+  directed test among the project's checks (checks/directed_tb.sv, `make survivor-tests`)
+  catches 94 in scan capture and 108 in every revision, and fails on both mutants in their
+  copies (`make survivor-tests-bad`). The sign-off command still counts them as survivors in
+  the released revisions, whose configuration has no extra bench; the speed grade's runs the
+  directed test in its mutant check. The port test catches 94 only when reg_req falls in the
+  last reg_clk cycle of the reset.
 - Known weaknesses of the own checks and the benches are listed in runs/first-pass.rst,
   runs/closure.rst, runs/release.rst, runs/release-1.1.rst and runs/revision-2.rst.
+
+## Release 1.3
+
+Release 1.3 is the design and scripts of commit 6d1501a: the three released revisions,
+unchanged in function and figures, and the 80 MHz speed grade. The commits after it change
+only documents and run records. It was made by this run, on a clean clone beside the lock
+folder with an empty build folder:
+
+| Run | Command | Verdict |
+|---|---|---|
+| R7, clone of 6d1501a | `make signoff THREADS=6 PIN_CPUS=0-11 SIGNOFF_FLAGS=--record` (98 min) | `SIGNOFF PASS tsg-base` (29 checks), `SIGNOFF PASS tsg-drop` (30 checks), `SIGNOFF PASS tsg-metal` (30 checks), `SIGNOFF OPEN tsg-fast` (26 passed; open: bench, coverage, mutants, gatesim); every own check of the four revisions and the three frozen layout checks pass; runs/signoff.csv keeps the three revisions' rows and gains tsg-fast's |
+
+The speed grade is not signed off, and no release run of it was made (Status). `make handoff`
+writes the views of the four revisions; R7 wrote and checked the speed grade's. Releases 1.0
+(03819e7), 1.1 (026b3c9) and 1.2 (4397052) stay buildable from their commits.
 
 ## Release 1.2
 
