@@ -198,7 +198,7 @@ Open and known weaknesses:
   directed test among the project's checks (checks/directed_tb.sv, `make survivor-tests`)
   catches 94 in scan capture and 108 in every revision, and fails on both mutants in their
   copies (`make survivor-tests-bad`). The sign-off command still counts them as survivors in
-  the released revisions, whose configuration has no extra bench; the speed grade's runs the
+  the released revisions, whose configuration has no extra bench; the speed grade's configuration runs the
   directed test in its mutant check. The port test catches 94 only when reg_req falls in the
   last reg_clk cycle of the reset.
 - Known weaknesses of the own checks and the benches are listed in runs/first-pass.rst,
