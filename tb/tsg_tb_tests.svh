@@ -753,9 +753,15 @@
       end else begin
         performed = data == capability_value;
       end
-      if (reset_time < started || seen < reset_time) begin
+      if (seen < reset_time || (reset_time < started && started - reset_time >= ACK_RESET_WINDOW)) begin
         check(!aborted && performed, $sformatf("core reset %0d cycles into a %s: ABORT %0d, performed %0d, expected a normal access",
                                                delay_cycles, write ? "write" : "read", aborted, performed));
+      end else if (reset_time < started) begin
+        // The port sees the reset through its synchronizer, so a request raised in the three reg_clk
+        // cycles after the fall can start before it and end with ABORT.
+        check(aborted ? data == 32'd0 : performed,
+              $sformatf("core reset %0d cycles into a %s, %0.1f ns before the request: ABORT %0d, data %h, performed %0d",
+                        delay_cycles, write ? "write" : "read", started - reset_time, aborted, data, performed));
       end else if (reset_time - started < 2.0 * REG_PERIOD || seen - reset_time < ACK_RESET_WINDOW) begin
         check(aborted ? data == 32'd0 : performed, $sformatf("core reset %0d cycles into a %s: ABORT %0d, data %h", delay_cycles,
                                                             write ? "write" : "read", aborted, data));
@@ -976,6 +982,98 @@
     test_mode = 1'b0;
   endtask
 
+  // REQUESTS RAISED AFTER THE PORT SEES THE CORE RESET
+  int wait_sweep_steps = 8;
+
+  task automatic raise_access(bit write, logic [15:0] address, logic [31:0] data);
+    request_id++;
+    accesses++;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+  endtask
+
+  // A request raised late_cycles after the three reg_clk cycles that follow the fall of core_rst_n,
+  // with the core held in reset for hold_cycles more, must wait for the port to see the core leave
+  // reset and then take as long as an access started at that clock phase while the core runs.
+  task automatic sweep_wait_case(bit write, int delay_cycles, int late_cycles, int hold_cycles);
+    logic [15:0] address;
+    logic [15:0] reference_address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] wake_data;
+    logic [31:0] reference_data;
+    logic [31:0] status;
+    logic [31:0] expected;
+    realtime raised;
+    realtime released;
+    longint wake_edge;
+    longint wake_ack;
+    longint start_edge;
+    longint edge_number;
+    int handshake;
+
+    address = write ? SPLIT_BASE + 16'(500 + delay_cycles % 4) : CAPABILITY;
+    reference_address = write ? SPLIT_BASE + 16'(504 + delay_cycles % 4) : CAPABILITY;
+    old_value = 32'h4000_0000 | 32'(delay_cycles);
+    new_value = 32'(300 + delay_cycles);
+    expected = write ? 32'd0 : capability_value;
+    if (write) reg_write(address, old_value);
+    lock_port();
+    repeat (delay_cycles) @(posedge core_clk);
+
+    core_reset_down();
+    do begin
+      @(posedge reg_clk);
+      #1.0;
+    end while ($realtime - reset_down_time < ACK_RESET_WINDOW + real'(late_cycles) * REG_PERIOD);
+    raised = $realtime;
+    raise_access(write, address, new_value);
+    repeat (hold_cycles) @(posedge reg_clk);
+    fork
+      core_reset_up(wake_edge);
+      begin
+        @(posedge core_rst_n);
+        released = $realtime;
+      end
+    join
+    await_ack(1'b1, wake_ack);
+    wake_data = reg_rdata;
+    drop_request();
+    await_ack(1'b0, edge_number);
+
+    // The reference access starts at an edge with the wake edge's phase against core_clk, which
+    // repeats every reg_clk cycle at 13.333 ns and every fifth at 12.5 ns.
+    start_edge = reg_cycle + 3;
+    while (clearance(real'(start_edge - wake_edge) * REG_PERIOD, 0.0, core_period) > 0.1) start_edge++;
+    do begin
+      @(posedge reg_clk);
+      #1.0;
+    end while (reg_cycle < start_edge - 2);
+    raise_access(write, reference_address, new_value + 32'd1);
+    await_ack(1'b1, edge_number);
+    reference_data = reg_rdata;
+    handshake = int'(edge_number - start_edge);
+    drop_request();
+    await_ack(1'b0, edge_number);
+    register_busy = 1'b0;
+
+    $display("reset wait step %0d: %s raised %0.1f ns after core_rst_n fell and %0.1f ns before it rose, acknowledged %0d reg_clk edges after the wake edge, reference %0d",
+             delay_cycles, write ? "write" : "read", raised - reset_down_time, released - raised, wake_ack - wake_edge, handshake);
+    check(reference_data == expected, $sformatf("reference %s after a core reset returned %h", write ? "write" : "read", reference_data));
+    check(wake_ack == wake_edge + 64'(handshake) && wake_data == expected,
+          $sformatf("%s raised %0.1f ns after core_rst_n fell: acknowledged %0d reg_clk edges after the release edge with %h, expected %0d edges and %h",
+                    write ? "write" : "read", raised - reset_down_time, wake_ack - wake_edge, wake_data, handshake, expected));
+    read_status(status);
+    check(status[5:0] == 6'b000011, $sformatf("STATUS %h after a %s raised %0.1f ns after core_rst_n fell, expected no ABORT",
+                                              status, write ? "write" : "read", raised - reset_down_time));
+    if (write) begin
+      expect_register(address, '1, new_value, "write raised in a core reset after the window was not performed");
+      expect_register(reference_address, '1, new_value + 32'd1, "reference write after a core reset was not performed");
+    end
+  endtask
+
   task automatic test_resets();
     power_up();
     reset_disk();
@@ -1015,6 +1113,10 @@
     request_through_reset(1'b1, 1'b1);
     phantom_check();
     core_reset_port_timing(1'b0);
+    for (int d = 0; d < wait_sweep_steps; d++) begin
+      sweep_wait_case(1'b0, d, d % 3, 2 * (d % 2));
+      sweep_wait_case(1'b1, d, d % 3, 2 * (d % 2));
+    end
 
     // traffic again after all of it
     restore_registers();
