@@ -414,6 +414,47 @@ survivor-tests-bad: $(RTL_FILES) $(DIRECTED_FILES) checks/survivors/mutant_copy.
 	grep -E "^FAIL .* ns: segment 8 is tag 3 .*, expected tag 2 " $(DIRECTED_DIR)/band_cylinder_bad.log | head -3
 	grep -E "^BAND-CYLINDER [0-9]+ pulses" $(DIRECTED_DIR)/band_cylinder_bad.log
 
+# RESET SWEEP COPIES
+# The bench's reset test, run by the simulator on the RTL and on two broken copies of it, at 13.333 ns
+# and at 12.5 ns. The simulator's exit status does not carry the bench's verdict, so its last line is read. In the first copy the port starts a request that it holds while it sees the core in
+# reset, so that the request ends with ABORT, and the sweep's wait steps must fail. In the second,
+# ABORT returns ones. It must fail the window check at 12.5 ns, where a request raised 1 ns after the
+# fall of core_rst_n ends with ABORT, and the aborted-access check at 13.333 ns. The RTL must pass at
+# 13.333 ns and print none of these lines at either clock. At 12.5 ns this simulator also reports the
+# port monitor on sweep step 19, whose reset falls on a reg_clk edge, where the sign-off's simulator
+# reports nothing. That line is not one of those checked here.
+SWEEP_DIR := $(CHECKS_DIR)/reset_sweep
+BENCH_SRC := $(if $(filter base,$(REV)),.,$(REV_BUILD))
+SWEEP_SIM = $(SIM_RUN) $(SIM_TOP) tsg_tb $(SIM_GATES) +incdir+$(BENCH_SRC)/tb +incdir+$(BENCH_SRC)/model \
+	$(foreach name,$(SRAM_NAMES),$(BENCH_SRC)/tb/models/$(name).v) $(BENCH_SRC)/model/tsg_model.sv $(BENCH_SRC)/tb/tsg_tb.sv +test=resets
+WAIT_COPY_FILES = $(addprefix $(SWEEP_DIR)/wait_abort/,$(notdir $(RTL_FILES)))
+DATA_COPY_FILES = $(addprefix $(SWEEP_DIR)/abort_data/,$(notdir $(RTL_FILES)))
+SWEEP_WAIT_LINE := ^MISMATCH at .*: (read|write) raised [0-9.]+ ns after core_rst_n fell: acknowledged 0 reg_clk edges after the release edge with 00000000, expected [0-9]+ edges
+SWEEP_WINDOW_LINE := ^MISMATCH at .*: core reset [0-9]+ cycles into a (read|write), [0-9.]+ ns before the request: ABORT 1, data ffffffff, performed 0$$
+SWEEP_ABORT_LINE := ^MISMATCH at .*: core reset [0-9]+ cycles into a (read|write): ABORT 1, data ffffffff
+.PHONY: reset-sweep-bad
+
+reset-sweep-bad: $(RTL_FILES) checks/survivors/mutant_copy.py
+	mkdir -p $(SWEEP_DIR)
+	$(MUTANT_COPY) --mutant wait-abort --out $(SWEEP_DIR)/wait_abort $(RTL_FILES)
+	$(MUTANT_COPY) --mutant abort-data --out $(SWEEP_DIR)/abort_data $(RTL_FILES)
+	$(SWEEP_SIM) $(RTL_FILES) +period_ns=13.333 > $(SWEEP_DIR)/rtl_13.333.log 2>&1 || (tail -30 $(SWEEP_DIR)/rtl_13.333.log; exit 1)
+	grep -x "BENCH PASS" $(SWEEP_DIR)/rtl_13.333.log
+	$(SWEEP_SIM) $(RTL_FILES) +period_ns=12.5 > $(SWEEP_DIR)/rtl_12.5.log 2>&1
+	grep -E "^resets: [0-9]+ checks" $(SWEEP_DIR)/rtl_12.5.log
+	for period in 13.333 12.5; do \
+		if grep -E "$(SWEEP_WAIT_LINE)|$(SWEEP_WINDOW_LINE)|$(SWEEP_ABORT_LINE)" $(SWEEP_DIR)/rtl_$$period.log; then \
+			echo "the RTL failed a line that only the broken copies may fail"; exit 1; fi; \
+		$(SWEEP_SIM) $(WAIT_COPY_FILES) +period_ns=$$period > $(SWEEP_DIR)/wait_abort_$$period.log 2>&1; \
+		grep -E "^BENCH FAIL: [0-9]+ mismatches" $(SWEEP_DIR)/wait_abort_$$period.log || exit 1; \
+		grep -E "$(SWEEP_WAIT_LINE)" $(SWEEP_DIR)/wait_abort_$$period.log | grep -m 1 " read raised" || exit 1; \
+		grep -E "$(SWEEP_WAIT_LINE)" $(SWEEP_DIR)/wait_abort_$$period.log | grep -m 1 " write raised" || exit 1; \
+		$(SWEEP_SIM) $(DATA_COPY_FILES) +period_ns=$$period > $(SWEEP_DIR)/abort_data_$$period.log 2>&1; \
+		grep -E "^BENCH FAIL: [0-9]+ mismatches" $(SWEEP_DIR)/abort_data_$$period.log || exit 1; \
+	done
+	grep -E "$(SWEEP_WINDOW_LINE)" $(SWEEP_DIR)/abort_data_12.5.log
+	grep -E "$(SWEEP_ABORT_LINE)" $(SWEEP_DIR)/abort_data_13.333.log | head -2
+
 # AREA GROWTH
 # The layout's growth over the synthesized netlist, item by item, from the database of every stage.
 # The same query with the global-route and routed databases exchanged must fail on its remainder.
@@ -498,11 +539,11 @@ ci:
 	$(MAKE) --no-print-directory REV=base ci-rev
 	$(MAKE) --no-print-directory REV=drop ci-rev
 	$(MAKE) --no-print-directory REV=fast ci-rev
-	$(MAKE) --no-print-directory REV=metal bench
+	$(MAKE) --no-print-directory REV=metal bench reset-sweep-bad
 	@echo "revision 2: bench, coverage and mutants only. It is a change of the drop's routed database, so the"
 	@echo "revision 2: flow through global placement, its checks and the early sign-off do not apply to it."
 
-ci-rev: bench place check-place check-place-bad check-floorplan check-floorplan-bad utilization utilization-bad equiv early
+ci-rev: bench reset-sweep-bad place check-place check-place-bad check-floorplan check-floorplan-bad utilization utilization-bad equiv early
 
 # ROUTING
 # Clock tree, repair at both corners, global and detailed routing, fill and the GDS. The memories'
@@ -774,7 +815,7 @@ handoff-check-bad: $(HANDOFF_VIEWS) tests/cases/handoff_bad.sed
 # project's own checks. Every step runs even when one before it fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad utilization utilization-bad spare-check spare-check-bad clock-report handoff-rev handoff-check-bad \
+OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad reset-sweep-bad utilization utilization-bad spare-check spare-check-bad clock-report handoff-rev handoff-check-bad \
 	$(if $(filter metal,$(REV)),gds-layers gds-layers-bad)
 .PHONY: signoff signoff-rev
 

@@ -21,11 +21,20 @@ def band_cylinder(shift):
                           (339 + shift, "// SEARCH RESULTS", BAND_CYLINDER_LOAD)])
 
 
+# Two copies that break the register port's reset rules for the bench's reset sweep, outside the
+# sign-off's mutants. The first starts a request that the port holds while it sees the core in
+# reset, so that it ends with ABORT when the core leaves reset. The second answers ABORT with ones.
+WAIT_ABORT = Mutation("wait-abort", "tsg_regport.v", 72, "& core_ready &", "& (core_ready | ~core_rst_n) &")
+ABORT_DATA = Mutation("abort-data", "tsg_regport.v", 123, "reply <= 32'd0;", "reply <= 32'hffff_ffff;")
+
+
 MUTANTS = {
     "port-request": {"base": LOST_REQUEST_RESET, "drop": LOST_REQUEST_RESET,
                      "metal": LOST_REQUEST_RESET, "fast": LOST_REQUEST_RESET},
     "band-cylinder": {"base": band_cylinder(0), "drop": band_cylinder(1),
                       "metal": band_cylinder(1), "fast": band_cylinder(1)},
+    "wait-abort": {"base": WAIT_ABORT, "drop": WAIT_ABORT, "metal": WAIT_ABORT, "fast": WAIT_ABORT},
+    "abort-data": {"base": ABORT_DATA, "drop": ABORT_DATA, "metal": ABORT_DATA, "fast": ABORT_DATA},
 }
 
 
