@@ -689,6 +689,7 @@
     realtime requested;
     realtime seen;
     realtime completed;
+    real offset;
     bit cut;
     bit aborted;
     bit performed;
@@ -713,7 +714,12 @@
         register_busy = 1'b0;
       end
       begin
-        #(real'(delay_cycles) * core_period + 0.5);
+        // A reset that falls exactly on an edge of reg_clk has no order against that edge in the
+        // simulation, so the port and the bench's monitor may count it differently. It falls 1 ps
+        // after the edge instead, which happens at 12.5 ns only.
+        offset = real'(delay_cycles) * core_period + 0.5;
+        if (clearance(2.0 + offset, 0.0, REG_PERIOD) < 0.0005) offset += 0.001;
+        #(offset);
         reset_time = $realtime;
         if (port) begin
           reg_rst_n = 1'b0;
