@@ -416,13 +416,12 @@ survivor-tests-bad: $(RTL_FILES) $(DIRECTED_FILES) checks/survivors/mutant_copy.
 
 # RESET SWEEP COPIES
 # The bench's reset test, run by the simulator on the RTL and on two broken copies of it, at 13.333 ns
-# and at 12.5 ns. The simulator's exit status does not carry the bench's verdict, so its last line is read. In the first copy the port starts a request that it holds while it sees the core in
+# and at 12.5 ns. In the first copy the port starts a request that it holds while it sees the core in
 # reset, so that the request ends with ABORT, and the sweep's wait steps must fail. In the second,
 # ABORT returns ones. It must fail the window check at 12.5 ns, where a request raised 1 ns after the
 # fall of core_rst_n ends with ABORT, and the aborted-access check at 13.333 ns. The RTL must pass at
-# 13.333 ns and print none of these lines at either clock. At 12.5 ns this simulator also reports the
-# port monitor on sweep step 19, whose reset falls on a reg_clk edge, where the sign-off's simulator
-# reports nothing. That line is not one of those checked here.
+# both clocks and print none of these lines. The simulator's exit status does not carry the bench's
+# verdict, so its lines are read.
 SWEEP_DIR := $(CHECKS_DIR)/reset_sweep
 BENCH_SRC := $(if $(filter base,$(REV)),.,$(REV_BUILD))
 SWEEP_SIM = $(SIM_RUN) $(SIM_TOP) tsg_tb $(SIM_GATES) +incdir+$(BENCH_SRC)/tb +incdir+$(BENCH_SRC)/model \
@@ -440,8 +439,8 @@ reset-sweep-bad: $(RTL_FILES) checks/survivors/mutant_copy.py
 	$(MUTANT_COPY) --mutant abort-data --out $(SWEEP_DIR)/abort_data $(RTL_FILES)
 	$(SWEEP_SIM) $(RTL_FILES) +period_ns=13.333 > $(SWEEP_DIR)/rtl_13.333.log 2>&1 || (tail -30 $(SWEEP_DIR)/rtl_13.333.log; exit 1)
 	grep -x "BENCH PASS" $(SWEEP_DIR)/rtl_13.333.log
-	$(SWEEP_SIM) $(RTL_FILES) +period_ns=12.5 > $(SWEEP_DIR)/rtl_12.5.log 2>&1
-	grep -E "^resets: [0-9]+ checks" $(SWEEP_DIR)/rtl_12.5.log
+	$(SWEEP_SIM) $(RTL_FILES) +period_ns=12.5 > $(SWEEP_DIR)/rtl_12.5.log 2>&1 || (tail -30 $(SWEEP_DIR)/rtl_12.5.log; exit 1)
+	grep -x "BENCH PASS" $(SWEEP_DIR)/rtl_12.5.log
 	for period in 13.333 12.5; do \
 		if grep -E "$(SWEEP_WAIT_LINE)|$(SWEEP_WINDOW_LINE)|$(SWEEP_ABORT_LINE)" $(SWEEP_DIR)/rtl_$$period.log; then \
 			echo "the RTL failed a line that only the broken copies may fail"; exit 1; fi; \
