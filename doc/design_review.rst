@@ -11,7 +11,7 @@ implant listing of the first layout with decap). Revision 2's specification and 
 metal-only change were read by one fresh reader against the request and the requirements,
 and its rows are R42 to R48. The testbench written from that specification found R49 to R51.
 The plan of the 80 MHz speed grade was read by one fresh reader, and its rows are R52 to
-R57.
+R57. The speed grade's bench runs found R58 in the bench's reset sweep.
 Each row gives
 the failing case, its severity, the fix now in the specification, and the test or run
 that covers it. A cover marked "not yet run" has no result so far.
@@ -427,10 +427,9 @@ that covers it. A cover marked "not yet run" has no result so far.
      - None in the RTL. The fix would add a reg_clk cycle to every register access, and the
        speed grade adds no latency at any port, so revision 2's RTL stays (specification,
        Speed grade, Function at 12.5 ns). The interface lets such a request end with ABORT,
-       the bench is locked, and its reset runs with the checks that stop on them stand open
-       in signoff/pending.
-     - The bench's reset runs at 12.5 ns in F6 and the release run R7 (fail, listed open),
-       and a diagnostic run without them: coverage 100%, mutants 26 of 30 and 20 of 20.
+       so the fault is the bench's, and R58 corrects the bench in release 1.3.1.
+     - The bench's reset runs at 12.5 ns in F6 and the release run R7 (fail), and R58's
+       runs.
    * - R53
      - The plan keeps 0.06 points of IR drop for the next change on F6's 2.94%. Sign-off's
        ir check of F4's finished layout, with the same grid and memory power and no curve
@@ -488,3 +487,29 @@ that covers it. A cover marked "not yet run" has no result so far.
        detour round calls the extraction the same way, and moving all three into a hook
        would change the released revisions' script. It is listed in the README.
      - None.
+   * - R58
+     - The bench's reset sweep demanded a normal access for every request raised after
+       core_rst_n fell, while the interface notes (Resets) let a request raised in the three
+       reg_clk cycles after the fall end with ABORT. At 12.5 ns the third step lowers
+       core_rst_n on a reg_clk edge 1 ns before reg_req, the port starts the read before its
+       synchronizer has seen the reset, and the read ends with ABORT (R52). The resets run
+       and its random-start copy failed on the RTL and both netlists in R7, and coverage and
+       mutants had no figure. At 13.333 ns no step raised a request inside the window, so the
+       released revisions passed. The sweep also had no step for the strict half of the rule,
+       a request raised later in the reset. At 12.5 ns steps 3, 19 and 35 lower the reset
+       exactly on a reg_clk edge, which a simulation leaves unordered, and in R8 the
+       coverage build counted step 19's edge differently from the port (reg_ack high 3 edges
+       after the fall).
+     - serious
+     - The sweep accepts either outcome for a request raised less than three reg_clk cycles
+       after the fall: a normal access, or ABORT with reg_rdata 0, the STATUS that it already
+       checked and an aborted write leaving the old or the new word. Sixteen wait steps raise
+       a read or a write three to five reg_clk cycles after the fall with the core still in
+       reset. Each must start at the edge where the port sees the core leave reset, take as
+       long as an access started at the same phase of core_clk, and end with no ABORT. A
+       fall that lands exactly on a reg_clk edge comes 1 ps after it. No RTL change.
+     - The bench's reset runs in R9, at 13.333 ns in the three released revisions and at 12.5
+       ns in the speed grade, on the RTL, in the coverage build and on both netlists. ``make reset-sweep-bad``: a copy
+       whose port starts a request that it holds in reset fails the wait steps at both clocks,
+       and a copy whose ABORT returns ones fails the window check at 12.5 ns and the
+       aborted-access check at 13.333 ns.

@@ -1329,27 +1329,31 @@ judged by the ir check (plan review, R53).
 Function at 12.5 ns
 ~~~~~~~~~~~~~~~~~~~
 
-The bench runs at the speed grade's clock (period_ns 12.5). Two of its runs, the reset sweep
-and its random-start copy, fail there with the RTL of revision 2 (runs F6 and the bench run of
-the speed grade's configuration)::
-
-    MISMATCH at 443566300 ns, cycle 35484: core reset 3 cycles into a  read: ABORT 1,
-    performed 0, expected a normal access
-
-The sweep asserts core_rst_n a whole number of core cycles plus 2.5 ns after an edge of
-reg_clk, and the firmware model raises reg_req 41 ns after that edge. At 13.333 ns the third
-offset asserts the reset at 42.5 ns, after the request. At 12.5 ns it asserts it at 40.0 ns,
+The bench runs at the speed grade's clock (period_ns 12.5). Its reset sweep asserts core_rst_n
+a whole number of core cycles plus 2.5 ns after an edge of reg_clk, and the firmware model
+raises reg_req 41 ns after that edge. At 12.5 ns the third step asserts the reset at 40.0 ns,
 on the next edge of reg_clk and 1 ns before the request. The port samples core_rst_n through
-its two-flop synchronizer, so whether that edge sees the reset decides whether the request
-waits or is started and then cut. The interface notes (Resets) allow both: a request raised
-in the three reg_clk cycles after core_rst_n falls may end with ABORT. The bench demands the
-normal access whenever the reset falls before the request. The RTL could give that outcome
-only by taking reg_req through a second flop, so that the edge that starts a request always
-comes after the synchronizer has seen a reset that fell before it (plan review, R52). Every
-register access would then take one more reg_clk cycle, and the speed grade adds no latency
-at any port, so we keep revision 2's RTL. The bench is locked, so the item stands open in
-signoff/pending, and the coverage, mutant and gate-level checks that stop on those runs with
-it. The speed grade's RTL is revision 2's, so equivalence with revision 2 needs no proof.
+its two-flop synchronizer and reg_req through one flop, so it starts the request before it
+sees the reset, and the access ends with ABORT. At 13.333 ns no step raises a request that
+soon after the fall.
+
+The interface notes (Resets) allow this outcome: a request raised in the three reg_clk cycles
+after core_rst_n falls may end with ABORT, as a started one does. Up to release 1.3 the sweep
+demanded a normal access whenever the reset fell before the request, so the speed grade
+failed its reset runs (plan review, R52). Since release 1.3.1 the sweep accepts either
+outcome for a request raised less than three reg_clk cycles after the fall, a normal access
+or ABORT with reg_rdata 0, and stays strict from the third cycle on (plan review, R58). Its
+wait steps raise a read or a write three to five reg_clk cycles after the fall, with the core
+still in reset, and each must wait, start at the edge where the port sees the core leave
+reset, and take as long as an access started at the same phase of core_clk. A reset that
+the sweep would lower exactly on an edge of reg_clk falls 1 ps after it, since a simulation
+gives such a fall no order against the edge (steps 3, 19 and 35 at 12.5 ns).
+
+We keep revision 2's RTL. An RTL that always made such a request wait would have to take
+reg_req through a second flop, so that the edge that starts a request comes after the
+synchronizer has seen a reset that fell before it. Every register access would then take one
+more reg_clk cycle, and the speed grade adds no latency at any port. The speed grade's RTL is
+revision 2's, so equivalence with revision 2 needs no proof.
 
 The minimum reset length stays 160 ns. It was derived from four reg_clk cycles, and at 12.5
 ns it is 12.8 core cycles, more than the core's synchronizer and pipelines need (plan review,
