@@ -581,10 +581,10 @@ The speed grade (make REV=fast, sign-off name tsg-fast) has revision 2's functio
 core_clk at 12.5 ns (80 MHz). It is laid out again in the base's outline, so the die, the
 rows, every pin, the memories' places and the supply grid are the base's exactly (frozen
 layout check in R7), and it drops into the same place in the chip. Its figures below come
-from R7 (make signoff on a clean clone of 6d1501a), which also gave revision 2's column. It is not signed off: the locked bench's
-reset sweep fails at 12.5 ns and stands open in signoff/pending with the checks that stop on
-it (specification, Speed grade, Function at 12.5 ns). Every layout, timing and deck check
-passed.
+from R7 (make signoff on a clean clone of 6d1501a), which also gave revision 2's column. It is
+signed off in release 1.3.1 by R9 (make signoff on a clean clone of 8ac0d30) and its release
+run, with the same layout and figures as R7. Release 1.3 had left it open on the bench's reset
+sweep, whose check was corrected (specification, Speed grade, Function at 12.5 ns).
 
 .. list-table:: What differs from the 75 MHz part
    :header-rows: 1

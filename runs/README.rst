@@ -8,7 +8,9 @@ drop from the release run R3 (release 1.1) and those of revision 2 from R5 (rele
 written by the sign-off command's record option (``SIGNOFF_FLAGS=--record``). Later whole
 runs are held within 2% of them. R4 gave the same figures as R3 to the digits kept, and
 R5 and R6 gave the same figures for all three revisions. R7 (release 1.3) gave them again
-and wrote the speed grade's rows. The routing runs' earlier rows (R0 to R8, R10) are in
+and wrote the speed grade's rows, and R8 and R9 (release 1.3.1) rebuilt the same four layouts,
+byte for byte. The record option keeps no coverage or mutant figure, so those stand in the
+records. The routing runs' earlier rows (R0 to R8, R10) are in
 their record.
 
 .. list-table::
@@ -281,6 +283,24 @@ their record.
      - speed grade 806 gcell edges over adjusted capacity
      - 0 in each
      - 47.42%, 47.90%, 47.90% and 47.80% utilization
+   * - release 1.3.1 R8
+     - 904747f, clean clone, make signoff with --record, four revisions
+     - GDS, SIGNOFF PASS of the base, the drop and revision 2, SIGNOFF FAIL of the speed grade (coverage: the reset sweep's step 19 in the coverage build)
+     - as R7
+     - 0
+     - as R7
+     - as R7
+     - 0 in each
+     - as R7, the same finished DEFs
+   * - release 1.3.1 R9
+     - 8ac0d30, clean clone, make signoff with --record, four revisions
+     - GDS, SIGNOFF PASS of all four revisions, own checks, three frozen checks
+     - as R7
+     - 0
+     - as R7
+     - as R7
+     - 0 in each
+     - as R7, the same finished DEFs
 
 Records
 -------

@@ -230,6 +230,122 @@ the bad floorplan failing, the spare check with the port flop and its removed co
 the clock report, the hand-off views with the bad abstract and the other clock's SDC
 failing, and the frozen layout check against the base's pins, memories and grid.
 
+R8: the reset sweep taken to the interface notes
+------------------------------------------------
+
+The bench's reset sweep now accepts ABORT for a request raised in the three reg_clk cycles
+after core_rst_n falls, as the interface notes (Resets) allow, and sixteen wait steps hold
+the strict half of the rule (plan review, R58). make signoff THREADS=6 PIN_CPUS=0-11
+SIGNOFF_FLAGS=--record on a clean clone of 904747f (95 min) gave ``SIGNOFF PASS`` for the
+base, the drop and revision 2, and failed the speed grade on one check::
+
+    SIGNOFF FAIL tsg-fast (not signed off): 29 passed; failed: coverage
+    error run: run test=resets of tsg_tb does not pass: BENCH FAIL: 2 mismatches, after:
+    MISMATCH at 511206300 ns, cycle 40896: reg_ack high 3 reg_clk edges after core_rst_n fell
+
+The bench, the gate-level runs and the mutant check (26 of 30, 20 of 20) passed at 12.5 ns. The
+coverage build runs the same bench with another order of events. Step 19 of the sweep lowers
+core_rst_n 240.0 ns after an edge of reg_clk, exactly on the sixth edge after it, so the fall and
+that edge happen in one time step. The bench's monitor counted that edge as the first after the
+fall, and the port's synchronizer sampled core_rst_n before the fall, so reg_ack fell one edge
+later than the monitor allows. The plain build ordered both the same way. The project's own
+simulator showed the same two mismatches, and so did the unchanged bench of release 1.3 on the
+RTL, behind its two failures at step 3. At 12.5 ns steps 3, 19 and 35 fall on an edge, and at
+13.333 ns none does.
+
+The fix moves a fall that lands exactly on an edge of reg_clk 1 ps after it, which is the order
+that the plain build already took (36f5389). Step 3 still ends with ABORT, and the window check
+accepts it. The coverage check then passed on the working build (lines 963 of 963, branches
+514 of 514).
+
+R9: release 1.3.1
+-----------------
+
+make signoff THREADS=6 PIN_CPUS=0-11 SIGNOFF_FLAGS=--record on a clean clone of 8ac0d30 beside
+the lock folder, with an empty build folder, built the four revisions again. Every finished DEF
+has the same SHA-256 as in R7 and R8, and the record left runs/signoff.csv unchanged::
+
+    SIGNOFF PASS tsg-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS tsg-drop: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS tsg-metal: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS tsg-fast: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The speed grade's bench, coverage, mutant and gate-level checks now have figures:
+
+.. list-table:: The speed grade's function checks, R7 against R9 (sign-off)
+   :header-rows: 1
+
+   * - Check
+     - R7 (6d1501a)
+     - R9 (8ac0d30)
+   * - Bench, 12 runs at 12.5 ns
+     - 10 passed, both reset runs failed
+     - 12 passed, 19.7 s of simulation
+   * - Coverage
+     - not measured
+     - 100%, 963 of 963 lines and 514 of 514 branches
+   * - Mutants
+     - not measured
+     - 26 of 30 (survivors 0, 7, 26 and 27), 20 of 20 in control
+   * - Gate-level runs, synthesized and final netlists
+     - reset runs failed
+     - 24 of 24 passed
+
+The survivors are those that checks/survivors decides (runs, Survivors). Control mutants 94 and
+108 are caught by the directed bench, which the speed grade's configuration runs as an extra
+bench.
+
+For the three released revisions the coverage and mutant figures are those of R7: 100% of 926
+lines and 488 branches, 953 and 510, and 963 and 514; 26 of 30 mutants in each, and 18, 19 and
+19 of 20 in control. No figure moved. One mutant changed how it was caught: the drop's control
+mutant 99 (u_regport.u_port_alive_sync.stage2 stuck at 0) ran out of time in test=corners
+(``hung``) where R7 saw a mismatch, and in R8 the drop's mutant 14 did the same. Both count as
+caught. A mutant that stops the register port's handshake makes every access wait for the
+bench's time-out, so whether it ends by mismatch or by time depends on the load of the machine.
+
+The wait steps gave the same outcome at both clocks. Each request waited through the reset, was
+started at the edge where the port sees the core leave reset, and was acknowledged with no
+ABORT as many reg_clk edges after that edge as a reference access started at the same phase of
+core_clk (bench log of test=resets, R9)::
+
+    13.333 ns, base: raised 124.1 to 217.8 ns after the fall and 9.0 to 89.5 ns before the rise,
+                     reads 4 edges (reference 4), writes 5 (reference 5)
+    12.5 ns, speed grade: raised 128.3 to 223.3 ns after the fall and 4.2 to 94.2 ns before the rise,
+                     reads 4 edges (reference 4), writes 5 (reference 5), step 4's write 4 (reference 4)
+
+At 12.5 ns step 3 of the sweep still lowers core_rst_n 1 ps after a reg_clk edge and 1 ns before
+the request, and the access ends with ABORT, which the window check accepts. At 13.333 ns no step
+of the sweep raised a request inside the window.
+
+The changed check fails on bad inputs (``make reset-sweep-bad``, an own check of each revision
+in R9, and a CI step). The target copies the RTL twice with checks/survivors/mutant_copy.py and
+runs the bench's reset test under the project's simulator at 13.333 and 12.5 ns:
+
+.. list-table:: Broken copies of the register port (R9, speed grade)
+   :header-rows: 1
+
+   * - Copy
+     - Clock
+     - Line it failed on
+   * - wait-abort: a request is started while the port sees the core in reset
+       (``core_ready`` or'ed with ``~core_rst_n`` in ``begin_request``), so it ends with ABORT
+     - 13.333 and 12.5 ns
+     - ``read raised 183.3 ns after core_rst_n fell: acknowledged 0 reg_clk edges after the
+       release edge with 00000000, expected 4 edges and 00020606`` at 12.5 ns (190.1 ns at
+       13.333 ns), and the same for a write
+   * - abort-data: ABORT returns ``ffffffff``
+     - 12.5 ns
+     - ``core reset 3 cycles into a read, 1.0 ns before the request: ABORT 1, data ffffffff,
+       performed 0``, and the same for a write
+   * - abort-data
+     - 13.333 ns
+     - ``core reset 3 cycles into a read: ABORT 1, data ffffffff``, the aborted-access check
+
+The unchanged RTL passes the same test at both clocks and prints none of these lines.
+
+The speed grade's release run on R9's build, ``signoff run signoff/tsg-fast.toml -D rev=fast
+--release -j 6``, is given in the README.
+
 Not run or unchecked
 --------------------
 
@@ -237,8 +353,11 @@ Not run or unchecked
   same settings at another thread count differ by a few hundredths of a point and of a
   nanosecond.
 - The reg_clk spare flop came after F6. R7 carries it.
-- No release run (--release) of tsg-fast was made: the release bars allow nothing open, and
-  the speed grade has the four open rows of signoff/pending.
-- The bench's reset sweep is open (signoff/pending), so neither coverage nor the sign-off's own
-  mutant check has a figure for the speed grade. A diagnostic run without the two reset runs
-  read 100% coverage and 26 of 30 and 20 of 20 mutants (runs, Survivors).
+- Release 1.3 made no release run of tsg-fast, since the four rows of signoff/pending were open.
+  Release 1.3.1 removed them.
+- A copy of the port that sends the held write to the core after it answers ABORT passed the
+  reset test at both clocks. The write lands before the bench reads the word back, and the window
+  check accepts the new word, so that an aborted access is not performed again rests on the
+  bench's monitor of one acknowledge per request.
+- The wait steps hold the core in reset for at most about 310 ns, and the reference access is matched
+  to the wake edge's phase only at the two stated clocks.

@@ -493,10 +493,14 @@ grade's own mutants.csv and stand at the same lines as revision 2's, and the che
 ``survivor-tests-bad`` under the project's own simulator gave the results of the directed tests'
 Runs table in all four revisions.
 
+With the reset sweep taken to the interface notes in release 1.3.1, the full mutant check of
+the speed grade ran in R8 and R9 with all twelve runs and the extra bench, and read 26 of 30 and
+20 of 20, with survivors 0, 7, 26 and 27, as the run without the reset runs above
+(runs/speed-grade.rst, R9).
+
 What stays unchecked in the speed grade:
 
-- The full mutant check. It does not run until the bench's reset sweep is corrected, and the
-  figures above come from a bench without its two reset runs.
 - As in the earlier revisions, survivors 7 and 27 rest on legal tables and a legal WEDGES, and
   the port test catches mutant 94 only when reg_req falls in the last reg_clk cycle of the reset.
-- The directed bench on the speed grade's netlists. The sign-off's gate simulation was not run.
+- The directed bench on the speed grade's netlists. The sign-off's gate-level runs take the
+  design's bench only.
