@@ -18,13 +18,13 @@ clone (runs R5 and R6, runs/revision-2.rst) built all three from synthesis to GD
 project check and both comparisons of a frozen layout, and ended `SIGNOFF PASS tsg-base`,
 `SIGNOFF PASS tsg-drop` and `SIGNOFF PASS tsg-metal`. Revision 2 was then signed off with the
 release bars. Every figure of these three columns comes from R6, which gave the same figures as
-R5 and, for the base and the drop, as R3 of release 1.1. R7 of release 1.3 gave them again.
+R5 and, for the base and the drop, as R3 of release 1.1. R7 of release 1.3 and R9 of release
+1.3.1 gave them again.
 
-The 80 MHz speed grade (tsg-fast, release 1.3) is **not signed off**. Its layout passed every
-layout, timing, power and deck check of the sign-off at 12.5 ns in R7, but the locked bench's
-reset sweep fails at that clock on a case that the interface notes leave open, so the bench,
-coverage, mutant and gate-level checks stand open and R7 ended `SIGNOFF OPEN tsg-fast`. Its
-column comes from R7.
+The 80 MHz speed grade (tsg-fast) is **signed off** in release 1.3.1. `make signoff` on a
+clean clone (run R9, runs/speed-grade.rst) ended `SIGNOFF PASS` for all four revisions, and
+the speed grade's release run passed. Release 1.3 had left it open on the bench's reset sweep,
+whose check was stricter than the interface notes. Its column comes from R9.
 
 ## Targets
 
@@ -48,9 +48,9 @@ column comes from R7.
 | Re-rank after a servo word | 9 + passes = 15 cycles | 14 cycles | 15 cycles | 15 cycles | 15 cycles | bench, +test=workload |
 | Lanes | 4 to 12 | 6 (six passes) | 6 | 6 | 6 | bench, CAPABILITY |
 | Unknown outputs after reset | none | none, RTL and routed netlist | none | none, AGED included | none, RTL and routed netlist | four-state reset check |
-| Coverage | 90% of lines and branches | 100% (926 lines, 488 branches) | 100% (953, 510) | 100% (963, 514) | open: the check stops on the failing reset runs; 100% (963, 514) in a run without them | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | open, as coverage; 26 of 30 and 20 of 20 in a run without the reset runs | sign-off |
-| Bench time | 40 s | 9.2 s for nine runs | 15.1 s for eleven runs | 15.2 s for twelve runs | 18.5 s, with the two reset runs failing | sign-off figure rtl_simulation_s |
+| Coverage | 90% of lines and branches | 100% (926 lines, 488 branches) | 100% (953, 510) | 100% (963, 514) | 100% (963, 514) | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 20 of 20 | sign-off |
+| Bench time | 40 s | 9.2 s for nine runs | 15.1 s for eleven runs | 15.2 s for twelve runs | 19.7 s for twelve runs | sign-off figure rtl_simulation_s |
 
 The drop's routed layout, the two layouts' cells with the spare clusters highlighted (from R3
 of release 1.1; R6 rebuilt the same layouts), and revision 2's change over the drop's cells
@@ -75,14 +75,16 @@ The speed grade's routed layout and its cells with the spare clusters highlighte
 `make ci` is the test command. For each revision (the base, the final drop and the speed
 grade) it runs the bench, coverage and mutants through the sign-off command (`signoff run
 signoff/tsg.toml -D rev=REV --only lock,design,bench,coverage,mutants`, and
-signoff/tsg-fast.toml for the speed grade), then synthesis, the floorplan, scan and
+signoff/tsg-fast.toml for the speed grade) and the reset sweep on two broken copies of the
+register port, then synthesis, the floorplan, scan and
 placement with the project's placement, floorplan and utilization checks, equivalence of the
 placed netlist with the RTL, and the early sign-off of the placed layout. For revision 2 it
-runs the bench, coverage and mutants only, and says so: revision 2 is a change of the drop's
+runs the bench, coverage, mutants and the broken copies only, and says so: revision 2 is a change of the drop's
 routed database, so the flow through global placement does not apply to it.
 
 `make signoff` builds the four revisions from a clean checkout to GDS, runs the project's own
-checks on each (scan shift through every chain, the four-state reset check, utilization and
+checks on each (scan shift through every chain, the four-state reset check, the bench's reset
+sweep on two broken copies of the register port, utilization and
 cell count, the spare check, the clock report and the hand-off views, and for revision 2 the
 layer-by-layer GDS comparison with the drop's), the whole sign-off of each in every mode and
 corner, and the comparisons of the drop's, revision 2's and the speed grade's layouts with the
@@ -138,8 +140,21 @@ with its trial and the drop's paths at 12.5 ns by family, its fresh-reader revie
 R57), the flow at 12.5 ns with the seek-curve fence, the size-down step on routed wires, two
 detour rounds and a reg_clk spare flop, every layout, timing, power and deck check of its
 sign-off, its own checks and frozen comparison in R7, its hand-off views, its CI steps, the
-directed tests and survivor checks of its mutants, and runs/speed-grade.rst. Open for it: the
-bench items below, so it is not signed off.
+directed tests and survivor checks of its mutants, and runs/speed-grade.rst.
+
+Release 1.3.1 signs the speed grade off. The bench's reset sweep changed, and nothing else in
+the bench, model or RTL (doc/design_review.rst, R58). The sweep demanded a normal access for
+every request raised after core_rst_n fell. The interface notes (Resets) let a request raised
+in the three reg_clk cycles after the fall end with ABORT, since the port sees the reset through
+a synchronizer, and at 12.5 ns one step raised its request 1 ns after the fall. The sweep now
+accepts either outcome in that window (a normal access, or ABORT with reg_rdata 0), and stays
+strict from the third cycle on. The sweep had no step for that strict half, and sixteen wait
+steps now raise a request three to five cycles after the fall, with the core still in reset, and
+each must wait, start at the edge where the port sees the core leave reset, and end with no
+ABORT. A reset that falls exactly on a reg_clk edge now falls 1 ps after it, since the
+simulation gives such a fall no order against the edge (at 12.5 ns only). Two broken copies of
+the register port fail the changed sweep on their lines (`make reset-sweep-bad`, an own check of
+every revision and a CI step).
 
 RTL freeze: the base revision's RTL is frozen as it stands at commit 75f0106, and the outline
 is fixed from its netlist (doc/spec.rst, RTL freeze and Floorplan). The final drop's RTL,
@@ -149,14 +164,11 @@ under build/metal/.
 
 Open and known weaknesses:
 
-- The speed grade is not signed off. At 12.5 ns the locked bench's reset sweep asserts
-  core_rst_n on an edge of reg_clk 1 ns before a request and demands a normal access, where
-  the interface notes (Resets) let such a request end with ABORT, and the RTL ends it with
-  ABORT. The runs stand in signoff/pending with the coverage, mutant and gate-level checks
-  that stop on them. An RTL fix would add a reg_clk cycle to every register access, which the
-  speed grade may not add (doc/design_review.rst, R52). A run without the two reset runs read
-  100% coverage and 26 of 30 and 20 of 20 mutants (runs/survivors.rst). No release run of the
-  speed grade was made, since the release bars allow nothing open.
+- The reset sweep's window check accepts a write that ends with ABORT and leaves the new word.
+  A copy of the port that sends the held write to the core after answering ABORT passed the
+  reset test at both clocks, because that write lands before the bench reads the word back. That an
+  aborted access is not performed again rests on the bench's monitor of one acknowledge per
+  request, and is not seen in the memory.
 - The speed grade's IR drop reads 2.94%, 0.06 points under the bar, and a run without the
   curve fence read 2.9986% (runs/speed-grade.rst, F4). A change that moves the fence must be
   judged by the ir check.
@@ -202,9 +214,28 @@ Open and known weaknesses:
   directed test in its mutant check. The port test catches 94 only when reg_req falls in the
   last reg_clk cycle of the reset.
 - Known weaknesses of the own checks and the benches are listed in runs/first-pass.rst,
-  runs/closure.rst, runs/release.rst, runs/release-1.1.rst and runs/revision-2.rst.
+  runs/closure.rst, runs/release.rst, runs/release-1.1.rst, runs/revision-2.rst and
+  runs/speed-grade.rst.
 
-## Release 1.3
+## Release 1.3.1
+
+Release 1.3.1 is the design and scripts of commit 8ac0d30: the four revisions of release 1.3,
+with the bench's reset sweep taken to the interface notes (Status) and its check on two broken
+copies of the register port. The RTL, the flow and every layout are release 1.3's, and R9 rebuilt
+the four finished DEFs byte for byte. The commits after 8ac0d30 change only documents and run
+records. It was signed off by these runs, on a clean clone beside the lock folder with an empty
+build folder:
+
+| Run | Command | Verdict |
+|---|---|---|
+| R8, clone of 904747f | `make signoff THREADS=6 PIN_CPUS=0-11 SIGNOFF_FLAGS=--record` (95 min) | `SIGNOFF PASS` of the base, the drop and revision 2; `SIGNOFF FAIL tsg-fast` on coverage alone, where the coverage build ordered a reset that falls exactly on a reg_clk edge differently (runs/speed-grade.rst, R8); fixed in 36f5389 |
+| R9, clone of 8ac0d30 | `make signoff THREADS=6 PIN_CPUS=0-11 SIGNOFF_FLAGS=--record` (92 min) | `SIGNOFF PASS tsg-base` (29 checks), `SIGNOFF PASS tsg-drop` (30 checks), `SIGNOFF PASS tsg-metal` (30 checks), `SIGNOFF PASS tsg-fast` (30 checks); every own check of the four revisions, `reset-sweep-bad` among them, and the three frozen layout checks pass; the record left runs/signoff.csv unchanged |
+| R9 release, speed grade | `signoff run signoff/tsg-fast.toml -D rev=fast --release -j 6` on R9's build | `SIGNOFF PASS tsg-fast: 31 passed` (30 min), record and frozen included |
+
+The speed grade's coverage (100%) and mutants (26 of 30, 20 of 20) are in the Targets table and
+runs/speed-grade.rst, since the record option keeps no coverage or mutant figure for any
+revision. The three released revisions kept every coverage and mutant figure of R7.
+
 
 Release 1.3 is the design and scripts of commit 6d1501a: the three released revisions,
 unchanged in function and figures, and the 80 MHz speed grade. The commits after it change
@@ -215,9 +246,10 @@ folder with an empty build folder:
 |---|---|---|
 | R7, clone of 6d1501a | `make signoff THREADS=6 PIN_CPUS=0-11 SIGNOFF_FLAGS=--record` (98 min) | `SIGNOFF PASS tsg-base` (29 checks), `SIGNOFF PASS tsg-drop` (30 checks), `SIGNOFF PASS tsg-metal` (30 checks), `SIGNOFF OPEN tsg-fast` (26 passed; open: bench, coverage, mutants, gatesim); every own check of the four revisions and the three frozen layout checks pass; runs/signoff.csv keeps the three revisions' rows and gains tsg-fast's |
 
-The speed grade is not signed off, and no release run of it was made (Status). `make handoff`
+In release 1.3 the speed grade was not signed off, and no release run of it was made. `make handoff`
 writes the views of the four revisions; R7 wrote and checked the speed grade's. Releases 1.0
-(03819e7), 1.1 (026b3c9) and 1.2 (4397052) stay buildable from their commits.
+(03819e7), 1.1 (026b3c9) and 1.2 (4397052) stay buildable from their commits, and so does
+1.3 (6d1501a).
 
 ## Release 1.2
 
