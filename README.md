@@ -234,7 +234,8 @@ build folder:
 
 The speed grade's coverage (100%) and mutants (26 of 30, 20 of 20) are in the Targets table and
 runs/speed-grade.rst, since the record option keeps no coverage or mutant figure for any
-revision. The three released revisions kept every coverage and mutant figure of R7.
+revision. The three released revisions kept every coverage and mutant figure of R7. `.ci/run`
+on a clean clone of b199b43 with an empty HOME passed in 19 min 07 s.
 
 
 Release 1.3 is the design and scripts of commit 6d1501a: the three released revisions,
