@@ -14,6 +14,9 @@ proc clock_tree_limits {max_skew sink_slew cluster_diameter} {
 # EXTRACTION
 proc extract_for_timing {} { extract_parasitics -for_timing }
 
+# Sign-off's rules for one corner: the maximum ones at the slow corner, the minimum ones at the fast.
+proc extract_for_timing_with {rules} { extract_parasitics -for_timing -ext_model_file $rules }
+
 # ROUTER CHECK
 proc route_violations {report} { detailed_route -check_only -output_drc $report }
 

@@ -1,9 +1,5 @@
 # Commands of the layout tool's own that the stages of a metal-only change call by these names.
 
-# EXTRACTION
-# Sign-off's rules for one corner: the maximum ones at the slow corner, the minimum ones at the fast.
-proc extract_for_timing_with {rules} { extract_parasitics -for_timing -ext_model_file $rules }
-
 # METAL-ONLY ROUTING
 # The nets of a change are routed in detail, and an antenna violation on them is cured by a bridge to
 # a higher layer alone, since no diode or other cell may be added.
