@@ -19,7 +19,7 @@ set_placement_padding -masters $spaced_cells -left $tie_padding -right $tie_padd
 source flow/size_back.tcl
 set block [ord::get_db_block]
 if {[info exists size_down_margin]} {
-    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES_SLOW)
+    extract_for_timing_with $::env(RCX_RULES_SLOW)
     set routed [record_sizes]
     size_down $size_down_margin $hold_margin [expr {$max_slew * (1 - $limit_margin / 100.0)}]
     set touched {}
@@ -63,7 +63,7 @@ global_connect
 set slew_limit [expr {$max_slew * (1 - $detour_slew_margin / 100.0)}]
 set dbu [$block getDbUnitsPerMicron]
 for {set round 1} {$round <= $detour_rounds} {incr round} {
-    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES_SLOW)
+    extract_for_timing_with $::env(RCX_RULES_SLOW)
     set far_loads [dict create]
     foreach inst [$block getInsts] {
         foreach iterm [$inst getITerms] {
@@ -120,7 +120,7 @@ if {[info exists size_down_margin]} {
     }
     repair_setup_on_slow_wires $::env(RCX_RULES_SLOW) $eco_setup_margin $limit_margin
     global_connect
-    extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES_SLOW)
+    extract_for_timing_with $::env(RCX_RULES_SLOW)
 }
 
 set stage eco
