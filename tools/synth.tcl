@@ -24,8 +24,20 @@ read_sdc -read_dir $::env(SIGNOFF_DIR) $::env(SYNTH_SDC)
 # Instantiated clock gates stay as written, also where their enable is constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"]
 
+# CLOCK GATING
+# Where the make file names a gate cell, registers with an enable that no instantiated gate covers
+# get gates of that cell, and the hints for the equivalence proof are written beside the stages.
+set clock_gating [info exists ::env(CLOCK_GATE)]
+if {$clock_gating} {
+    set_clock_gating -cells $::env(CLOCK_GATE) -not_behind_gates
+}
+
 # BUILD
 synthesize -stages $out/stages
+if {$clock_gating} {
+    write_hints $out/hints
+    write_register_record $out/registers.tsv
+}
 report_results > $out/results.txt
 report_cell_usage > $out/cells_by_module.txt
 report_cell_usage -flat > $out/cells_flat.txt

@@ -7,7 +7,7 @@ SYNTH := gatesyn
 SYNTH_DONT_USE := sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__probe* sky130_fd_sc_hd__*edfx* \
 	sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dly* \
 	sky130_fd_sc_hd__clkdlybuf*
-SYNTH_RUN = taskset -c $(PIN_CPUS) env SYNTH_THREADS=$(THREADS) TOP=$(TOP) LANES=$(LANES) \
+SYNTH_RUN = taskset -c $(PIN_CPUS) env SYNTH_THREADS=$(THREADS) TOP=$(TOP) LANES=$(LANES) $(if $(CLOCK_GATE),CLOCK_GATE=$(CLOCK_GATE)) \
 	SYNTH_LIBS="$(LIB_SLOW) $(SRAM_LIBS_SLOW)" TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEF) $(SRAM_LEFS)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$(SDC_FUNC) SIGNOFF_DIR=$(SIGNOFF_DIR) \
 	$(SYNTH) tools/synth.tcl
