@@ -28,5 +28,19 @@ foreach inst [$block getInsts] {
 }
 puts "SCAN $swapped flip-flops swapped for scan flip-flops, enable on [$scan_enable getName]"
 
+# CLOCK GATES
+# A gate that synthesis adds has its test enable tied low. It goes to scan_en, as on the gates of
+# the RTL, so that the shift clocks every flop behind it.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SCE]
+    if {[$test_enable getNet] eq $scan_enable} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr gates
+}
+if {$gates > 0} { puts "SCAN $gates clock gates given their test enable on [$scan_enable getName]" }
+
 write_db $::env(FLOW_DIR)/scan.odb
 write_def $::env(FLOW_DIR)/scan.def
