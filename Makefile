@@ -75,7 +75,7 @@ check-floorplan-bad: $(FLOW_DIR)/placed.def tests/cases/floorplan_bad.sed
 
 # The placed netlist, scan stitched, against the RTL with scan held off and the scan outputs left out.
 equiv: $(FLOW_DIR)/placed.def
-	$(EQUIV_RUN) $(FLOW_DIR)/equiv $(FLOW_DIR)/placed.v $(SYNTH_DIR)/stages $(LANES) $(RTL_FILES)
+	$(EQUIV_RUN) $(FLOW_DIR)/equiv $(FLOW_DIR)/placed.v $(SYNTH_HINTS) $(LANES) $(RTL_FILES)
 
 # CONTENT DIGESTS
 # Each stage depends on a digest of its inputs, which is rewritten only when their content changes,
@@ -158,10 +158,17 @@ $(RTL_FILES): $(FAST_DIR)/sources.done ;
 endif
 
 # SYNTHESIS
-# The lane count is kept in a file that changes only with LANES, so a new count rebuilds the netlist.
+# The speed grade's registers with an enable that no instantiated gate covers get clock gates of
+# the same kind as the instantiated ones (Speed grade, Power).
+CLOCK_GATE := $(if $(filter fast,$(REV)),sky130_fd_sc_hd__sdlclkp_1)
+SYNTH_HINTS := $(SYNTH_DIR)/$(if $(CLOCK_GATE),hints,stages)
+
+# The lane count and the gate cell are kept in a file that changes only with them, so a new count
+# or gate rebuilds the netlist.
+SYNTH_OPTIONS := LANES=$(LANES)$(if $(CLOCK_GATE), CLOCK_GATE=$(CLOCK_GATE))
 $(SYNTH_DIR)/lanes.txt: FORCE
 	mkdir -p $(@D)
-	echo "LANES=$(LANES)" | cmp -s - $@ || echo "LANES=$(LANES)" > $@
+	echo "$(SYNTH_OPTIONS)" | cmp -s - $@ || echo "$(SYNTH_OPTIONS)" > $@
 
 $(eval $(call digest,$(SYNTH_DIR)/netlist.inputs,$(RTL_FILES) $(SYNTH_DIR)/lanes.txt $(SDC_FUNC) constraints/common.sdc tools/synth.tcl tools/tools.mk $(SRAM_LIBS_SLOW) $(SRAM_LEFS)))
 $(SYNTH_DIR)/netlist.v: $(SYNTH_DIR)/netlist.inputs
