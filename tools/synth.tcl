@@ -27,7 +27,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sd
 # CLOCK GATING
 # Where the make file names a gate cell, registers with an enable that no instantiated gate covers
 # get gates of that cell, and the hints for the equivalence proof are written beside the stages.
-set clock_gating [info exists ::env(CLOCK_GATE)]
+set clock_gating [expr {[info exists ::env(CLOCK_GATE)] && $::env(CLOCK_GATE) ne ""}]
 if {$clock_gating} {
     set_clock_gating -cells $::env(CLOCK_GATE) -not_behind_gates
 }
