@@ -13,6 +13,8 @@ gatesyn ref --top tsg_top -G LANES="$lanes" --remove-port scan_out \
 	--lib "$LIB_SLOW" $(for lib in $SRAM_LIBS; do echo --lib $lib; done) \
 	-o "$work/inputs/reference.v" --findings "$work/inputs/findings.txt" "$@"
 libraries=$(for lib in $LIB_SLOW $SRAM_LIBS; do printf "'%s', " "$(realpath "$lib")"; done)
+# Hints of inferred clock gates name the keys that the job needs with them.
+needs=$(sed -n 's/^# the job needs //p' "$stages/hints.lec")
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['inputs/reference.v', 'inputs/reference.v.boxes']
@@ -27,6 +29,7 @@ clock: ['core_clk', 'reg_clk']
 control_rule: off
 constants: {scan_en: 0}
 hints: ['inputs/stages']
+$needs
 threads: $THREADS
 budget_wall_s: $EQUIV_WALL
 report_json: 'report.json'
