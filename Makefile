@@ -65,13 +65,16 @@ picture: $(FLOW_DIR)/placed.png
 check-floorplan: $(FLOW_DIR)/placed.def
 	$(CHECK_FLOORPLAN) --def $<
 
-# The same check on a placed layout with one memory turned the wrong way and a host pin on met4,
-# which must fail.
+# The same check on a placed layout with one memory turned the wrong way, a host pin on met4 and
+# the lanes' clock gate cut off from scan_en, which must fail on each.
 check-floorplan-bad: $(FLOW_DIR)/placed.def tests/cases/floorplan_bad.sed
 	sed -f tests/cases/floorplan_bad.sed $< > $(FLOW_DIR)/placed_bad.def
 	if $(CHECK_FLOORPLAN) --def $(FLOW_DIR)/placed_bad.def > $(FLOW_DIR)/check_bad.log; then \
 		echo "the floorplan check passed a bad layout"; exit 1; fi
 	grep FAIL $(FLOW_DIR)/check_bad.log
+	grep -q "^FAIL macro u_ext_lo.u_sram: orientation" $(FLOW_DIR)/check_bad.log
+	grep -q "^FAIL pin cmd_data\[5\]: on met4" $(FLOW_DIR)/check_bad.log
+	grep -q "^FAIL scan: clock gate u_order.u_lane_gate.u_gate test enable not from scan_en" $(FLOW_DIR)/check_bad.log
 
 # The placed netlist, scan stitched, against the RTL with scan held off and the scan outputs left out.
 equiv: $(FLOW_DIR)/placed.def

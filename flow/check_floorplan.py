@@ -292,6 +292,12 @@ for inst in flops:
     check(enable is not None and source(enable) == "scan_en", f"scan: {inst} enable not from scan_en")
     if len(failures) > 40:
         break
+# Clock gates, those of the RTL and those that synthesis adds, open in shift by scan_en.
+gates = [name for name, (cell, *_rest) in components.items() if re.search(r"__sdlclkp_\d+$", cell)]
+for inst in gates:
+    enable = net_of.get((inst, "SCE"))
+    check(enable is not None and source(enable) == "scan_en", f"scan: clock gate {inst} test enable not from scan_en")
+print(f"scan: {len(gates)} clock gates with their test enable on scan_en")
 
 print(f"outline: die {die_width:.2f} x {die_height:.2f} um, core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, utilization {100 * utilization:.1f}%")
 print(f"macros: {' '.join(name.split('.')[0] + '/' + components[name][3] for name in placed)}")
