@@ -80,6 +80,15 @@ check-floorplan-bad: $(FLOW_DIR)/placed.def tests/cases/floorplan_bad.sed
 equiv: $(FLOW_DIR)/placed.def
 	$(EQUIV_RUN) $(FLOW_DIR)/equiv $(FLOW_DIR)/placed.v $(SYNTH_HINTS) $(LANES) $(RTL_FILES)
 
+# The speed grade's synthesized and finished netlists, whose gates synthesis inferred, against the
+# RTL in the same way.
+.PHONY: equiv-synth equiv-final
+equiv-synth: $(SYNTH_DIR)/netlist.v
+	$(EQUIV_RUN) $(FLOW_DIR)/equiv_synth $< $(SYNTH_HINTS) $(LANES) $(RTL_FILES)
+
+equiv-final: $(FLOW_DIR)/final.def
+	$(EQUIV_RUN) $(FLOW_DIR)/equiv_final $(FLOW_DIR)/final.v $(SYNTH_HINTS) $(LANES) $(RTL_FILES)
+
 # CONTENT DIGESTS
 # Each stage depends on a digest of its inputs, which is rewritten only when their content changes,
 # so a file that is only touched redoes nothing.
@@ -164,6 +173,7 @@ endif
 # The speed grade's registers with an enable that no instantiated gate covers get clock gates of
 # the same kind as the instantiated ones (Speed grade, Power).
 CLOCK_GATE := $(if $(filter fast,$(REV)),sky130_fd_sc_hd__sdlclkp_1)
+unexport CLOCK_GATE
 SYNTH_HINTS := $(SYNTH_DIR)/$(if $(CLOCK_GATE),hints,stages)
 
 # The lane count and the gate cell are kept in a file that changes only with them, so a new count
@@ -703,6 +713,12 @@ $(eval $(call digest,$(FLOW_DIR)/final_picture.inputs,$(FLOW_DIR)/final.def flow
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final_picture.inputs
 	$(FLOW_ENV) DEF=$(FLOW_DIR)/final.def IMAGE=$@ RESOLUTION=2.0 $(PICTURE_RUN) flow/picture_route.tcl > $(FLOW_DIR)/picture_route.log 2>&1 || (tail -20 $(FLOW_DIR)/picture_route.log; exit 1)
 
+# The core clock's routed tree, with the nets ahead of the gates and the gated subtrees apart.
+$(eval $(call digest,$(FLOW_DIR)/clock_picture.inputs,$(FLOW_DIR)/final.def flow/picture_clock.tcl))
+$(FLOW_DIR)/clock.png: $(FLOW_DIR)/clock_picture.inputs
+	$(FLOW_ENV) DEF=$(FLOW_DIR)/final.def IMAGE=$@ RESOLUTION=2.0 $(PICTURE_RUN) flow/picture_clock.tcl > $(FLOW_DIR)/picture_clock.log 2>&1 || (tail -20 $(FLOW_DIR)/picture_clock.log; exit 1)
+	grep "^CLOCK" $(FLOW_DIR)/picture_clock.log
+
 # The finished cells with the spare clusters highlighted, drawn as the placed picture is.
 $(eval $(call digest,$(FLOW_DIR)/spares_picture.inputs,$(FLOW_DIR)/final.def flow/picture.tcl))
 $(FLOW_DIR)/spares.png: $(FLOW_DIR)/spares_picture.inputs
@@ -820,12 +836,68 @@ handoff-check-bad: $(HANDOFF_VIEWS) tests/cases/handoff_bad.sed
 		echo "the hand-off check passed constraints of the other clock"; exit 1; fi
 	grep -E "^FAIL sdc: func.sdc does not keep set core_period" $(HANDOFF_WORK)/check_bad_period.log
 
+# LOGIC POWER
+# The speed grade's logic power on the workload (Speed grade, Power) is read from sign-off's power
+# table of the finished layout: every instance but the memories, at the typical corner. The static
+# drop that sign-off's ir check reads is held to the speed grade's own 2.85% on each rail. A miss
+# listed in signoff/pending stays open while its figure is no worse than the listed one. Four bad
+# inputs must fail: the table without the first memory's row, no table, a report whose power check
+# failed, and open items whose listed figures are better than the measured ones.
+LOGIC_POWER_LIMIT_MW := 15.7
+IR_DROP_LIMIT_PCT := 2.85
+SIGNOFF_OUT := $(REV_BUILD)/signoff/tsg-$(REV)
+LOGIC_POWER = python3 checks/logic_power.py --netlist $(FLOW_DIR)/final.v --def $(FLOW_DIR)/final.def \
+	--activity $(SIGNOFF_OUT)/activity/activity.tcl --period-ns 12.5 \
+	--limit-mw $(LOGIC_POWER_LIMIT_MW) --ir-limit-pct $(IR_DROP_LIMIT_PCT)
+LOGIC_POWER_INPUTS = --instances $(SIGNOFF_OUT)/power/instances.tsv --report $(SIGNOFF_OUT)/report.json --pending signoff/pending
+.PHONY: logic-power logic-power-bad
+
+logic-power:
+	mkdir -p $(CHECKS_DIR)
+	$(LOGIC_POWER) $(LOGIC_POWER_INPUTS) > $(CHECKS_DIR)/logic_power.txt || (cat $(CHECKS_DIR)/logic_power.txt; exit 1)
+	cat $(CHECKS_DIR)/logic_power.txt
+
+LOGIC_POWER_BAD := $(CHECKS_DIR)/logic_power_bad
+logic-power-bad:
+	mkdir -p $(LOGIC_POWER_BAD)
+	awk -F'\t' '!dropped && $$2 ~ /^sky130_sram/ { dropped = 1; next } { print }' $(SIGNOFF_OUT)/power/instances.tsv > $(LOGIC_POWER_BAD)/instances.tsv
+	sed 's/"status": "pass"/"status": "fail"/' $(SIGNOFF_OUT)/report.json > $(LOGIC_POWER_BAD)/report.json
+	sed -E 's/^(logic-power[^ ]*) +[0-9.]+/\1 0.1/' signoff/pending > $(LOGIC_POWER_BAD)/pending
+	echo "logic-power 0.1" >> $(LOGIC_POWER_BAD)/pending
+	! $(LOGIC_POWER) $(LOGIC_POWER_INPUTS) --instances $(LOGIC_POWER_BAD)/instances.tsv > $(LOGIC_POWER_BAD)/memory.txt
+	grep "^ERROR 1 instances without power, such as u_ext_hi.u_sram" $(LOGIC_POWER_BAD)/memory.txt
+	! $(LOGIC_POWER) $(LOGIC_POWER_INPUTS) --instances $(LOGIC_POWER_BAD)/none.tsv > $(LOGIC_POWER_BAD)/table.txt
+	grep "^ERROR .*none.tsv" $(LOGIC_POWER_BAD)/table.txt
+	! $(LOGIC_POWER) $(LOGIC_POWER_INPUTS) --report $(LOGIC_POWER_BAD)/report.json > $(LOGIC_POWER_BAD)/report.txt
+	grep "^ERROR .*power check did not pass" $(LOGIC_POWER_BAD)/report.txt
+	! $(LOGIC_POWER) $(LOGIC_POWER_INPUTS) --pending $(LOGIC_POWER_BAD)/pending > $(LOGIC_POWER_BAD)/pending.txt
+	grep "^FAIL logic power" $(LOGIC_POWER_BAD)/pending.txt
+
+# The same logic power at the slow, typical and fast corners for integration, one corner a session,
+# each with its own extraction rules. The memories' views are typical only, so they are left out.
+POWER_CORNERS := slow:ss_100C_1v60:max typical:tt_025C_1v80:nom fast:ff_n40C_1v95:min
+.PHONY: power-corners
+
+power-corners: $(FLOW_DIR)/final.def
+	mkdir -p $(CHECKS_DIR)
+	rm -f $(CHECKS_DIR)/power_corners.txt
+	for entry in $(POWER_CORNERS); do \
+		corner=$${entry%%:*}; rest=$${entry#*:}; lib=$${rest%%:*}; rules=$${rest#*:}; \
+		$(FLOW_ENV) CORNER=$$corner SPEF=$(CHECKS_DIR)/power_$$corner.spef ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl \
+			CORNER_LIBS="$(KIT_HD)/lib/sky130_fd_sc_hd__$$lib.lib $(SRAM_LIBS_SLOW)" \
+			CORNER_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$$rules.calibre \
+			$(OPENROAD_RUN) -threads $(THREADS) flow/power_corners.tcl > $(CHECKS_DIR)/power_$$corner.log 2>&1 || { tail -20 $(CHECKS_DIR)/power_$$corner.log; exit 1; }; \
+		grep "^POWER $$corner logic" $(CHECKS_DIR)/power_$$corner.log >> $(CHECKS_DIR)/power_corners.txt || exit 1; \
+	done
+	cat $(CHECKS_DIR)/power_corners.txt
+
 # The block from a clean checkout to GDS, the whole sign-off in every mode and corner, and the
 # project's own checks. Every step runs even when one before it fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := scan-shift scan-shift-bad reset-x reset-x-bad reset-sweep-bad utilization utilization-bad spare-check spare-check-bad clock-report handoff-rev handoff-check-bad \
-	$(if $(filter metal,$(REV)),gds-layers gds-layers-bad)
+	$(if $(filter metal,$(REV)),gds-layers gds-layers-bad) $(if $(filter fast,$(REV)),equiv-synth equiv-final)
+POWER_CHECKS := $(if $(filter fast,$(REV)),logic-power logic-power-bad power-corners)
 .PHONY: signoff signoff-rev
 
 # Every revision. The base's layout is finished first, since the drop and the speed grade start from
@@ -856,11 +928,15 @@ signoff:
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
 
 signoff-rev: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_antenna.txt $(FLOW_DIR)/final.png \
-	$(if $(filter metal,$(REV)),$(FLOW_DIR)/reports/change_slack.txt $(FLOW_DIR)/change.png)
+	$(if $(filter metal,$(REV)),$(FLOW_DIR)/reports/change_slack.txt $(FLOW_DIR)/change.png) \
+	$(if $(filter fast,$(REV)),$(FLOW_DIR)/clock.png)
 	failed=""; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check UTILIZATION_LAYOUT=$(FLOW_DIR)/final.def || failed="$$failed $$check"; \
 	done; \
-	$(SIGNOFF_RUN) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(REV_BUILD)/signoff/tsg-$(REV) || failed="$$failed sign-off"; \
-	echo "own checks: $(OWN_CHECKS)"; \
+	$(SIGNOFF_RUN) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	for check in $(POWER_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "own checks: $(OWN_CHECKS) $(POWER_CHECKS)"; \
 	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi
