@@ -559,8 +559,9 @@ ci:
 	$(MAKE) --no-print-directory REV=drop ci-rev
 	$(MAKE) --no-print-directory REV=fast ci-rev
 	$(MAKE) --no-print-directory REV=metal bench reset-sweep-bad
-	@echo "revision 2: bench, coverage and mutants only. It is a change of the drop's routed database, so the"
-	@echo "revision 2: flow through global placement, its checks and the early sign-off do not apply to it."
+	@echo "revision 2: bench, coverage, mutants and the reset sweep on two broken copies only. It is a change"
+	@echo "revision 2: of the drop's routed database, so the flow through global placement, its checks and the"
+	@echo "revision 2: early sign-off do not apply to it."
 
 ci-rev: bench reset-sweep-bad place check-place check-place-bad check-floorplan check-floorplan-bad utilization utilization-bad equiv early
 
