@@ -9,7 +9,8 @@ written by the sign-off command's record option (``SIGNOFF_FLAGS=--record``). La
 runs are held within 2% of them. R4 gave the same figures as R3 to the digits kept, and
 R5 and R6 gave the same figures for all three revisions. R7 (release 1.3) gave them again
 and wrote the speed grade's rows, and R8 and R9 (release 1.3.1) rebuilt the same four layouts,
-byte for byte. The record option keeps no coverage or mutant figure, so those stand in the
+byte for byte. R11 (release 1.4) rewrote the speed grade's rows for its new layout and left
+the three released revisions' rows as they were. The record option keeps no coverage or mutant figure, so those stand in the
 records. The routing runs' earlier rows (R0 to R8, R10) are in
 their record.
 
@@ -301,6 +302,53 @@ their record.
      - as R7
      - 0 in each
      - as R7, the same finished DEFs
+   * - power P1
+     - 114aec6 with synthesis gating (the flow of 6c0c52e)
+     - GDS; sign-off of the speed grade, 30 checks passed, record failed on two moved figures
+     - +0.303 (sign-off, all corners)
+     - 0
+     - +0.087
+     - 601 tracks on 531 edges, 0 short of tracks
+     - 0 router, 0 KLayout
+     - 47.61% utilization; logic power 15.980 mW, drop 2.950% and 2.736%
+   * - power P2 to P8
+     - P1 with clock tree, rule or gate settings (runs, Power of the speed grade)
+     - finished database (P2, P3, P4, P7, P8) or the clock tree (P5, P6)
+     - -0.470 to +0.540 (flow)
+     - 0 to -27.7
+     - +0.074 to +0.108
+     - up to 1,489 tracks on 1,186 edges (P7)
+     - not run
+     - 47.83% to 48.30%; insertion 3.49 to 6.01 ns
+   * - release 1.4 R10
+     - 6c0c52e, clean clone, make signoff with --record
+     - cut off with its machine before its end; its build and logs were lost
+     - not used
+     - not used
+     - not used
+     - not used
+     - not used
+     - not used
+   * - release 1.3.1 rebuilt B1
+     - 8ac0d30, clean clone beside the current lock, the finished DEFs of the four revisions, then
+       sign-off's slack, electrical and clocks checks of the speed grade
+     - GDS, no whole sign-off
+     - speed grade +0.22755 (sign-off), R9's
+     - 0
+     - speed grade +0.098242, R9's
+     - not read
+     - not run
+     - the base's, the drop's and revision 2's finished DEFs equal R11's byte for byte
+   * - release 1.4 R11
+     - 0246eec (6c0c52e's design and scripts), clean clone, make signoff with --record, four
+       revisions, then the release run of the speed grade
+     - GDS, SIGNOFF PASS of all four revisions, own checks, three frozen checks, release run
+     - base +0.422, drop +0.396, revision 2 +0.395, speed grade +0.303
+     - 0
+     - base +0.118, drop +0.090, revision 2 +0.090, speed grade +0.087
+     - not read
+     - 0 in each
+     - 47.42%, 47.90%, 47.90% and 47.61%; speed grade logic power 15.980 mW, drop 2.950% and 2.736%
 
 Records
 -------
@@ -319,3 +367,4 @@ Records
    release-1.1
    revision-2
    speed-grade
+   power

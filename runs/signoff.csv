@@ -46,22 +46,22 @@ tsg-fast,bench_rerank_cycles,15
 tsg-fast,bench_rerank_passes,6
 tsg-fast,bench_track_segment_rate,1
 tsg-fast,bench_track_segments,2827
-tsg-fast,cell_area_um2,468167
+tsg-fast,cell_area_um2,459852
 tsg-fast,core_area_um2,4.4593e+06
 tsg-fast,die_area_um2,4.50291e+06
-tsg-fast,excepted_endpoints,3070
+tsg-fast,excepted_endpoints,3076
 tsg-fast,exceptions,10
-tsg-fast,hold_slack_ns,0.098242
+tsg-fast,hold_slack_ns,0.086874
 tsg-fast,max_delays_ns,52.5
 tsg-fast,period_ns,12.5
-tsg-fast,power_mw,80.838
+tsg-fast,power_mw,79.402
 tsg-fast,rerank_margin_cycles,0
 tsg-fast,rerank_passes_cover_queue,36
 tsg-fast,rerank_passes_minimal,30
-tsg-fast,setup_slack_ns,0.227548
-tsg-fast,synth_cells,36418
-tsg-fast,timed_endpoints,31968
-tsg-fast,wire_length_um,3.94194e+06
+tsg-fast,setup_slack_ns,0.303324
+tsg-fast,synth_cells,36322
+tsg-fast,timed_endpoints,32030
+tsg-fast,wire_length_um,3.76646e+06
 tsg-metal,bench_lanes,6
 tsg-metal,bench_rerank_cycles,15
 tsg-metal,bench_rerank_passes,6
