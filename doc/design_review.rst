@@ -11,7 +11,8 @@ implant listing of the first layout with decap). Revision 2's specification and 
 metal-only change were read by one fresh reader against the request and the requirements,
 and its rows are R42 to R48. The testbench written from that specification found R49 to R51.
 The plan of the 80 MHz speed grade was read by one fresh reader, and its rows are R52 to
-R57. The speed grade's bench runs found R58 in the bench's reset sweep.
+R57. The speed grade's bench runs found R58 in the bench's reset sweep. The power plan of
+release 1.4 and its flow change were read by two fresh readers, and their rows are R59 to R69.
 Each row gives
 the failing case, its severity, the fix now in the specification, and the test or run
 that covers it. A cover marked "not yet run" has no result so far.
@@ -483,10 +484,12 @@ that covers it. A cover marked "not yet run" has no result so far.
        and last setup round, while tools/metal_hooks.tcl already wraps the same call as a
        hook, so another layout tool would stop the speed grade's ECO stage outside tools/.
      - minor
-     - Left for release 1.3. The speed grade's calls follow the released ECO stage, whose
-       detour round calls the extraction the same way, and moving all three into a hook
-       would change the released revisions' script. It is listed in the README.
-     - None.
+     - Release 1.4 moves all three calls behind the hook extract_for_timing_with, which now
+       stands in tools/layout_hooks.tcl beside the other layout hooks and which the metal
+       stages call too. The commands that run are the same.
+     - Run R11 (release 1.4): the finished DEFs of the base, the drop and revision 2 equal byte for
+       byte those that release 1.3.1's commit builds with the same lock (run B1, which gives R9's
+       figures).
    * - R58
      - The bench's reset sweep demanded a normal access for every request raised after
        core_rst_n fell, while the interface notes (Resets) let a request raised in the three
@@ -513,3 +516,101 @@ that covers it. A cover marked "not yet run" has no result so far.
        whose port starts a request that it holds in reset fails the wait steps at both clocks,
        and a copy whose ABORT returns ones fails the window check at 12.5 ns and the
        aborted-access check at 13.333 ns.
+   * - R59
+     - make signoff read any non-zero exit of make logic-power as an open item once
+       signoff/pending named it. A table without one memory's row ended the script with an
+       error (exit 2) and still printed as open, as would a missing table or a figure worse
+       than the listed one, and one key covered both the power and the drop.
+     - serious
+     - The make file excuses nothing. The script exits 2 on every error, and a miss is open
+       only under its own key (logic-power, logic-power-ir-VPWR, logic-power-ir-VGND) and
+       only while its figure is no worse than the one listed.
+     - ``make logic-power-bad`` in run R11: a table without a memory's row, no table, a report
+       whose power check failed and open items with better figures each fail.
+   * - R60
+     - The script took sign-off's table without asking whether sign-off's power check passed,
+       whether the power was the workload's at the typical corner, or whether the table and
+       the report agree. A copy of R9's report with the power check failed, 40% of pins
+       annotated and another run named passed with looser limits.
+     - serious
+     - The script requires sign-off's power check to pass on the run test=workload in mode
+       func at tt_025C_1v80, and the table's logic power to lie within 0.01 mW of sign-off's
+       clock, sequential and combinational power.
+     - ``make logic-power-bad`` (the failed report) and ``make logic-power`` in run R11.
+   * - R61
+     - The plan counted 980 enable bits that synthesis does not offer. Release 1.3.1 has
+       1,278 enable bits behind no gate, synthesis takes 575 as candidates and declines 281
+       of them (86 late or untimed, 195 kept), so 703 are not offered, and the plan gave the
+       281, worth 0.8 to 2.0 mW by its own rates, no row.
+     - serious
+     - The counts are corrected in the specification (Speed grade, Power), with a row for
+       the declined bits. Synthesis keeps their multiplexers by its own rules, and no option
+       gates them while the RTL and the constraints stay, so they stay on the running clock.
+     - P1's synthesis log and register record (runs, Power of the speed grade).
+   * - R62
+     - The plan explained the drop along the strip and counted each memory at a fixed 5.4 mW.
+       The ir check counts Liberty's power plus 5.4 mW (63.4 mW of 79.4 mW). P1 moves 1.8 mW
+       of logic into the rows below y = 700 um, next to the memory row, and takes 3.3 mW out
+       north of y = 800 um, and the drop rose at all seven memories' supply pins. The plan also
+       called VGND's 2.736% a miss of 2.85%.
+     - serious
+     - The specification gives the memories' currents, the shift towards the memory row and
+       VGND as met. Only VPWR is open.
+     - P1's ir check: the drop at the memories' supply pins rose by 0.06 to 0.25 mV.
+   * - R63
+     - The plan released after one measured power attempt, and did not weigh the spare
+       flops, 45 of them on the running clocks (0.17 mW of their own).
+     - serious
+     - Runs P1 to P8 are each recorded with their cause, P8 (fewer gates, each with its
+       subtree) among them. The spare flops stay on the running clock by release 1.1's spare
+       plan (Physical-only cells, Spare cells), which this release keeps.
+     - Runs P1 to P8 (runs, Power of the speed grade).
+   * - R64
+     - A CLOCK_GATE in the caller's environment reached the base's synthesis with an empty
+       value, and the script then asked for gates of a cell with no name, while the digest
+       of the base's netlist did not change.
+     - minor
+     - The make file unexports CLOCK_GATE, and the synthesis script gates only for a named
+       cell.
+     - make -n with CLOCK_GATE=x gives the base's synthesis command without it. Run R11: the
+       base's finished DEF equals B1's, release 1.3.1's.
+   * - R65
+     - The equivalence proof holds scan_en at 0 and the floorplan check traced the test
+       enable of flops alone, so gates left on the tie cell's net would pass CI.
+     - minor
+     - The floorplan check traces the test enable of every sdlclkp cell to scan_en, and its
+       bad layout cuts the lanes' gate off from scan_en.
+     - ``make check-floorplan-bad`` in CI, for every revision.
+   * - R66
+     - The plan's figures did not match the reports in places: setup and hold said unchanged
+       within 10 ps, the 86 declined bits said to keep a multiplexer, a 0.9 mW lower bound
+       without the gated flops' remainder and the gates' own power, pending rows said listed
+       in an empty file, the flow's slack in place of sign-off's, and a proof of the placed
+       netlist alone.
+     - minor
+     - Corrected. The specification gives sign-off's figures of P1, the rows stand in
+       signoff/pending, and the synthesized and finished netlists are proved too
+       (equiv-synth, equiv-final).
+     - Run R11's sign-off and own checks.
+   * - R67
+     - The script's pattern for sequential cells also took the hold delay cells (dlygate4sd),
+       77 of them in P1, about 0.2 uW.
+     - minor
+     - The pattern is anchored to flip-flop and latch names.
+     - ``make logic-power`` in run R11.
+   * - R68
+     - The logic power is sign-off's clock, sequential and combinational power, and the drop
+       is sign-off's figure, so goals of the limits file could hold both.
+     - minor
+     - None. The limits are locked and gain no power goal. The script reads sign-off's table
+       and report, adds the breakdown, and holds the specification's targets (Speed grade,
+       Power).
+     - None.
+   * - R69
+     - The synthesis script, the make include and the scan stage changed for every revision,
+       so a clean build synthesizes the released revisions again and redoes their scan stage.
+     - minor
+     - None needed where the outputs are equal. The gate loop of the scan stage finds every
+       gate of the released revisions on scan_en already and changes nothing.
+     - Run R11: the finished DEFs of the three released revisions equal B1's (release 1.3.1's
+       commit) byte for byte.

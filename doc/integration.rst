@@ -455,9 +455,10 @@ reg_clk tree, its RESET_B is on the register port's reset tree (the net of the n
 flop's reset), and it joins chain 7 by place, so a fix that uses it moves D and Q's
 functional load only.
 
-In the speed grade's layout it is spare_14_portflop, centred at (3,403.8, 879.9) um among
-the hold flops, and all 95 reg_clk flops lie within 122 um of route of it. Its D net runs
-about 150 um to the tie cell of spare_14. The spare check requires more than half of the
+In release 1.4's layout of the speed grade (run R11) it is spare_14_portflop, centred at (3,434.6,
+869.0) um, and 69 of the 95 reg_clk flops lie within 300 um of route of it (the farthest at
+379 um). Its D input is on spare_14's tie net, 136 um of route in all. In release 1.3.1's layout
+(R9) it stood at (3,403.8, 879.9) um among the hold flops, with all 95 within 122 um. The spare check requires more than half of the
 reg_clk flops within reach, because the placer can pull the reply register toward the
 register file. Before the seek-curve fence it lay about 1,300 um west, and 64 of the 95
 were in reach.
@@ -580,60 +581,89 @@ Revision 2 section does not name.
 The speed grade (make REV=fast, sign-off name tsg-fast) has revision 2's function with
 core_clk at 12.5 ns (80 MHz). It is laid out again in the base's outline, so the die, the
 rows, every pin, the memories' places and the supply grid are the base's exactly (frozen
-layout check in R7), and it drops into the same place in the chip. Its figures below come
-from R7 (make signoff on a clean clone of 6d1501a), which also gave revision 2's column. It is
-signed off in release 1.3.1 by R9 (make signoff on a clean clone of 8ac0d30) and its release
-run, with the same layout and figures as R7. Release 1.3 had left it open on the bench's reset
-sweep, whose check was corrected (specification, Speed grade, Function at 12.5 ns).
+layout check), and it drops into the same place in the chip. Release 1.4 lays it out again
+with clock gates that synthesis adds (specification, Speed grade, Power), and its figures below
+come from R11 (make signoff on a clean clone of 0246eec, whose design and scripts are 6c0c52e's). Release 1.3.1's layout, from R9 (make
+signoff on a clean clone of 8ac0d30), stays buildable from that commit, and its figures are
+given beside it.
 
 .. list-table:: What differs from the 75 MHz part
    :header-rows: 1
 
    * - Item
      - Revision 2 at 75 MHz
-     - Speed grade at 80 MHz
+     - Speed grade, release 1.3.1 (R9)
+     - Speed grade, release 1.4 (R11)
    * - core_clk period
      - 13.333 ns
+     - 12.5 ns
      - 12.5 ns
    * - Functional SDC
      - constraints/func.sdc
      - constraints/func_fast.sdc, handed off as func.sdc with core_period 12.5
+     - the same, unchanged
    * - Port budgets outside the block
      - host 6.0, formatter 5.3, servo 6.7, register port 16 ns
      - the same, in nanoseconds
+     - the same
+   * - Clock gates
+     - 100 in the RTL's wrappers (132 with the drop's)
+     - 132, all in the RTL
+     - 160: the RTL's 132 and 28 sdlclkp_1 that synthesis adds, all with their test enable on scan_en
    * - core_clk insertion, slow, mean over registers
      - 3.807 ns
-     - 3.754 ns (flow report: 3.597 to 3.978 ns over 7,053 sinks)
+     - 3.754 ns
+     - 3.509 ns
    * - core_clk insertion, fast
      - 1.385 ns
      - 1.380 ns
+     - 1.303 ns
    * - reg_clk insertion, slow and fast
      - 1.242 and 0.476 ns
      - 1.021 and 0.393 ns
+     - 1.158 and 0.454 ns
    * - Port register skew, core_clk, slow
      - 0.176 ns
      - 0.213 ns (at most 0.5)
+     - 0.427 ns (at most 0.5), latest at u_segout.port_word
    * - Power on the workload
      - 76.2 mW
      - 80.8 mW, memories at 5.4 mW each in the IR check
+     - 79.4 mW
+   * - Logic power on the workload, slow, typical and fast corners
+     - 
+     - 17.42 mW at typical
+     - 13.05, 15.98 and 18.23 mW (make power-corners; typical from sign-off, 15.976 mW by the project's own extraction)
    * - Static drop, VPWR and VGND
      - 2.75% and 2.55%
      - 2.94% and 2.73%
+     - 2.95% and 2.74%
    * - Utilization
      - 47.90%
      - 47.80%
+     - 47.61%
    * - Setup and hold, all modes and corners
      - +0.395 and +0.090 ns
      - +0.228 and +0.098 ns
+     - +0.303 and +0.087 ns
    * - Spare clusters
      - 46, all core_clk
      - 43, and one reg_clk spare flop (Spare cells and decoupling, Speed grade)
+     - the same plan
 
-The least slack inside the block at a port, at ss, is 0.568 ns from seg_ready (to the output
-FIFO's read pointer), 1.109 ns from srv_pos, 1.781 ns from srv_valid and 3.50 ns from the
-host inputs. The outputs keep 3.097 ns (seg_data) and more. The IR drop leaves 0.06 points of
-the 3% to the chip's own grid, against 0.25 points for the 75 MHz part, so a chip grid for the
-speed grade has less to spend (estimate, typical memory view).
+In release 1.3.1 (R7) the least slack inside the block at a port, at ss, was 0.568 ns from
+seg_ready (to the output FIFO's read pointer), 1.109 ns from srv_pos, 1.781 ns from srv_valid
+and 3.50 ns from the host inputs, and the outputs kept 3.097 ns (seg_data) and more. For
+release 1.4 the port paths are in sign-off's setup reports of R11
+(build/fast/signoff/tsg-fast/timing); the budgets are unchanged and every port path meets
+them. The IR drop leaves 0.05 points of the 3% to the chip's own grid, against 0.25 points for
+the 75 MHz part, so a chip grid for the speed grade has less to spend (estimate, typical memory
+view).
+
+The Liberty views change with the new layout (clock insertion, pin capacitances and arcs), and
+the SDC does not. The logic power by corner comes from make power-corners, which runs the
+workload's activity from sign-off on the finished layout at each corner with that corner's
+extraction rules. The memories are left out of it, since their views are typical only.
 
 The scan chains' order differs from revision 2's, since the layout is new, and chain 7 holds
 96 flops with the reg_clk spare flop. The chain order file is

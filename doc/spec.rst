@@ -1326,6 +1326,149 @@ about 0.054 points per mW, so the bar lies near 18.6 mW of logic power. The curv
 therefore an IR measure as well as an area one, and a change that drops or moves it must be
 judged by the ir check (plan review, R53).
 
+Power
+~~~~~
+
+The speed grade's logic power is every instance but the memories, on the bench's workload at
+the typical corner, as sign-off's power check computes it from the finished layout (make
+logic-power, which reads sign-off's power table). Release 1.4 aims at 15.7 mW, 10% under the
+17.42 mW of release 1.3.1, and at a static drop of 2.85% or less on each rail. Revision 2's
+RTL, the bench, the constraints and the limits stay as they are.
+
+Where the power goes
+....................
+
+Release 1.3.1's layout (run F6, rebuilt as R9) splits its 17.42 mW as below. The figures are
+from sign-off's power table, grouped by checks/logic_power.py's walk of the clock nets (runs,
+Power of the speed grade). Sign-off's own groups give the same total (9.234 mW clock, 7.482 mW
+sequential, 0.700 mW combinational).
+
+.. list-table:: Logic power of release 1.3.1 on the workload, typical corner
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Power (mW)
+   * - core_clk flops behind no clock gate
+     - 1,750
+     - 5.84
+   * - core_clk flops behind an instantiated gate
+     - 5,289
+     - 1.54
+   * - Clock buffers ahead of the gates (12 levels)
+     - 388
+     - 7.81
+   * - Clock buffers behind the gates
+     - 807
+     - 0.91
+   * - Clock gates
+     - 132
+     - 0.45
+   * - reg_clk tree and flops
+     - 107
+     - 0.17
+   * - Combinational logic, data wires and leakage
+     - 
+     - 0.70
+
+Two facts decide the plan. A flop whose clock runs costs 3.3 uW in its own clock pin, and
+its share of the tree ahead of the gates is about 4 uW more. A flop behind a gate that is
+shut costs 0.3 uW. The workload, on the other hand, moves its data very little. No register
+group behind no gate changes in more than 5% of the cycles, the strongest data net outside
+the clock network switches 2.3 uW, and all the combinational logic with its 678 pF of signal
+wire takes 0.70 mW. Sizing cells down or shortening data nets can therefore give back only
+tens of microwatts. The 1.72 mW must come from the clock: fewer flops on the running clock, or
+a cheaper tree ahead of the gates.
+
+Measures
+........
+
+We weighed each measure by the breakdown before running it. Savings are against R9.
+
+.. list-table:: Measures, expected and measured
+   :header-rows: 1
+
+   * - Measure
+     - Expected
+     - Measured
+     - Cost
+   * - Clock gates inferred by synthesis for enable registers that no instantiated gate
+       covers (sky130_fd_sc_hd__sdlclkp_1, test enable on scan_en)
+     - 294 register bits at 3.0 uW each, less 0.3 uW each behind the shut gate and 0.1 mW
+       for the 28 gates, is 0.8 mW. Their share of the tree adds up to 1.2 mW more
+     - 1.44 mW (run P1), kept
+     - Setup at global route +0.612 ns against +0.507 ns, hold +0.105 against +0.106 ns,
+       0.19 points less routed
+   * - Gates for the 281 candidate bits that synthesis declines
+     - 0.8 to 2.0 mW at the same rates
+     - Not available: synthesis keeps their multiplexers (late or untimed enables, kept
+       registers), and the RTL and the constraints stay
+     - 
+   * - Each gate among its sinks, with its subtree below it
+     - Under 0.3 mW on the gated subtrees, which take 0.91 mW in all. More only if shallower
+       subtrees let the tree ahead of the gates shrink
+     - Deeper tree with 8 gates in place of 28 (run P8), rejected
+     - Insertion 4.27 ns against 3.754 ns
+   * - Leaf clusters and buffer sizes chosen for power
+     - Up to 1 mW from fewer clkbuf_16 and larger leaf clusters
+     - Deeper trees (runs P2 to P5), rejected
+     - Insertion 4.32 to 6.01 ns against 3.754 ns (P2 also missed setup)
+   * - Clock rules on every level of the tree
+     - About 0.3 mW from less coupling on the clock wires
+     - Rejected (run P7)
+     - 48.03% routed, over the 48% bar
+   * - Size-down extended to every cell with slack
+     - Tens of microwatts: combinational power is 0.70 mW in all
+     - Not run
+     - 
+   * - Placement density and the curve fence
+     - Tens of microwatts on data nets. The fence stays, since it holds the lanes' wires
+       short (IR budget)
+     - Not run
+     - 
+
+Release 1.3.1 has 1,278 register bits with an enable behind no gate. Synthesis takes 575 of
+them as candidates. It gates 294 with 28 gates (70 of them keep their multiplexer beside the
+gate), gives no gate to 86 whose enable it finds late or untimed, and leaves 195 that it keeps
+as they are. The gated bits are the seven capture registers beside the memories and the
+command skid buffer's second entry. The other 703 bits are not offered as candidates. The RTL
+and the constraints are revision 2's, so the 984 bits that are left stay on the running clock.
+
+The gates are timed like the instantiated ones. Their enable paths are setup and hold checks
+of the gate's latch, with no exception. The equivalence check proves the synthesized, the placed
+and the finished netlists equal to the RTL with the synthesis hints, since a gated register is
+no longer a plain enable register of the netlist. The floorplan check traces the test enable
+of every gate to scan_en.
+
+The tree builder sizes its buffers and clusters by load and balances the gated branches
+against the rest. Each setting that we gave it for the leaves (a leaf cell, a leaf size, no
+clkbuf_16) made it add levels to keep the balance, so the tree grew later than release
+1.3.1's and, without clkbuf_16, missed setup. Fewer synthesized gates, each with a subtree built
+below it (run P8), have to be balanced in the same way. A looser skew bound (run P6) changed nothing,
+since the builder reaches 0.26 ns unasked. The clock settings therefore stay the 75 MHz part's.
+
+Result
+......
+
+With synthesis gating alone (run P1, rebuilt by the release run R11) the logic power is 15.98 mW, 1.44 mW (8.3%) under release
+1.3.1 and 0.28 mW over the aim. Sign-off reads setup +0.303 ns and hold +0.087 ns at 12.5 ns, so
+no slack was spent for power, and core_clk's insertion at ss is 3.509 ns against 3.754 ns. The
+port registers of core_clk lie within 0.427 ns of the mean at ss (0.5 ns allowed), against
+0.213 ns in release 1.3.1. The latest of them is u_segout.port_word, which stays on the running
+clock.
+
+The drop reads 2.950% on VPWR, 0.012 points more than release 1.3.1 with 1.44 mW less power,
+and 2.736% on VGND. VPWR misses the 2.85% aim and VGND meets it. The worst point is still the
+supply pin of u_slip_lo at (2,488, 384) um, and the drop rose at the supply pins of all seven
+memories. The ir check counts each memory at its typical Liberty power on the workload plus
+5.4 mW, 63.4 mW of the 79.4 mW in all, and these currents enter the grid along the memory row.
+P1's new placement takes 3.3 mW less than F6 north of y = 800 um but puts 1.8 mW more into the
+rows below y = 700 um, next to the memories. The saving therefore did not reach the worst
+point, and where the logic sits near the memory row decided the drop more than its total. No
+run moved logic away from that row, since the lanes over the small memories fill the band down
+to it. Both figures are open in signoff/pending (logic-power and logic-power-ir-VPWR), with the
+best layout (P1) released.
+
 Function at 12.5 ns
 ~~~~~~~~~~~~~~~~~~~
 

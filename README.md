@@ -18,30 +18,34 @@ clone (runs R5 and R6, runs/revision-2.rst) built all three from synthesis to GD
 project check and both comparisons of a frozen layout, and ended `SIGNOFF PASS tsg-base`,
 `SIGNOFF PASS tsg-drop` and `SIGNOFF PASS tsg-metal`. Revision 2 was then signed off with the
 release bars. Every figure of these three columns comes from R6, which gave the same figures as
-R5 and, for the base and the drop, as R3 of release 1.1. R7 of release 1.3 and R9 of release
-1.3.1 gave them again.
+R5 and, for the base and the drop, as R3 of release 1.1. R7 of release 1.3, R9 of release
+1.3.1 and R11 of release 1.4 gave them again.
 
-The 80 MHz speed grade (tsg-fast) is **signed off** in release 1.3.1. `make signoff` on a
-clean clone (run R9, runs/speed-grade.rst) ended `SIGNOFF PASS` for all four revisions, and
-the speed grade's release run passed. Release 1.3 had left it open on the bench's reset sweep,
-whose check was stricter than the interface notes. Its column comes from R9.
+The 80 MHz speed grade (tsg-fast) is **signed off** in release 1.4, laid out again with clock
+gates that synthesis adds to save logic power. `make signoff` on a clean clone (run R11,
+runs/power.rst) ended `SIGNOFF PASS` for all four revisions, and the speed grade's release run
+passed. Its logic power on the workload fell from 17.42 to 15.98 mW, short of the 15.7 mW aimed
+at, and its drop on VPWR reads 2.95% against the 2.85% aimed at. Both misses are listed in
+signoff/pending (Status). Its column comes from R11. Release 1.3.1's layout of the speed grade
+(R9) stays buildable from commit 8ac0d30 with the current lock, whose files all equal that
+commit's.
 
 ## Targets
 
 | Target | Specification | Base, measured | Final drop, measured | Revision 2, measured | Speed grade, measured | Source |
 |---|---|---|---|---|---|---|
-| Core clock, setup | 13.333 ns at ss, 1.60 V, 100 C (speed grade 12.5 ns) | +0.422 ns, all modes and corners | +0.396 ns | +0.395 ns | +0.228 ns at 12.5 ns | sign-off |
-| Hold | 50 ps uncertainty | +0.118 ns | +0.090 ns | +0.090 ns | +0.098 ns | sign-off |
+| Core clock, setup | 13.333 ns at ss, 1.60 V, 100 C (speed grade 12.5 ns) | +0.422 ns, all modes and corners | +0.396 ns | +0.395 ns | +0.303 ns at 12.5 ns | sign-off |
+| Hold | 50 ps uncertainty | +0.118 ns | +0.090 ns | +0.090 ns | +0.087 ns | sign-off |
 | Register port clock | 40 ns, asynchronous | met in every mode and corner | met | met | met | sign-off |
-| Scan shift | 25 MHz | setup +4.751 ns; 8 chains shift correctly | setup +6.448 ns; 8 chains | setup +6.441 ns; 8 chains, the 3 used spare flops on them | setup +5.312 ns; 8 chains, chain 7 with the reg_clk spare flop | sign-off and scan shift check |
-| Cells | about 36,000 | 34,502 at six lanes (-4.1%) | 35,984 | 36,020 synthesized; layout cells are the drop's | 36,418 synthesized | synthesis, utilization check |
-| Utilization | 44% for the synthesized base and macros; drop and speed grade 48% or less routed | 44.00% netlist, 47.42% routed | 44.28% netlist, 47.90% routed (47.904) | 47.904%, the drop's | 44.31% netlist, 47.80% routed (47.795) | utilization check and sign-off |
+| Scan shift | 25 MHz | setup +4.751 ns; 8 chains shift correctly | setup +6.448 ns; 8 chains | setup +6.441 ns; 8 chains, the 3 used spare flops on them | setup +5.959 ns; 8 chains, chain 7 with the reg_clk spare flop | sign-off and scan shift check |
+| Cells | about 36,000 | 34,502 at six lanes (-4.1%) | 35,984 | 36,020 synthesized; layout cells are the drop's | 36,322 synthesized | synthesis, utilization check |
+| Utilization | 44% for the synthesized base and macros; drop and speed grade 48% or less routed | 44.00% netlist, 47.42% routed | 44.28% netlist, 47.90% routed (47.904) | 47.904%, the drop's | 44.29% netlist, 47.61% routed (47.609) | utilization check and sign-off |
 | Metal-only change | no cell added, removed, moved or resized | | | 0, 0, 0, 0; 14 spares of 6 clusters used; 224 nets rerouted |  | sign-off frozen check |
 | Mask layers changed | metal and via layers only | | | mcon, met1 to met4 and their vias; front-end layers, via4 and met5 unchanged |  | GDS layer comparison |
-| Spare clusters | every logic cell within 300 um of one | 42 clusters, farthest cell 297.8 um | 46 clusters, 298.9 um | 40 untouched, used ones as planned | 43 clusters; a reg_clk spare flop within 122 um of all 95 reg_clk flops | spare check |
+| Spare clusters | every logic cell within 300 um of one | 42 clusters, farthest cell 297.8 um | 46 clusters, 298.9 um | 40 untouched, used ones as planned | 44 clusters, farthest cell 297.5 um; a reg_clk spare flop with 69 of the 95 reg_clk flops within 300 um | spare check |
 | Outline | 3.5:1, long edges north and south | die 3,969.98 x 1,134.24 um, core 3,950.48 x 1,128.80 um | the base's, exactly | the base's, exactly | the base's, exactly | doc/spec.rst, Floorplan; frozen check |
 | Pins, macros, grid | as the base's, exactly | | equal | equal | equal | frozen layout check and sign-off frozen check |
-| Static IR drop | 3% per rail, 5 mW per SRAM (speed grade 5.4 mW) | 2.73% VPWR, 2.53% VGND | 2.75%, 2.55% | 2.75%, 2.55% | 2.94%, 2.73% | sign-off (estimate: typical SRAM view) |
+| Static IR drop | 3% per rail, 5 mW per SRAM (speed grade 5.4 mW) | 2.73% VPWR, 2.53% VGND | 2.75%, 2.55% | 2.75%, 2.55% | 2.95%, 2.74% (aim 2.85%, open on VPWR) | sign-off (estimate: typical SRAM view) |
 | Layers | signals met1 to met4, grid met4 and met5 | as specified | as specified | as specified | as specified | sign-off routing check |
 | DRC and LVS | clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | sign-off (metal density not checked by the deck) |
 | Segments within a track | 1 per cycle | 1.0 over 2,827 segments | 1.0 over 2,827 | 1.0 over 2,827 | 1.0 over 2,827 | bench, +test=workload |
@@ -50,7 +54,8 @@ whose check was stricter than the interface notes. Its column comes from R9.
 | Unknown outputs after reset | none | none, RTL and routed netlist | none | none, AGED included | none, RTL and routed netlist | four-state reset check |
 | Coverage | 90% of lines and branches | 100% (926 lines, 488 branches) | 100% (953, 510) | 100% (963, 514) | 100% (963, 514) | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | 26 of 30, 20 of 20 | sign-off |
-| Bench time | 40 s | 9.2 s for nine runs | 15.1 s for eleven runs | 15.2 s for twelve runs | 19.7 s for twelve runs | sign-off figure rtl_simulation_s |
+| Logic power on the workload | speed grade: 15.7 mW or less at the typical corner (release 1.4) | | | | 15.98 mW (from 17.42), open | logic-power check on sign-off's power table |
+| Bench time | 40 s | 9.2 s for nine runs | 15.1 s for eleven runs | 15.2 s for twelve runs | 15.8 s for twelve runs (R11) | sign-off figure rtl_simulation_s |
 
 The drop's routed layout, the two layouts' cells with the spare clusters highlighted (from R3
 of release 1.1; R6 rebuilt the same layouts), and revision 2's change over the drop's cells
@@ -64,11 +69,14 @@ of release 1.1; R6 rebuilt the same layouts), and revision 2's change over the d
 
 ![Revision 2: the rewired nets in green over the drop's cells, spare clusters in magenta](runs/change-metal.png)
 
-The speed grade's routed layout and its cells with the spare clusters highlighted (R7):
+The speed grade's routed layout of release 1.4, its cells with the spare clusters
+highlighted, and its core_clk tree with the gated subtrees shown (R11):
 
 ![Routed layout of the 80 MHz speed grade](runs/routed-fast.png)
 
 ![Cells of the speed grade, spare clusters highlighted](runs/spares-fast.png)
+
+![Clock tree of the speed grade: the running tree in green, the gated subtrees in yellow, the clock gates in magenta](runs/clock-fast.png)
 
 ## Building
 
@@ -156,6 +164,17 @@ simulation gives such a fall no order against the edge (at 12.5 ns only). Two br
 the register port fail the changed sweep on their lines (`make reset-sweep-bad`, an own check of
 every revision and a CI step).
 
+Release 1.4 lays the speed grade out again for power, with revision 2's RTL, the bench and the
+limits unchanged (doc/spec.rst, Speed grade, Power; runs/power.rst). Closed for it: the
+breakdown of release 1.3.1's logic power by group and clock subtree, the plan and its
+fresh-reader review (R59 to R69), synthesis gating of 294 enable bits with 28 sdlclkp_1 gates
+whose test enable the scan stage puts on scan_en, proofs of the synthesized, placed and finished
+netlists with the synthesis hints, the floorplan check of every gate's test enable, the logic
+power check with four bad inputs (`make logic-power`, `make logic-power-bad`), the power at
+three corners (`make power-corners`), the clock tree picture, and R57 (the ECO stage's
+extraction now goes through a layout hook, and R11's layouts of the three released revisions
+equal byte for byte those that release 1.3.1's commit builds, run B1).
+
 RTL freeze: the base revision's RTL is frozen as it stands at commit 75f0106, and the outline
 is fixed from its netlist (doc/spec.rst, RTL freeze and Floorplan). The final drop's RTL,
 model and bench changes stand as patches in eco/drop/, which make applies to a copy under
@@ -169,11 +188,22 @@ Open and known weaknesses:
   reset test at both clocks, because that write lands before the bench reads the word back. That an
   aborted access is not performed again rests on the bench's monitor of one acknowledge per
   request, and is not seen in the memory.
-- The speed grade's IR drop reads 2.94%, 0.06 points under the bar, and a run without the
-  curve fence read 2.9986% (runs/speed-grade.rst, F4). A change that moves the fence must be
-  judged by the ir check.
-- The speed grade's ECO stage calls the extraction with an option of the layout tool outside
-  tools/, as the released detour round does (doc/design_review.rst, R57).
+- The speed grade's logic power is 15.98 mW on the workload, against the 15.7 mW that release
+  1.4 aimed at, and its drop on VPWR 2.95%, against 2.85% (VGND 2.74% meets it). Both are in
+  signoff/pending (logic-power, logic-power-ir-VPWR). Synthesis gates 294 of the 575 enable bits
+  that it takes as candidates, and 984 enable bits stay on the running clock. Eight layouts
+  were tried (P1 to P8): clock tree settings made later trees (4.27 to 6.01 ns of insertion
+  against 3.754) and clock rules on every level took the layout to 48.03%. The new placement
+  puts more logic beside the memory row, so the drop rose by 0.012 points with 1.44 mW less
+  power. The drop leaves 0.05 points of the 3% bar, and a change that moves the curve fence or
+  the logic beside the memories must be judged by the ir check.
+- The speed grade's core_clk port registers lie within 0.427 ns of the mean at ss, against
+  0.5 ns allowed (0.213 ns in release 1.3.1).
+- In the speed grade's new layout the reg_clk spare flop has 69 of the 95 reg_clk flops
+  within 300 um of route, the farthest at 379 um (in release 1.3.1 all 95 lay within 122 um).
+  The spare check asks for more than half and passes, but a fix on the farthest flops of the
+  register port would need a longer wire (doc/integration.rst, Spare cells and decoupling,
+  Speed grade).
 
 - Revision 2's AGED flag is set by the offering rank's reading of the command's aging
   count, not by the count at the take. The two differ in one case, a command whose count
@@ -217,6 +247,50 @@ Open and known weaknesses:
   runs/closure.rst, runs/release.rst, runs/release-1.1.rst, runs/revision-2.rst and
   runs/speed-grade.rst.
 
+## Release 1.4
+
+Release 1.4 is the design and scripts of commit 6c0c52e: the three released revisions,
+unchanged and byte for byte release 1.3.1's layouts, and the 80 MHz speed grade laid out
+again with clock gates that synthesis adds (doc/spec.rst, Speed grade, Power; runs/power.rst).
+Revision 2's RTL, the bench, the limits and the constraints are unchanged. The commits after
+6c0c52e change only documents, run records and runs/signoff.csv. It was signed off by these
+runs, on a clean clone beside the lock folder with an empty build folder:
+
+| Run | Command | Verdict |
+|---|---|---|
+| R10, clone of 6c0c52e | `make signoff THREADS=6 PIN_CPUS=0-11 SIGNOFF_FLAGS=--record` | cut off with its machine before its end; its build and logs were lost, and none of its figures is used |
+| R11, clone of 0246eec (6c0c52e's design and scripts) | `make signoff THREADS=6 PIN_CPUS=0-11 SIGNOFF_FLAGS=--record` (84 min) | `SIGNOFF PASS tsg-base` (29 checks), `SIGNOFF PASS tsg-drop` (30 checks), `SIGNOFF PASS tsg-metal` (30 checks), `SIGNOFF PASS tsg-fast` (30 checks); every own check of the four revisions and the three frozen layout checks pass, logic-power with its two listed misses open; the record rewrote the speed grade's rows of runs/signoff.csv and left the other three revisions' rows unchanged |
+| R11 release, speed grade | `signoff run signoff/tsg-fast.toml -D rev=fast --release -j 6` on R11's build | `SIGNOFF PASS tsg-fast: 31 passed` (26 min), record and frozen included; the release counts the bench's own catches, 26 of 30 mutants and 19 of 20 in control (control mutant 94 survives, bar 70%), and 100% coverage |
+| B1, clone of 8ac0d30 | `make REV=fast finish`, then `base`, `drop`, `metal`, beside the current lock; `make REV=fast signoff-timing` | the four finished DEFs built; the base's, the drop's and revision 2's equal R11's byte for byte; the speed grade's sign-off setup +0.22755 ns and hold +0.098242 ns, R9's to the digit |
+
+Measured against release 1.4's targets for the speed grade (R11, runs/power.rst):
+
+| Figure | Release 1.3.1 (R9) | Target | Release 1.4 (R11) | |
+|---|---|---|---|---|
+| Logic power on the workload, typical corner | 17.42 mW | 15.7 mW or less | 15.98 mW | missed, listed in signoff/pending (logic-power) |
+| Static drop, VPWR | 2.94% | 2.85% or less | 2.95% | missed, listed (logic-power-ir-VPWR) |
+| Static drop, VGND | 2.73% | 2.85% or less | 2.74% | met |
+| Setup at 12.5 ns, all modes and corners | +0.228 ns | 0 or more, +0.100 ns left | +0.303 ns | met, no slack spent |
+| Hold | +0.098 ns | +0.050 ns or more | +0.087 ns | met |
+| Routed utilization | 47.795% | 48% or less | 47.609% | met |
+| core_clk insertion at ss | 3.754 ns | no more than R9's | 3.509 ns | met; port register skew 0.427 ns (0.5 allowed) |
+| DRC, LVS, antennas, electrical, frozen | pass | pass | pass | met |
+
+Beside synthesis gating (P1), four measures were laid out, each with its cause recorded in
+runs/power.rst: leaf cells and sizes for power (P2 to P5), a looser skew bound (P6), clock
+rules on every level (P7), and fewer gates, each with its subtree built below it (P8). None
+reached the power aim without a later tree or more area, so the best layout that passes
+sign-off (P1's, rebuilt by R11) is released with both misses listed.
+What limits them: synthesis gates 294 of the 575 candidate bits and 984 enable bits stay on the
+running clock with revision 2's RTL unchanged; the tree builder adds levels for any leaf
+setting; and the drop's worst point is at a memory's supply pin, where the new placement puts
+more logic beside the memory row.
+
+Release 1.3.1's layout of the speed grade stays buildable from its commit (8ac0d30) with the
+current lock, whose files all equal that commit's (run B1). `make handoff` rebuilds the speed
+grade's views, and R11 wrote and checked them. Releases 1.0 (03819e7), 1.1 (026b3c9), 1.2
+(4397052), 1.3 (6d1501a) and 1.3.1 (8ac0d30) stay buildable from their commits.
+
 ## Release 1.3.1
 
 Release 1.3.1 is the design and scripts of commit 8ac0d30: the four revisions of release 1.3,
@@ -237,6 +311,7 @@ runs/speed-grade.rst, since the record option keeps no coverage or mutant figure
 revision. The three released revisions kept every coverage and mutant figure of R7. `.ci/run`
 on a clean clone of b199b43 with an empty HOME passed in 19 min 07 s.
 
+## Release 1.3
 
 Release 1.3 is the design and scripts of commit 6d1501a: the three released revisions,
 unchanged in function and figures, and the 80 MHz speed grade. The commits after it change
