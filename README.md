@@ -291,6 +291,8 @@ current lock, whose files all equal that commit's (run B1). `make handoff` rebui
 grade's views, and R11 wrote and checked them. Releases 1.0 (03819e7), 1.1 (026b3c9), 1.2
 (4397052), 1.3 (6d1501a) and 1.3.1 (8ac0d30) stay buildable from their commits.
 
+`.ci/run` on a clean clone of 65852bf with an empty HOME passed in 18 min 02 s.
+
 ## Release 1.3.1
 
 Release 1.3.1 is the design and scripts of commit 8ac0d30: the four revisions of release 1.3,
