@@ -257,9 +257,11 @@ b = 8z + h holds the physical sectors from its own start up to the start of band
 
 The starts must rise strictly with the order number over the used bands, band 0 must
 start at sector 0, and unused bands follow the used ones. A band holds fewer than
-65,536 tracks. Track k of a band (counting from 0) is on cylinder start cylinder + k,
-on the band's head, and holds the band's physical sectors start + k * SPT to start +
-(k + 1) * SPT - 1.
+65,536 tracks, except the last used band, which runs to the end of the disk. An extent
+that starts on its track 65,536 or later is refused (TRACK), and one that starts before
+it runs on over the following tracks. Track k of a band (counting from 0) is on
+cylinder start cylinder + k, on the band's head, and holds the band's physical sectors
+start + k * SPT to start + (k + 1) * SPT - 1.
 
 Slip entry
 ~~~~~~~~~~
@@ -306,7 +308,7 @@ points, the same on every track of the zone, at split table index 16z + k.
      - Meaning
    * - 11:0
      - sector
-     - split sector, 1 to SPT - 1
+     - split sector, 1 to SPT - 1 for the smallest SPT of the zone's bands
    * - 30:12
      - reserved
      - 0
@@ -337,8 +339,9 @@ Commands
 ~~~~~~~~
 
 A command is accepted at the command port, checked, translated into physical extents
-and queued for ranking. Commands are checked in the order of their transfers. The first
-failing check refuses the command:
+and queued for ranking. PARITY, TAG and COUNT are checked as a command is transferred,
+and RANGE, EXTENTS and TRACK when it is translated, both in the order of the transfers.
+The first failing check refuses the command:
 
 .. list-table::
    :header-rows: 1
@@ -371,13 +374,14 @@ and a command refused for TAG leaves the command that holds the tag untouched.
 
 A tag is in use from the transfer of its command until the transfer of the command's
 last segment at the segment port, or until the command is refused for RANGE, EXTENTS or
-TRACK. A command transferred at edge X whose tag's last segment was transferred at edge
-Y is refused for TAG if X is at or before Y, and accepted if X is after Y. Up to 32
-commands can be in use, one for each tag, so a full queue shows only as TAG refusals.
-TAGS_IN_USE shows the tags in use.
+TRACK (Status timing). A command transferred at edge X whose tag's last segment was
+transferred at edge Y is refused for TAG if X is at or before Y, and accepted if X is
+after Y. Up to 32 commands can be in use, one for each tag, so a full queue shows only
+as TAG refusals. TAGS_IN_USE shows the tags in use.
 
-cmd_ready is low while core_rst_n is low, in the two cycles after it rises, while
-CONTROL.HALT is 1, and while the command buffer (ten commands) is full.
+cmd_ready is low while core_rst_n is low, in the two cycles after it rises, from the edge
+after the write that sets CONTROL.HALT until the edge after the write that clears it
+(Status timing), and while the command buffer (ten commands) is full.
 
 Translation
 ~~~~~~~~~~~
@@ -394,6 +398,8 @@ A command is cut into extents, one for each band it touches. Extent j starts at 
 command's block L_j (L_0 = lba), on the band of P(L_j), and covers the command's
 remaining blocks or the blocks left in that band, whichever is fewer. The next extent
 starts at the first block after it. An extent runs over consecutive tracks of its band.
+
+The time from a command's transfer until it joins the queue or is refused is not fixed.
 
 Segments
 ~~~~~~~~
@@ -470,10 +476,12 @@ seg_data. The port register loads the FIFO's oldest segment at every edge at whi
 FIFO holds one and either seg_valid is low or seg_ready is high. A segment written into
 an empty FIFO at edge E is therefore on the port from edge E + 1 when the port register
 is empty or being taken at E + 1. Within a track, with seg_ready held high, one segment
-leaves the port every cycle. The one exception is a slipped-sector run that holds two or
-more split sectors, after which the engine may pause for up to 14 cycles while it reads
-the split points beyond those already queued. A track
-change, an extent change and a new command cost a refill of a few cycles.
+leaves the port every cycle. The one exception is a slipped-sector run that holds three
+or more split sectors, after which the engine may pause for up to five cycles while it
+drops the split points that the run passed. The segment after a track change leaves at
+most seven cycles after the one before it for each track end crossed, a wholly slipped
+track included, and the segment after an extent change at most 23 cycles. At a track's
+start a pause adds to this. A new command costs the 24 edges of Take and first segment.
 
 With seg_ready held high and the FIFO empty, the first segment of a command taken at
 edge T is on the port from edge T + 25. Its predecessor's last segment, if that one was
@@ -484,6 +492,11 @@ Registers
 
 reg_addr is a word address. Every access is acknowledged. An access to an unmapped
 address reads 0, and a write there has no effect.
+
+Each access is performed at one edge, the edge of the access, which lies after reg_req
+rises and before reg_ack rises (Register port handshake). A read returns each register
+as it stands before the edge of the access, and a write acts at that edge. A STATUS bit
+that is set at the edge of a write that clears it stays set.
 
 .. list-table::
    :header-rows: 1
@@ -566,16 +579,46 @@ The status fields:
   engine, output FIFO and port register hold nothing.
 - WRITABLE is HALT and EMPTY together. Table accesses are served only while it is 1.
 - CMD_ERROR is set by every refused command and cleared by writing 1. ERROR_CODE and
-  ERROR_TAG hold the latest refusal.
+  ERROR_TAG hold the refusal recorded last (Status timing). Of two refusals recorded at
+  one edge, the one for PARITY, TAG or COUNT is kept.
 - REFUSED is set by a table access made while WRITABLE is 0, and cleared by writing 1.
 - ABORT is set when an access was ended by a core reset, and cleared when a read of
-  STATUS returns it.
+  STATUS returns it or by a register-port reset. A write does not clear it.
 - PORT_RESET is set when a register-port reset cut an access that the core side had
-  started, and cleared by writing 1.
+  started, and cleared by writing 1. A reset after reg_ack has risen and before reg_req
+  and reg_ack are both low may set it too.
 - QUEUE_COUNT is the number of tags in use.
 
 The memories (ZONE, SLIP, SPLIT) keep their contents through a reset and start with
 unknown contents at power-up. Every other register takes its reset value.
+
+Status timing
+~~~~~~~~~~~~~
+
+The status fields and cmd_ready change at these edges after an event at edge E.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event at edge E
+     - Change
+   * - a command is transferred
+     - EMPTY falls at E + 1. For a command refused for PARITY, TAG or COUNT it rises
+       again at E + 2 if nothing else is in use. An accepted command's tag is set in
+       TAGS_IN_USE at E + 1 and counted in QUEUE_COUNT at E + 2.
+   * - a command transferred at E is refused for PARITY, TAG or COUNT
+     - CMD_ERROR, ERROR_CODE and ERROR_TAG at E + 2
+   * - a command is refused for RANGE, EXTENTS or TRACK
+     - CMD_ERROR, ERROR_CODE, ERROR_TAG and the tag's bit of TAGS_IN_USE at E, so a
+       command with that tag transferred at E is accepted. QUEUE_COUNT, and EMPTY if
+       nothing else is in use, at E + 1.
+   * - the last segment of a command is transferred
+     - the tag's bit of TAGS_IN_USE at E + 1. QUEUE_COUNT, and EMPTY and WRITABLE if
+       nothing else is in use, at E + 2.
+   * - a write of CONTROL.HALT
+     - HALT at E, cmd_ready at E + 1
+   * - a take (revision 2)
+     - AGED at E
 
 Table accesses
 ~~~~~~~~~~~~~~
@@ -589,8 +632,8 @@ always translated, ranked and segmented with the tables that were in place when 
 arrived.
 
 Firmware sets HALT to stop the command port. Commands already accepted run to the end,
-and WRITABLE rises once the last segment has left the port. HALT is 1 after a core
-reset, so the first table load is accepted.
+and WRITABLE rises once the last segment has left the port (Status timing). HALT is 1
+after a core reset, so the first table load is accepted.
 
 Register port handshake
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -647,7 +690,7 @@ test_mode at 0 the edges are counted as follows.
 
 reg_rst_n alone:
 
-- clears the register port and holds reg_ack low;
+- clears the register port, STATUS.ABORT with it, and holds reg_ack low;
 - leaves the queue, the tables and the data ports running;
 - an access in progress at the core is either performed exactly once or not at all,
   and never partly (a table word or register is written whole or not written). If the
@@ -1009,9 +1052,8 @@ revision 1). For a command whose count reaches 0 while the rank that offers it i
 either outcome of its take is therefore allowed. In revision 2 the edge of a join so matters
 for AGED as well as in the case that Aging names.
 
-AGED is 1 from edge T on, until a clearing write or a core reset. A STATUS read returns
-AGED as it stands before the core edge that performs the read, and that edge lies after
-reg_req rises and before reg_ack rises (Register port handshake).
+AGED is 1 from edge T on, until a clearing write or a core reset. A STATUS read returns it
+as the rule of Registers gives.
 
 The take edge is not a port signal. With seg_ready held high and the output FIFO empty,
 the first segment of the command taken at edge T is on the port from edge T + 25 (Output
@@ -1022,11 +1064,9 @@ or a core reset came after the take.
 Clearing AGED
 ~~~~~~~~~~~~~
 
-A write to STATUS with bit 6 at 1 clears AGED at the core edge that performs the write,
-as it clears CMD_ERROR and REFUSED. A write with bit 6 at 0 leaves it as it is, and a read
-never changes it. A take at the edge that performs a clearing write leaves AGED at 1, so
-that no take is lost. A take at an earlier edge is cleared by the write, and a take at a
-later edge sets AGED again after it.
+A write to STATUS with bit 6 at 1 clears AGED, as it clears CMD_ERROR and REFUSED, and a
+take at the edge of that write leaves AGED at 1, so that no take is lost (Registers). A
+write with bit 6 at 0 leaves it as it is, and a read never changes it.
 
 Cases in revision 2
 ~~~~~~~~~~~~~~~~~~~

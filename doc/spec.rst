@@ -160,9 +160,9 @@ read into a 16-entry register array at each extent start (within the 24 edges be
 take and the first segment) and reused at every track change. A slip entry is out of
 use from its pop through the address register, the macro read, the capture flop, one
 transport register and the FIFO write, five cycles, so the slip FIFO has six entries and
-sustains one run per cycle. A track change costs the slip stream's refill (two to seven
-cycles), and an extent change costs 16 to 23 cycles while the new zone's split points
-are read.
+sustains one run per cycle. A track change costs up to seven cycles for each track end
+crossed while the slip stream refills, and an extent change costs 16 to 23 cycles while
+the new zone's split points are read.
 
 Clocks
 ------

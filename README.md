@@ -48,7 +48,7 @@ commit's.
 | Static IR drop | 3% per rail, 5 mW per SRAM (speed grade 5.4 mW) | 2.73% VPWR, 2.53% VGND | 2.75%, 2.55% | 2.75%, 2.55% | 2.95%, 2.74% (aim 2.85%, open on VPWR) | sign-off (estimate: typical SRAM view) |
 | Layers | signals met1 to met4, grid met4 and met5 | as specified | as specified | as specified | as specified | sign-off routing check |
 | DRC and LVS | clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | 0 markers, clean | sign-off (metal density not checked by the deck) |
-| Segments within a track | 1 per cycle | 1.0 over 2,827 segments | 1.0 over 2,827 | 1.0 over 2,827 | 1.0 over 2,827 | bench, +test=workload |
+| Segments within a track | 1 per cycle; the interface's one exception is a pause of up to five cycles after a slipped run that holds three or more split sectors | 1.0 over 2,827 segments | 1.0 over 2,827 | 1.0 over 2,827 | 1.0 over 2,827 | bench, +test=workload |
 | Re-rank after a servo word | 9 + passes = 15 cycles | 14 cycles | 15 cycles | 15 cycles | 15 cycles | bench, +test=workload |
 | Lanes | 4 to 12 | 6 (six passes) | 6 | 6 | 6 | bench, CAPABILITY |
 | Unknown outputs after reset | none | none, RTL and routed netlist | none | none, AGED included | none, RTL and routed netlist | four-state reset check |
